@@ -1,0 +1,345 @@
+Skiver-DCU specification
+========================
+
+Skiver-DCU is the depth conditioning unit of the depth-SLAM chip. It takes time-of-flight frames of up to 224x172 pixels from the depth decoder, one pixel per cycle, removes flying pixels and multipath outliers with a 3x3 filter, builds a five-level pyramid by validity-weighted 2x2 averaging (push), fills holes from the bilinear upsample of the next coarser level (pull), and sends every level to the tracker as vertices and normals, coarsest level first. The block is one flat level, ``skiver_dcu``, in ASAP7 at 943 ps (1.06 GHz) at the SS corner, with 19 SRAM macros, full scan and March C- memory BIST.
+
+The ports and registers are specified in the interface specification. This document covers the function, the arithmetic, the memories, the schedule, the clocks and the floorplan. The reference model in ``model/`` implements the arithmetic and the schedule of this document bit for bit.
+
+Units
+-----
+
+Each unit is one module. The top only connects them.
+
+============================  ==================================================================
+Module                        Function
+============================  ==================================================================
+``dcu_pixel_in``              west port registers, frame acceptance, column and row counts
+``dcu_filter``                3x3 window over two line buffers, writes level 0
+``dcu_push``                  validity-weighted 2x2 average of level L into level L+1
+``dcu_pull``                  bilinear fill of level L from level L+1, write-back of level L
+``dcu_seq``                   pass sequencing, addresses and bank select of all pyramid banks
+``dcu_backproj``              vertex from depth and the two ray tables
+``dcu_normal``                normal from the left and upper vertex, reciprocal square root
+``dcu_map_out``               east port registers
+``dcu_regs``                  register file, ray-table access, status, core side of the bridge
+``dcu_reg_bridge``            ``ctl_clk`` front end of the register port
+``dcu_mbist``                 March C- controller for all 19 macros
+``dcu_bist_collar``           per macro: BIST mux, channel-mouth register, read register, compare
+``dcu_sram_*``                macro wrappers
+``dcu_clock_gate``            clock gate wrapper (ICG with test enable)
+``dcu_sync``                  two-flop synchronizer wrapper
+``dcu_reset_sync``            reset synchronizer with test bypass
+============================  ==================================================================
+
+Level sizes
+-----------
+
+Level 0 is the frame as captured, W x H with 8 <= W <= 224 and 8 <= H <= 172. Level L has W_L = ceil(W / 2^L) columns and H_L = ceil(H / 2^L) rows, for L = 0 to 4.
+
+=======  =====================  ==========  ================  ========================
+Level    size at 224x172        pixels      depth format      field
+=======  =====================  ==========  ================  ========================
+0        224 x 172              38,528      13.0 (F_0 = 0)    13 bits
+1        112 x 86               9,632       13.6 (F_1 = 6)    19 bits
+2        56 x 43                2,408       13.3 (F_2 = 3)    16 bits
+3        28 x 22                616         13.3 (F_3 = 3)    16 bits
+4        14 x 11                154         13.3 (F_4 = 3)    16 bits
+=======  =====================  ==========  ================  ========================
+
+Depth is unsigned, in the decoder's unit, with F_L fraction bits. Zero means invalid at every level, so no valid bit is stored. Every arithmetic step below keeps a valid depth at one least significant bit or more, so a valid pixel never turns into an invalid one by rounding.
+
+Arithmetic
+----------
+
+All shifts of signed values are arithmetic (floor). "Saturate to B bits" means clamp to the range of a B-bit field of that signedness.
+
+Reciprocal table
+~~~~~~~~~~~~~~~~
+
+Both the push and the pull divide by a small weight sum w through the table R[w] = ceil(65536 / w):
+
+====  ======  ====  =====  ====  =====  ====  =====
+w     R[w]    w     R[w]   w     R[w]   w     R[w]
+====  ======  ====  =====  ====  =====  ====  =====
+1     65536   4     16384  9     7282   13    5042
+2     32768   6     10923  10    6554   15    4370
+3     21846   7     9363   12    5462   16    4096
+====  ======  ====  =====  ====  =====  ====  =====
+
+Filter
+~~~~~~
+
+For every pixel c of level 0 with raw depth d_c and amplitude a_c, the eight neighbors n are taken from the raw input. A neighbor outside the frame or with depth zero is invalid. With the frame's register values thr_abs, thr_rel, fly_support, mp_near and mp_amp:
+
+- t = thr_abs + ((d_c * thr_rel) >> 8)
+- support = number of valid n with \|d_n - d_c\| <= t
+- near = number of valid n with d_c - d_n > t
+- far = number of valid n with d_n - d_c > t
+- flying = (support < fly_support) and near >= 1 and far >= 1
+- multipath = (near >= mp_near) and (a_c < mp_amp)
+- level-0 depth = 0 if d_c = 0 or flying or multipath, else d_c
+
+A pixel with d_c > 0 and flying counts as flying. One with d_c > 0, multipath and not flying counts as multipath. The two counts of a frame are reported when the frame's last word leaves. They cannot exceed the 38,528 pixels of a frame.
+
+Push
+~~~~
+
+Pixel (x, y) of level L+1 averages the pixels (2x, 2y), (2x+1, 2y), (2x, 2y+1) and (2x+1, 2y+1) of level L that exist and are nonzero. With n of them and their sum s (in level-L units):
+
+- n = 0 gives 0
+- otherwise d = (s * R[n]) >> (16 + F_L - F_(L+1))
+
+The result always fits the field of level L+1. The largest values are 524,239, 65,531, 65,532 and 65,533 at levels 1 to 4, so the push needs no saturation.
+
+Pull
+~~~~
+
+Level 4 is final as pushed. Levels 3, 2, 1 and 0 are filled in that order, each from the already filled next coarser level. A pixel whose depth is nonzero keeps it. A pixel (x, y) of level L with depth zero takes the bilinear upsample of level L+1 at its center. Along each axis the two coarse neighbors and their weights are:
+
+- even x: coarse column x/2 - 1 with weight 1 and x/2 with weight 3
+- odd x: coarse column (x-1)/2 with weight 3 and (x+1)/2 with weight 1
+
+The rows follow the same rule with y. Each of the four coarse pixels gets the product of its column and row weights (1, 3 or 9). A coarse pixel outside level L+1 or with depth zero is left out. With the weight sum w of the rest and S the sum of weight times depth (in level-(L+1) units):
+
+- w = 0 gives 0, so the pixel stays a hole
+- otherwise d = (S * R[w]) >> (16 + F_(L+1) - F_L), saturated to the field of level L
+
+The filled values of levels 3, 2 and 1 are written back, because the next finer level is filled from them. Level 0 is not written back.
+
+Back-projection
+~~~~~~~~~~~~~~~
+
+The depth of a pixel of level L is brought to units of 1/64, z = d << (6 - F_L), which fits 20 bits unsigned. The ray tables hold 16-bit signed factors with 14 fraction bits (Q2.14). Column x of level L uses column entry CB[L] + x and row y uses row entry RB[L] + y, with CB = (0, 224, 336, 392, 420) and RB = (0, 172, 258, 301, 323). Entry e lies in word e >> 1 of its table, in bits 15:0 for even e and 31:16 for odd e. The tables are computed by the host from the camera intrinsics of each level.
+
+- vx = (z * ray_col) >> 14, saturated to 20 bits signed
+- vy = (z * ray_row) >> 14, saturated to 20 bits signed
+- vz = z
+
+A hole (z = 0) gives the vertex (0, 0, 0).
+
+Normal
+~~~~~~
+
+The normal of pixel (x, y) uses its vertex v, the left vertex l of (x-1, y) and the upper vertex u of (x, y-1) of the same level. It is valid when x > 0, y > 0, the three depths are nonzero and the cross product below is not zero. An invalid normal is (0, 0, 0).
+
+#. Differences a = v - l and b = v - u, each component 21 bits signed.
+#. Block scaling: m1 is the bitwise OR over the six components c of (c < 0 ? ~c : c). With k1 = max(0, bitlength(m1) - 15), a' = a >> k1 and b' = b >> k1, which fit 16 bits signed.
+#. Cross product n = b' x a': n_x = b'_y a'_z - b'_z a'_y, n_y = b'_z a'_x - b'_x a'_z, n_z = b'_x a'_y - b'_y a'_x, each 32 bits signed. A surface that faces the camera gets a negative n_z.
+#. Block scaling: m2 is the OR over the three components as in step 2, k2 = max(0, bitlength(m2) - 15) and n' = n >> k2. If n' is (0, 0, 0) the normal is invalid.
+#. q = n'_x^2 + n'_y^2 + n'_z^2, 32 bits unsigned, q >= 1.
+#. Range reduction: s = floor((31 - msb(q)) / 2), where msb is the index of the highest set bit, and a = q << 2s, so bit 31 or bit 30 of a is set and a / 2^30 lies in [1, 4). s lies in 0 to 15.
+#. Seed: y = SEED[a >> 27], a 16-bit value with 15 fraction bits (table below).
+#. ``NEWTON_STEPS`` times, with h = a >> 16: t1 = (y * y) >> 15, t2 = (h * t1) >> 14, t3 = 98304 - t2, y = (y * t3) >> 16.
+#. Scaling: N_i = (n'_i * y) >> (18 - s) for i = x, y, z. 1.0 is 4096.
+
+Over every q and every step count from 1 to 3, t3 stays positive, y stays at or below 32,767 and \|N_i\| at or below 4,097, so no step needs a clamp and N fits 14 bits signed.
+
+The seed is SEED[i] = round(32768 / sqrt((i + 0.5) / 8)) for i = 8 to 31:
+
+====  =====  ====  =====  ====  =====  ====  =====
+i     SEED   i     SEED   i     SEED   i     SEED
+====  =====  ====  =====  ====  =====  ====  =====
+8     31790  14    24339  20    20470  26    18004
+9     30070  15    23541  21    19988  27    17674
+10    28602  16    22817  22    19539  28    17361
+11    27330  17    22155  23    19119  29    17064
+12    26214  18    21548  24    18725  30    16782
+13    25225  19    20988  25    18354  31    16514
+====  =====  ====  =====  ====  =====  ====  =====
+
+Each Newton step costs three multipliers (16x16, 16x16 and 16x17). ``NEWTON_STEPS`` is a parameter of ``dcu_normal`` with a range of 1 to 3. It was set after the first synthesis, as recorded in the run records, and the testbench never overrides it.
+
+Output word
+~~~~~~~~~~~
+
+Every pixel of every level leaves as one 112-bit word on ``map_data``:
+
+========  =========  ================================================================
+Bits      Field      Content
+========  =========  ================================================================
+19:0      vx         vertex x, signed, 1/64 unit
+39:20     vy         vertex y, signed, 1/64 unit
+59:40     vz         vertex z, unsigned, 1/64 unit
+73:60     nx         normal x, signed, 1.0 = 4096
+87:74     ny         normal y, signed
+101:88    nz         normal z, signed
+104:102   level      0 to 4
+105       measured   depth at this level was nonzero before the pull
+106       filled     depth was zero before the pull and is nonzero after it
+107       normal     normal valid
+108       first      first word of the level
+109       last       last word of the level
+110       frame end  last word of the frame (last word of level 0)
+111       row start  first word of a row (x = 0)
+========  =========  ================================================================
+
+Words leave level by level in the order 4, 3, 2, 1, 0, and within a level in row-major order. The position of a word is given by the schedule, so no coordinate is sent.
+
+Memories and banking
+--------------------
+
+Every macro is single-port and sits behind a ``dcu_sram_*`` wrapper and a ``dcu_bist_collar``. A request presented to a collar in cycle t is registered at the channel mouth, reaches the macro at the next edge, and its read data is registered in the collar in the cycle it returns, so read data is available to the requester in cycle t+3. Every bank serves at most one request per cycle. The banking below keeps every pass free of conflicts by construction, and every requester mux asserts that no two requesters select one bank in one cycle.
+
+=================  =====  ===================  ==========================================================
+Group              Count  Master               Layout
+=================  =====  ===================  ==========================================================
+``l0_bank[0..6]``  7      fakeram7_2048x39     level 0, 3 pixels a word, bank = y mod 7, address = (y div 7) * 75 + x div 3
+``l1_bank[0..2]``  3      fakeram7_2048x39     level 1, 2 pixels a word, bank = y mod 3, address = (y div 3) * 56 + x div 2
+``lc_bank[0..3]``  4      fakeram_256x64       levels 2 to 4, 4 pixels a word (below)
+``line_buf[0..1]`` 2      fakeram7_128x64      raw rows, 25 bits a pixel (amplitude over depth), 2 pixels a word, address = x div 2
+``ray_col``        1      fakeram7_256x32      434 column factors, 2 a word
+``ray_row``        1      fakeram7_256x32      334 row factors, 2 a word
+``prev_row``       1      fakeram_256x128      vertices of the previous row of the level being sent, 2 a word, address = x div 2
+=================  =====  ===================  ==========================================================
+
+Pixel k of a word occupies bits (k+1)B-1 to kB for a field of B bits, so the leftmost pixel is in the low bits. Level 2 row y is in ``lc_bank[y mod 3]`` at address (y div 3) * 14 + x div 4. Level 3 is in ``lc_bank[3]`` at y * 7 + x div 4. Level 4 is in ``lc_bank[2]`` at 208 + y * 4 + x div 4, above the level-2 rows of that bank, which end at address 195. A ``prev_row`` entry is the vertex (vx, vy, vz) in bits 59:0 of its 64-bit half.
+
+Worst bank load per pass at full size, in accesses per cycle:
+
+===========================  ==========================================  ===============================================
+Pass                         Accesses                                    Worst bank
+===========================  ==========================================  ===============================================
+capture                      filter reads both line buffers and          the rewritten line buffer 1.0,
+                             rewrites the oldest row, writes level 0     level-0 banks 0.67
+                             row y-1, push reads level-0 rows 2j and
+                             2j+1 and writes level-1 row j
+push 1 to 2                  level-1 rows 2k and 2k+1, level-2 row k     ``l1_bank`` 1.0
+push 2 to 3                  level-2 rows 2k and 2k+1, level-3 row k     ``lc_bank[0..2]`` 0.5
+push 3 to 4                  both level-3 rows from ``lc_bank[3]``       ``lc_bank[3]`` 1.0 (idle cycle at some widths)
+pull of level L              level-L row, two rows of level L+1,         ``l1_bank`` 1.0 during the pull of level 1
+                             write-back of level L (L = 1 to 3)
+every output pass            ``ray_col`` once per 2 pixels, ``prev_row``  ``prev_row`` 1.0
+                             read and rewritten once per 2 pixels
+===========================  ==========================================  ===============================================
+
+Three cases need care:
+
+- The line buffer that holds the oldest row and ``prev_row`` are read and rewritten once per pixel pair. A row of odd width would need one access more than it has cycles, and the next row reads the same macro in its first cycle. The unpaired last entry of an odd-width row therefore stays in a register, in the filter and in the normal unit.
+- The push from level 3 to level 4 reads both level-3 rows from ``lc_bank[3]``, which takes 2 * ceil(W_3 / 4) reads for W_4 pixels. Where W_3 mod 4 is 1 or 2 (W = 176 gives 12 reads for 11 pixels), each level-4 row takes one cycle more than it has pixels.
+- The pull writes level L back into the bank it reads level L from. Because rows follow each other without idle cycles, a write-back at a fixed delay after the read meets a read of the next row at some widths (W = 176 for level 3 at a delay of 7, for example). Write-backs therefore go through a queue of two words per bank that writes in the first cycle in which that bank has no read, and the queue is empty before the next pass starts.
+
+Frame schedule
+--------------
+
+Capture
+~~~~~~~
+
+A frame starts with a pixel that carries ``pix_sof``, and its W x H pixels arrive in row-major order on the valid-only stream. The filter works one row behind the input, and the push from level 0 to level 1 runs during capture, one level-1 row as soon as both of its level-0 rows are written, at one level-1 pixel per cycle. Capture ends with the last pixel of the frame.
+
+After the last pixel
+~~~~~~~~~~~~~~~~~~~~
+
+Let c0 be the edge at which the last pixel is sampled at the pins. Every later pass moves one pixel per cycle. A pass starts a fixed number of cycles after the previous one ends, which covers the pipeline and the write-back queue. The pass start cycles are:
+
+- T_P2 = c0 + W + W_1 + 48 (flush of the last filter row and of the last level-1 row)
+- T_P3 = T_P2 + W_2 * H_2 + 16
+- T_P4 = T_P3 + W_3 * H_3 + 16
+- T_O4 = T_P4 + H_4 * R_4 + 16, with R_4 = max(W_4, 2 * ceil(W_3 / 4))
+- T_U3 = T_O4 + W_4 * H_4 + 16
+- T_U2 = T_U3 + W_3 * H_3 + 16
+- T_U1 = T_U2 + W_2 * H_2 + 16
+- T_U0 = T_U1 + W_1 * H_1 + 16
+
+Passes P2, P3 and P4 are the pushes into levels 2, 3 and 4. O4 sends level 4 as it is, and U3 to U0 fill and send levels 3 to 0. The word of pixel i (row-major) of output pass T leaves with ``map_valid`` high in cycle T + i + L_OUT, where cycle n is the one that follows edge n:
+
+- L_OUT = L_P + L_B + L_N + 1 = 33 + 7 * ``NEWTON_STEPS``
+- L_P = 8, from a pass's start to its depth at the back-projection
+- L_B = 4, the back-projection
+- L_N = 20 + 7 * ``NEWTON_STEPS``, the normal unit
+
+``map_valid`` is low in every other cycle. The schedule depends only on W, H and ``NEWTON_STEPS``.
+
+Bounds
+~~~~~~
+
+At 224x172 with two Newton steps (L_OUT = 47):
+
+===================================  ===========  ==========
+Interval                             cycles       bound
+===================================  ===========  ==========
+last pixel to last level-4 word      3,810        14,000
+last pixel to last word              55,058       66,000
+first pixel to last word             93,585       105,000
+MBIST, ``bist_start`` to done        about 20,500 25,000
+===================================  ===========  ==========
+
+The first row is T_O4 - c0 + 153 + L_OUT, the second T_U0 - c0 + 38,527 + L_OUT, and the third adds the 38,527 cycles from the first pixel to the last at one pixel per cycle. At three Newton steps each figure grows by 7 cycles.
+
+Frame acceptance
+~~~~~~~~~~~~~~~~
+
+- The unit is idle, in capture, or busy from the cycle after a frame's last pixel until its last word has left.
+- A ``pix_sof`` in idle starts a frame. Frame size and thresholds are sampled at that edge, so a write during a frame affects the next one.
+- A ``pix_sof`` in capture abandons the frame being captured, counts it as truncated and starts the new one. Nothing of the abandoned frame has left the block, so a camera that sends fewer pixels than programmed can never stop the unit.
+- A ``pix_sof`` while busy is dropped whole and counted.
+- Pixels without ``pix_sof`` outside a frame are ignored.
+
+The table-update bit, ray-table access and BIST entry add to these rules. The interface specification gives every case.
+
+Clocks, resets and modes
+------------------------
+
+==========  ========  ==========  ======================================
+Clock       Port      Period      Modes
+==========  ========  ==========  ======================================
+core        ``clk``   943 ps      func, mbist
+control     ``ctl_clk`` 5.0 ns    func, mbist, asynchronous to ``clk``
+shift       both      10 ns       shift, one tester source for both ports
+==========  ========  ==========  ======================================
+
+Uncertainty is 30 ps for setup and 10 ps for hold. Setup is signed off at SS (0.63 V, 100 C), hold at SS and FF, with 5% OCV on cells and nets and 10% on the SRAM macros, whose views are typical only.
+
+==========  =============  ===========  ==========
+Mode        ``test_mode``  ``scan_en``  ``bist_en``
+==========  =============  ===========  ==========
+func        0              0            0
+shift       1              1            0
+mbist       0              0            1
+==========  =============  ===========  ==========
+
+``rst_n`` resets the core domain and ``ctl_rst_n`` the control domain. Each is asserted asynchronously and released through a ``dcu_reset_sync`` of its own domain, which is bypassed to the pin while ``test_mode`` is high. Control and state registers take a synchronous reset from that synchronizer, and datapath registers have none. The control domain holds only the front end of the register port. Every other register, the ray tables and the status are in the core domain.
+
+The one clock crossing is the register bridge, a four-phase level handshake. The request level goes into the core and the acknowledge level comes back, each through a two-flop ``dcu_sync``. Address, write data and read data are held in registers that stay stable while their level is up, so they cross without synchronizers. The resets are the other asynchronous inputs.
+
+DFT
+---
+
+Every flop except those of the reset synchronizers is a scan flop. ASAP7's scan flop (SDFH) has only an inverted output, so chains invert. Clock gates are ``dcu_clock_gate`` around an ICG cell whose test enable is driven by ``scan_en``, so scan passes through them. The collars hold every macro's ``ce_in`` low while ``scan_en`` is high.
+
+Eight chains, whose lengths lie within 10% of each other, are stitched by location after global placement, from ``scan_in[i]`` to ``scan_out[i]``. ``scan_out`` is gated by ``scan_en`` and is low outside shift. The ``ctl_clk`` flops form one contiguous segment of a single chain. At each pass between the ``clk`` and ``ctl_clk`` trees, in either direction, a DLLx1 lockup latch clocked by the launching tree follows the last flop before the crossing. The ``ctl_clk`` tree has far less insertion delay than the ``clk`` tree, so the pass from ``ctl_clk`` to ``clk`` would otherwise miss hold in shift. No chain ends on the first stage of a synchronizer.
+
+MBIST
+-----
+
+``dcu_mbist`` runs March C- on all 19 macros at once, one operation per cycle over 2,048 addresses. The elements are up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0), up(r0), which is 10 x 2,048 = 20,480 operations. The data background is all zeros or all ones across the word. A macro of smaller depth takes part only at addresses below its depth, so it sees an exact March C- of its own. Each collar registers its read data, compares it with the expected value one cycle later and sets a sticky fail bit. BIST and functional SRAM paths carry no timing exception.
+
+Floorplan
+---------
+
+Size
+~~~~
+
+Utilization counts standard cells, taps and macros over the core area and starts at 54%. The macros take 39,510 um^2:
+
+=================  =====  ================  ==========
+Master             Count  Size (um)         Area (um^2)
+=================  =====  ================  ==========
+fakeram7_2048x39   10     20.33 x 166.6     33,870
+fakeram_256x64     4      16.72 x 42.0      2,809
+fakeram7_128x64    2      16.72 x 21.6      722
+fakeram7_256x32    2      8.36 x 42.0       702
+fakeram_256x128    1      16.72 x 84.0      1,404
+total              19                       39,507
+=================  =====  ================  ==========
+
+With about 6,500 um^2 of standard cells after scan and repair, the core is (39,510 + 6,500) / 0.54 = 85,200 um^2, or about 332 x 256 um at 1.3:1. The outline is fixed at RTL freeze from the measured cell area, and the run records give the figures.
+
+Placement
+~~~~~~~~~
+
+- The ten tall macros form one row along the north edge in five facing pairs. The left macro of each pair is mirrored (MY), so both pin edges face a 16 um channel. Halos stay at 1 um or less, so each channel keeps at least 14 um of rows and gets well taps. Neighboring pairs stand back to back, 2 um apart under a hard blockage. The seven level-0 banks take the western positions and the three level-1 banks the eastern ones. The row is about 292 um wide.
+- Below the row, a logic band about 85 um high spans the die. Data flows west to east along it: pixel input and filter at the west end with both line buffers, sequencer, push and pull in the middle with the four ``lc_bank`` macros, back-projection, normal and output at the east end with the ray tables and ``prev_row``.
+- Small macros sit under the bodies of tall macros, never under a channel mouth, so every channel opens onto the band.
+- Each collar sits in the channel beside its macro's pins. The read-data pins are in the lower 68 um of each tall macro, close to the band. Address and write data are registered at the channel mouth and cross the channel in the next cycle.
+- ``pix_`` pins are on the west edge and ``map_`` pins on the east edge, within the band's height, on M4 and M6. ``reg_``, ``bist_``, scan, clocks and resets are on the south edge on M5 and M7, ``clk`` near the middle, ``ctl_clk`` and ``reg_`` on the western half.
+- Power uses M1 and M2 rails, M5 and M6 straps with a macro grid that meets the macros' M4 pins, and M8 and M9 straps whose block pins on M9 feed the block. Signals use M2 to M7. The static drop at the typical corner must stay within 2% per rail with the macros at 3.0 (2048x39), 2.0 (256x128), 1.2 (256x64), 0.8 (128x64) and 0.6 mW (256x32). These macro powers are estimates, since the models carry no power.
