@@ -45,7 +45,7 @@ The plan was reviewed before any design work, from the requirements and the plan
    * - R7
      - Each Newton step adds about seven pipeline cycles, so setting ``NEWTON_STEPS`` after the first synthesis moves every output word.
      - minor
-     - The schedule carries the normal unit's latency L_N = 20 + 7 * ``NEWTON_STEPS`` as a term.
+     - The schedule carries the normal unit's latency L_N = 17 + 7 * ``NEWTON_STEPS`` as a term.
      - every bench run that checks word cycles, with vectors made for the chosen value
    * - R8
      - After ``rst_n`` rises the synchronizer holds the core for two more edges, so a ``pix_sof`` there is lost.

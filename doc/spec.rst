@@ -218,6 +218,8 @@ Three cases need care:
 - The push from level 3 to level 4 reads both level-3 rows from ``lc_bank[3]``, which takes 2 * ceil(W_3 / 4) reads for W_4 pixels. Where W_3 mod 4 is 1 or 2 (W = 176 gives 12 reads for 11 pixels), each level-4 row takes one cycle more than it has pixels.
 - The pull writes level L back into the bank it reads level L from. Because rows follow each other without idle cycles, a write-back at a fixed delay after the read meets a read of the next row at some widths (W = 176 for level 3 at a delay of 7, for example). Write-backs therefore go through a queue of two words per bank that writes in the first cycle in which that bank has no read, and the queue is empty before the next pass starts.
 
+Two narrow cases need more. Where a coarse row fits in one word, the pull keeps its words across fine rows instead of reading them again, because at W = 8 the pull into level 3 would otherwise need two ``lc_bank[2]`` reads in one cycle. Where level 3 is one pixel wide (W <= 8), the pull into level 3 reads ``lc_bank[3]`` in every cycle and its queue never drains. The push into level 3 then also writes each level-3 word to a spare copy in ``l1_bank[0]`` from address 2016 up, which that pass never uses otherwise, and the pull reads level 3 from that copy. The filled level 3 is still written to ``lc_bank[3]``.
+
 Frame schedule
 --------------
 
@@ -244,8 +246,8 @@ Passes P2, P3 and P4 are the pushes into levels 2, 3 and 4. O4 sends level 4 as 
 
 - L_OUT = L_P + L_B + L_N + 1 = 33 + 7 * ``NEWTON_STEPS``
 - L_P = 8, from a pass's start to its depth at the back-projection
-- L_B = 4, the back-projection
-- L_N = 20 + 7 * ``NEWTON_STEPS``, the normal unit
+- L_B = 7, the back-projection (a ray-table read of 3 cycles and a 20x16 multiply in 3 stages)
+- L_N = 17 + 7 * ``NEWTON_STEPS``, the normal unit
 
 ``map_valid`` is low in every other cycle. The schedule depends only on W, H and ``NEWTON_STEPS``.
 

@@ -33,6 +33,7 @@ class Case:
     far_patch: bool = False         # holes in a patch at the largest depth
     sparse_patch: bool = False      # largest depth where x & y == 0 in one 16x16 block
     far_window: bool = False        # 64x64 window at the largest depth around a 24x16 hole
+    multipath_off: bool = False     # mp_near above 8, so no pixel may be flagged as multipath
     purpose: str = ""
 
 
@@ -57,6 +58,9 @@ CASES = (
     Case("odd", 221, 17, frames=2, seed=221, filter_register=0x00631020, amplitude_register=0x048,
          far_patch=True, sparse_patch=True,
          purpose="odd width and height"),
+    Case("filters_off", 40, 24, frames=2, seed=40, filter_register=0x00990010, amplitude_register=0x800,
+         far_patch=True, sparse_patch=True, multipath_off=True,
+         purpose="fly_support and mp_near above 8, thr_rel 0"),
 )
 
 
@@ -400,7 +404,11 @@ def write_case(case, folder, newton_steps):
         summary["normals"] += sum(word.normal_valid for word in result.words)
     summary.update({f"saturated {step}": count for step, count in dcu_model.saturations.items()})
 
-    if summary["flying"] == 0 or summary["multipath"] == 0:
+    if case.multipath_off:
+        if summary["flying"] == 0 or summary["multipath"] != 0:
+            raise SystemExit(f"case {case.name}: the filter flags {summary['flying']} flying and "
+                             f"{summary['multipath']} multipath pixels, only flying may be flagged")
+    elif summary["flying"] == 0 or summary["multipath"] == 0:
         raise SystemExit(f"case {case.name}: the filter flags {summary['flying']} flying and "
                          f"{summary['multipath']} multipath pixels, both must be flagged")
     return summary
@@ -464,10 +472,17 @@ def generate(folder, newton_steps, verbose=True):
 
 
 def folder_files(folder):
+    """The README and every file of a case folder (one that holds params.hex).
+
+    Other folders of tests/cases hold hand-written inputs of other checks."""
     files = set()
     for root, _, names in os.walk(folder):
+        if root != folder and "params.hex" not in names:
+            continue
         for name in names:
-            files.add(os.path.relpath(os.path.join(root, name), folder))
+            relative = os.path.relpath(os.path.join(root, name), folder)
+            if root != folder or name == "README":
+                files.add(relative)
     return files
 
 

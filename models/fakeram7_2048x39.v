@@ -1,0 +1,51 @@
+// Simulation model of the 2048x39 macro fakeram7_2048x39, with a read fault hook.
+module fakeram7_2048x39
+  import dcu_fault_pkg::*;
+(
+  output reg [38:0]   rd_out,
+  input      [10:0]   addr_in,
+  input               we_in,
+  input      [38:0]   wd_in,
+  input               clk,
+  input               ce_in
+);
+
+  reg [38:0] mem [0:2047];
+
+  // FAULT HOOK
+  // The match is redone only when fault_instance changes, to keep string
+  // compares out of every cycle.
+  string path;
+  string watched;
+  bit    faulty;
+  reg [38:0] stuck;
+
+  initial begin
+    path = $sformatf("%m");
+    watched = "";
+    faulty = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (fault_instance != watched) begin
+      watched = fault_instance;
+      faulty = fault_hits(path);
+    end
+    stuck = '0;
+    if (faulty && fault_bit >= 0 && fault_bit < 39) begin
+      stuck[fault_bit] = 1'b1;
+    end
+
+    // ACCESS
+    // The read register keeps its value while ce_in is low, where the kit's
+    // model gives X. A write stores the new word, where the kit's model ORs it
+    // into the old one, and the read in that cycle returns the old word.
+    if (ce_in) begin
+      rd_out <= mem[addr_in] | stuck;
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,51 @@
+// Simulation model of the 256x64 macro fakeram_256x64, with a read fault hook.
+module fakeram_256x64
+  import dcu_fault_pkg::*;
+(
+  output reg [63:0]   rd_out,
+  input      [7:0]    addr_in,
+  input               we_in,
+  input      [63:0]   wd_in,
+  input               clk,
+  input               ce_in
+);
+
+  reg [63:0] mem [0:255];
+
+  // FAULT HOOK
+  // The match is redone only when fault_instance changes, to keep string
+  // compares out of every cycle.
+  string path;
+  string watched;
+  bit    faulty;
+  reg [63:0] stuck;
+
+  initial begin
+    path = $sformatf("%m");
+    watched = "";
+    faulty = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (fault_instance != watched) begin
+      watched = fault_instance;
+      faulty = fault_hits(path);
+    end
+    stuck = '0;
+    if (faulty && fault_bit >= 0 && fault_bit < 64) begin
+      stuck[fault_bit] = 1'b1;
+    end
+
+    // ACCESS
+    // The read register keeps its value while ce_in is low, where the kit's
+    // model gives X. A write stores the new word, where the kit's model ORs it
+    // into the old one, and the read in that cycle returns the old word.
+    if (ce_in) begin
+      rd_out <= mem[addr_in] | stuck;
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+    end
+  end
+
+endmodule
