@@ -147,7 +147,7 @@ i     SEED   i     SEED   i     SEED   i     SEED
 13    25225  19    20988  25    18354  31    16514
 ====  =====  ====  =====  ====  =====  ====  =====
 
-Each Newton step costs three multipliers (16x16, 16x16 and 16x17). ``NEWTON_STEPS`` is a parameter of ``dcu_normal`` with a range of 1 to 3. It was set after the first synthesis, as recorded in the run records, and the testbench never overrides it.
+Each Newton step costs three multipliers (16x16, 16x16 and 16x17). ``NEWTON_STEPS`` is a parameter of ``dcu_normal`` with a range of 1 to 3, set once in the top. The first synthesis at two steps gave 77,497 cells, far above the 48,000 planned, so one step was chosen, the value nearest the plan. The run records give both counts. The testbench never overrides it. With one step the normal is within 6 units of 4,096 (0.15%) of its exact value over 20,000 random cross products, against 1.2 units with two steps (model, reciprocal square root).
 
 Output word
 ~~~~~~~~~~~
@@ -254,18 +254,18 @@ Passes P2, P3 and P4 are the pushes into levels 2, 3 and 4. O4 sends level 4 as 
 Bounds
 ~~~~~~
 
-At 224x172 with two Newton steps (L_OUT = 47):
+At 224x172 with one Newton step (L_OUT = 40), the value chosen after the first synthesis:
 
 ===================================  ===========  ==========
 Interval                             cycles       bound
 ===================================  ===========  ==========
-last pixel to last level-4 word      3,810        14,000
-last pixel to last word              55,058       66,000
-first pixel to last word             93,585       105,000
+last pixel to last level-4 word      3,803        14,000
+last pixel to last word              55,051       66,000
+first pixel to last word             93,578       105,000
 MBIST, ``bist_start`` to done        about 20,500 25,000
 ===================================  ===========  ==========
 
-The first row is T_O4 - c0 + 153 + L_OUT, the second T_U0 - c0 + 38,527 + L_OUT, and the third adds the 38,527 cycles from the first pixel to the last at one pixel per cycle. At three Newton steps each figure grows by 7 cycles.
+The first row is T_O4 - c0 + 153 + L_OUT, the second T_U0 - c0 + 38,527 + L_OUT, and the third adds the 38,527 cycles from the first pixel to the last at one pixel per cycle. Each further Newton step adds 7 cycles to each figure.
 
 Frame acceptance
 ~~~~~~~~~~~~~~~~

@@ -5,7 +5,7 @@ import dataclasses
 import os
 import sys
 
-NEWTON_STEPS = 2
+NEWTON_STEPS = 1
 
 # FRAME AND LEVELS
 LEVELS = 5

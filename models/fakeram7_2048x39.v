@@ -1,6 +1,5 @@
 // Simulation model of the 2048x39 macro fakeram7_2048x39, with a read fault hook.
 module fakeram7_2048x39
-  import dcu_fault_pkg::*;
 (
   output reg [38:0]   rd_out,
   input      [10:0]   addr_in,
@@ -27,13 +26,13 @@ module fakeram7_2048x39
   end
 
   always @(posedge clk) begin
-    if (fault_instance != watched) begin
-      watched = fault_instance;
-      faulty = fault_hits(path);
+    if (dcu_fault_pkg::fault_instance != watched) begin
+      watched = dcu_fault_pkg::fault_instance;
+      faulty = dcu_fault_pkg::fault_hits(path);
     end
     stuck = '0;
-    if (faulty && fault_bit >= 0 && fault_bit < 39) begin
-      stuck[fault_bit] = 1'b1;
+    if (faulty && dcu_fault_pkg::fault_bit >= 0 && dcu_fault_pkg::fault_bit < 39) begin
+      stuck[dcu_fault_pkg::fault_bit] = 1'b1;
     end
 
     // ACCESS

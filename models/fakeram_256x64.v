@@ -1,6 +1,5 @@
 // Simulation model of the 256x64 macro fakeram_256x64, with a read fault hook.
 module fakeram_256x64
-  import dcu_fault_pkg::*;
 (
   output reg [63:0]   rd_out,
   input      [7:0]    addr_in,
@@ -27,13 +26,13 @@ module fakeram_256x64
   end
 
   always @(posedge clk) begin
-    if (fault_instance != watched) begin
-      watched = fault_instance;
-      faulty = fault_hits(path);
+    if (dcu_fault_pkg::fault_instance != watched) begin
+      watched = dcu_fault_pkg::fault_instance;
+      faulty = dcu_fault_pkg::fault_hits(path);
     end
     stuck = '0;
-    if (faulty && fault_bit >= 0 && fault_bit < 64) begin
-      stuck[fault_bit] = 1'b1;
+    if (faulty && dcu_fault_pkg::fault_bit >= 0 && dcu_fault_pkg::fault_bit < 64) begin
+      stuck[dcu_fault_pkg::fault_bit] = 1'b1;
     end
 
     // ACCESS

@@ -345,9 +345,15 @@ module dcu_filter (
   logic [38:0] packed_word;
   logic        word_done;
 
+  // Fixed slices rather than a variable part-select, because Yosys writes
+  // that select as a negative-offset shift, which Verilator reads wrongly.
   always_comb begin
     packed_word = packing;
-    packed_word[13*slot +: 13] = s8_depth;
+    case (slot)
+      2'd0: packed_word[12:0] = s8_depth;
+      2'd1: packed_word[25:13] = s8_depth;
+      default: packed_word[38:26] = s8_depth;
+    endcase
   end
 
   assign word_done = (slot == 2'd2) | s8_row_end;

@@ -637,12 +637,22 @@ module dcu_pull (
   logic [63:0] packing;
   logic [63:0] packed_word;
 
+  // Fixed slices rather than a variable part-select, because Yosys writes
+  // that select as a negative-offset shift, which Verilator reads wrongly.
   always_comb begin
     packed_word = packing;
     if (m3_level == 3'd1) begin
-      packed_word[19*slot[0] +: 19] = result;
+      case (slot[0])
+        1'b0: packed_word[18:0] = result;
+        1'b1: packed_word[37:19] = result;
+      endcase
     end else begin
-      packed_word[16*slot +: 16] = result[15:0];
+      case (slot)
+        2'd0: packed_word[15:0] = result[15:0];
+        2'd1: packed_word[31:16] = result[15:0];
+        2'd2: packed_word[47:32] = result[15:0];
+        2'd3: packed_word[63:48] = result[15:0];
+      endcase
     end
   end
 

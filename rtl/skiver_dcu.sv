@@ -33,7 +33,7 @@ module skiver_dcu (
 
   // The output schedule depends on the normal unit's latency, so the sequencer
   // and dcu_normal take NEWTON_STEPS from this one value.
-  localparam int NEWTON_STEPS = 2;
+  localparam int NEWTON_STEPS = 1;
 
   // RESETS
   logic                  core_rst;

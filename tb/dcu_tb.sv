@@ -92,6 +92,9 @@ module dcu_tb;
   localparam real DriveDelay = 0.05;     // inputs change this long after the sampling edge
   localparam real ControlHalf = 2.5;
   localparam int MbistLimit = 30000;
+  localparam int PlainStyle = 0;         // synthetic frame styles
+  localparam int RimStyle = 1;
+  localparam int SparseStyle = 2;
 
   // RUN STATE
   string  test_name;
@@ -125,6 +128,8 @@ module dcu_tb;
   dcu_case      exp_case;
   logic [111:0] exp_word [0:MaxWords-1];
   logic [31:0]  exp_offset [0:MaxWords-1];
+  logic [111:0] exp_mask [0:MaxWords-1];
+  bit           exp_partial;               // compare exp_word under exp_mask only
   bit           exp_active;
   int           exp_index;
   int           exp_words;
@@ -268,10 +273,14 @@ module dcu_tb;
           exp_errors++;
           fail($sformatf("%s %s: map_valid low in its cycle c0+%0d", exp_label, exp_case.where(exp_index),
                          exp_offset[exp_index]));
-        end else if (map_data !== exp_word[exp_index]) begin
+        end else if (!exp_partial && map_data !== exp_word[exp_index]) begin
           exp_errors++;
           fail($sformatf("%s %s at c0+%0d:%s", exp_label, exp_case.where(exp_index), exp_offset[exp_index],
                          word_diff(map_data, exp_word[exp_index])));
+        end else if (exp_partial && (map_data & exp_mask[exp_index]) !== exp_word[exp_index]) begin
+          exp_errors++;
+          fail($sformatf("%s %s at c0+%0d:%s", exp_label, exp_case.where(exp_index), exp_offset[exp_index],
+                         word_diff(map_data & exp_mask[exp_index], exp_word[exp_index])));
         end
         if (exp_index == exp_case.level_first[3] - 1) begin
           exp_coarse_cycle = cycle;
@@ -452,7 +461,7 @@ module dcu_tb;
       end
     endtask
 
-    // Transfers back to back, with reg_req kept high from one to the next.
+    // back-to-back transfers, reg_req held
     static task reg_chain(int count);
       int index;
       int idle_cycles;
@@ -516,8 +525,8 @@ module dcu_tb;
       load_tables(c);
     endtask
 
-    // Flying and multipath counts of the frame in in_pixel, from the filter rules.
-    static function void count_filter(dcu_case c, output int flying, output int multipath);
+    // flying (bit 1) and multipath (bit 0) verdict of pixel (x, y) of in_pixel
+    static function logic [1:0] filter_verdict(dcu_case c, int x, int y);
       int thr_abs;
       int thr_rel;
       int fly_support;
@@ -535,49 +544,59 @@ module dcu_tb;
       fly_support = int'(c.filter[19:16]);
       mp_near = int'(c.filter[23:20]);
       mp_amp = int'(c.amplitude[11:0]);
+      center = int'(in_pixel[y * c.width + x][12:0]);
+      amp = int'(in_pixel[y * c.width + x][24:13]);
+      if (center == 0) begin
+        return 2'b00;
+      end
+      threshold = thr_abs + ((center * thr_rel) >> 8);
+      support = 0;
+      closer = 0;
+      farther = 0;
+      for (int dy = -1; dy <= 1; dy++) begin
+        for (int dx = -1; dx <= 1; dx++) begin
+          if ((dx == 0 && dy == 0) || x + dx < 0 || x + dx >= c.width || y + dy < 0 || y + dy >= c.height) begin
+            continue;
+          end
+          neighbor = int'(in_pixel[(y + dy) * c.width + x + dx][12:0]);
+          if (neighbor == 0) begin
+            continue;
+          end
+          if (neighbor - center <= threshold && center - neighbor <= threshold) begin
+            support++;
+          end
+          if (center - neighbor > threshold) begin
+            closer++;
+          end
+          if (neighbor - center > threshold) begin
+            farther++;
+          end
+        end
+      end
+      if (support < fly_support && closer >= 1 && farther >= 1) begin
+        return 2'b10;
+      end
+      if (closer >= mp_near && amp < mp_amp) begin
+        return 2'b01;
+      end
+      return 2'b00;
+    endfunction
+
+    // filter counts of the frame in in_pixel
+    static function void count_filter(dcu_case c, output int flying, output int multipath);
+      logic [1:0] verdict;
       flying = 0;
       multipath = 0;
       for (int y = 0; y < c.height; y++) begin
         for (int x = 0; x < c.width; x++) begin
-          center = int'(in_pixel[y * c.width + x][12:0]);
-          amp = int'(in_pixel[y * c.width + x][24:13]);
-          if (center == 0) begin
-            continue;
-          end
-          threshold = thr_abs + ((center * thr_rel) >> 8);
-          support = 0;
-          closer = 0;
-          farther = 0;
-          for (int dy = -1; dy <= 1; dy++) begin
-            for (int dx = -1; dx <= 1; dx++) begin
-              if ((dx == 0 && dy == 0) || x + dx < 0 || x + dx >= c.width || y + dy < 0 || y + dy >= c.height) begin
-                continue;
-              end
-              neighbor = int'(in_pixel[(y + dy) * c.width + x + dx][12:0]);
-              if (neighbor == 0) begin
-                continue;
-              end
-              if (neighbor - center <= threshold && center - neighbor <= threshold) begin
-                support++;
-              end
-              if (center - neighbor > threshold) begin
-                closer++;
-              end
-              if (neighbor - center > threshold) begin
-                farther++;
-              end
-            end
-          end
-          if (support < fly_support && closer >= 1 && farther >= 1) begin
-            flying++;
-          end else if (closer >= mp_near && amp < mp_amp) begin
-            multipath++;
-          end
+          verdict = filter_verdict(c, x, y);
+          flying += int'(verdict[1]);
+          multipath += int'(verdict[0]);
         end
       end
     endfunction
 
-    // Compares a frame's vectors with the order, fields and schedule of the specification.
+    // vectors against the specified order, fields and schedule
     static function void check_vectors(dcu_case c, int frame);
       string key;
       int bad;
@@ -701,8 +720,109 @@ module dcu_tb;
       exp_label = $sformatf("%s/%0d", c.name, frame);
       exp_errors = 0;
       exp_coarse_cycle = 0;
+      exp_partial = 1'b0;
       exp_active = 1'b1;
     endfunction
+
+    // SYNTHETIC FRAMES
+    // Depth ramps with steps, spikes and holes, and random amplitudes, from a
+    // fixed generator so that a run repeats under any seed.
+    static function void make_frame(dcu_case c, int seed, int base, int style);
+      int unsigned state;
+      int depth;
+      state = 32'(seed);
+      for (int y = 0; y < c.height; y++) begin
+        for (int x = 0; x < c.width; x++) begin
+          state = state * 32'd1103515245 + 32'd12345;
+          depth = base + 9 * x + 13 * y;
+          if (x > c.width / 2 && y > c.height / 3) begin
+            depth += 900;
+          end
+          if (style == RimStyle && x == c.width - 1) begin
+            depth += 600;
+          end
+          if (style == SparseStyle && state[29:28] != 2'd0) begin
+            depth = 0;
+          end
+          case (state[30:28])
+            3'd0: depth += 250 + int'(state[7:0]);
+            3'd1: depth -= 250 + int'(state[7:0]);
+            3'd2: depth = (state[27:26] == 2'd0) ? 0 : depth;
+            default: depth += int'(state[3:0]) - 8;
+          endcase
+          state = state * 32'd1103515245 + 32'd12345;
+          in_pixel[y * c.width + x] = {state[27:16], 13'(depth)};
+        end
+      end
+      in_count = c.width * c.height;
+    endfunction
+
+    static function logic [19:0] vertex_coordinate(longint z, longint factor);
+      longint value;
+      value = (z * factor) >>> 14;
+      if (value > 524287) begin
+        return 20'h7FFFF;
+      end
+      if (value < -524288) begin
+        return 20'h80000;
+      end
+      return 20'(value);
+    endfunction
+
+    // Level and flags of every word, and at level 0 the measured flag and,
+    // for a measured pixel, its vertex.
+    static function void expect_partial(dcu_case c, longint c0, longint first_edge);
+      int pixel;
+      int x;
+      int y;
+      longint z;
+      logic [1:0] verdict;
+      if (exp_active) begin
+        fail($sformatf("frame %s ended capture while %s was still expected", c.name, exp_label));
+      end
+      for (int index = 0; index < c.words; index++) begin
+        exp_offset[index] = 32'(c.word_offset(index));
+        exp_word[index] = c.word_tag(index);
+        exp_mask[index] = TagMask;
+        if (index >= c.level_first[0]) begin
+          pixel = index - c.level_first[0];
+          x = pixel % c.width;
+          y = pixel / c.width;
+          verdict = filter_verdict(c, x, y);
+          exp_mask[index][105] = 1'b1;
+          if (in_pixel[pixel][12:0] != 13'd0 && verdict == 2'b00) begin
+            z = longint'(in_pixel[pixel][12:0]) << 6;
+            exp_word[index][105] = 1'b1;
+            exp_word[index][19:0] = vertex_coordinate(z, c.column_factor(x));
+            exp_word[index][39:20] = vertex_coordinate(z, c.row_factor(y));
+            exp_word[index][59:40] = 20'(z);
+            exp_mask[index][59:0] = '1;
+          end
+        end
+      end
+      count_filter(c, exp_flying, exp_multipath);
+      exp_case = c;
+      exp_words = c.words;
+      exp_index = 0;
+      exp_c0 = c0;
+      exp_first = first_edge;
+      exp_stop = 64'h7FFF_FFFF_FFFF_FFFF;
+      exp_label = c.name;
+      exp_errors = 0;
+      exp_coarse_cycle = 0;
+      exp_partial = 1'b1;
+      exp_active = 1'b1;
+    endfunction
+
+    static task run_synthetic(dcu_case c, int seed, int base = 1500, int style = PlainStyle);
+      configure(c);
+      make_frame(c, seed, base, style);
+      send_pixels(0, in_count, 1'b1, 10);
+      expect_partial(c, sent_last_edge, sent_first_edge);
+      $display("frame %s: %0d flying and %0d multipath pixels", c.name, exp_flying, exp_multipath);
+      wait_frame();
+      expect_counts($sformatf("after %s", c.name));
+    endtask
 
     static task play_frame(dcu_case c, int frame, int gap_percent = 0, longint start_edge = 0,
                            bit keep_line = 1'b0);
@@ -1159,6 +1279,9 @@ module dcu_tb;
 
     // REGISTER MAP
     static task test_registers();
+      dcu_case source;
+      dcu_case synthetic;
+      dcu_case filters_off;
       logic [9:0] unmapped [8];
       logic [31:0] data;
       logic [31:0] clamp_in [10];
@@ -1294,7 +1417,41 @@ module dcu_tb;
       expect_counts("after filt_b/1");
       group_end();
 
+      open_case("filters_off", filters_off);
+      group_begin("fly_support and mp_near above 8");
+      for (int frame = 0; frame < filters_off.frames; frame++) begin
+        run_frame(filters_off, frame, 5);
+        expect_counts($sformatf("after filters_off/%0d", frame));
+      end
+      group_end();
+
+      open_case("odd", source);
+      group_begin("filter rules on synthetic frames");
+      synthetic = new("synthetic_a");
+      synthetic.make(23, 16, 32'h0023_0428, 32'h0000_0800, source);
+      run_synthetic(synthetic, 7);
+      synthetic = new("synthetic_b");
+      synthetic.make(17, 12, 32'h0099_0A14, 32'h0000_0FFF, source);
+      run_synthetic(synthetic, 11);
+      synthetic = new("synthetic_c");
+      synthetic.make(30, 9, 32'h0011_1000, 32'h0000_0100, source);
+      run_synthetic(synthetic, 5);
+      synthetic = new("synthetic_d");
+      synthetic.make(20, 10, 32'h0062_0820, 32'h0000_0040, source);
+      synthetic.extreme_tables();
+      run_synthetic(synthetic, 3, 6000);
+      // last column deeper than its neighbours, so that its amplitude decides multipath
+      synthetic = new("synthetic_e");
+      synthetic.make(21, 14, 32'h0010_0014, 32'h0000_0800, source);
+      run_synthetic(synthetic, 9, 1500, RimStyle);
+      // three holes in four, so that the pull meets every weight sum
+      synthetic = new("synthetic_f");
+      synthetic.make(26, 18, 32'h0090_0020, 32'h0000_0040, source);
+      run_synthetic(synthetic, 21, 1500, SparseStyle);
+      group_end();
+
       group_begin("truncated and dropped counts");
+      configure(filt_b);
       load_input(filt_b, 0);
       send_pixels(0, 10, 1'b1);
       send_pixels(10, 10, 1'b1);
@@ -1309,7 +1466,7 @@ module dcu_tb;
       wait_frame();
       reg_expect(AddrFramesTruncated, 32'd3);
       reg_expect(AddrFramesDropped, 32'd3);
-      reg_expect(AddrFramesDone, 32'd5);
+      reg_expect(AddrFramesDone, 32'(frames_complete));
       group_end();
     endtask
 
@@ -1448,6 +1605,26 @@ module dcu_tb;
       wait_frame();
       reg_expect(AddrFramesDone, 32'd1);
       expect_counts("after the frame");
+      group_end();
+
+      group_begin("resets with test_mode high");
+      reg_write(AddrFilter, 32'h0012_3456);
+      reg_write(AddrAmplitude, 32'h0000_0321);
+      test_mode = 1'b1;
+      core_reset_pulse(2, end_edge);
+      ctl_reset_assert();
+      repeat (2) begin
+        @(posedge ctl_clk);
+      end
+      ctl_reset_release(end_edge);
+      host_cancel = 1'b0;
+      test_mode = 1'b0;
+      wait_cycles(10);
+      reg_expect(AddrFilter, ResetFilter, "after rst_n with test_mode high");
+      reg_expect(AddrAmplitude, ResetAmplitude, "after rst_n with test_mode high");
+      configure(a);
+      play_frame(a, 0);
+      wait_frame();
       group_end();
 
       group_begin("rst_n in output");
@@ -1796,7 +1973,7 @@ module dcu_tb;
       for (int macro = first; macro <= last; macro++) begin
         group_begin($sformatf("mbist fault in %s", MacroName[macro]));
         if (macro == first) begin
-          // this pass starts in the first cycle after a core reset
+          // start in the first cycle after a core reset
           core_reset_pulse(3, end_edge);
           mbist_pass(macro, end_edge);
         end else begin

@@ -25,8 +25,7 @@ package dcu_tb_pkg;
     return 1'b1;
   endfunction
 
-  // One case of the reference vectors: its parameters, ray tables and
-  // the output schedule that the specification derives from its size.
+  // A case of the reference vectors, with the output schedule of its size.
   class dcu_case;
     string name;
     string folder;
@@ -61,10 +60,6 @@ package dcu_tb_pkg;
     // Returns an empty string when the case is complete, else the missing file.
     function string load();
       string path;
-      int push2;
-      int push3;
-      int push4;
-      int row4;
 
       path = {folder, "/params.hex"};
       if (!file_exists(path)) begin
@@ -91,6 +86,37 @@ package dcu_tb_pkg;
           end
         end
       end
+      derive();
+      return "";
+    endfunction
+
+    // A frame that the bench makes itself, with the ray tables of source.
+    function void make(int frame_width, int frame_height, logic [31:0] filter_value,
+                       logic [31:0] amplitude_value, dcu_case source);
+      param = source.param;
+      width = frame_width;
+      height = frame_height;
+      filter = filter_value;
+      amplitude = amplitude_value;
+      steps = source.steps;
+      frames = 1;
+      derive();
+      words = total_words();
+    endfunction
+
+    // Ray factors at the limits of Q2.14, so that vertices saturate.
+    function void extreme_tables();
+      for (int word = 0; word < 256; word++) begin
+        param[9 + word] = 32'h8000_7FFF;
+        param[9 + 256 + word] = 32'h7FFF_8000;
+      end
+    endfunction
+
+    function void derive();
+      int push2;
+      int push3;
+      int push4;
+      int row4;
 
       // level sizes
       for (int level = 0; level < 5; level++) begin
@@ -131,7 +157,6 @@ package dcu_tb_pkg;
           row_used[(RowBase[level] + y) >> 1] = 1'b1;
         end
       end
-      return "";
     endfunction
 
     function logic [31:0] ray_col(int index);
@@ -140,6 +165,18 @@ package dcu_tb_pkg;
 
     function logic [31:0] ray_row(int index);
       return param[9 + 256 + index];
+    endfunction
+
+    function longint column_factor(int entry);
+      logic [31:0] word;
+      word = ray_col(entry >> 1);
+      return longint'($signed(entry[0] ? word[31:16] : word[15:0]));
+    endfunction
+
+    function longint row_factor(int entry);
+      logic [31:0] word;
+      word = ray_row(entry >> 1);
+      return longint'($signed(entry[0] ? word[31:16] : word[15:0]));
     endfunction
 
     function int total_words();
