@@ -21,7 +21,7 @@ The plan was reviewed before any design work, from the requirements and the plan
      - At W = 223 the rewritten line buffer needs 112 reads and 112 writes in 223 cycles, and at W = 176 ``prev_row`` falls behind by a word a level-4 row.
      - serious
      - The unpaired last pixel of an odd-width row (filter) and the unpaired last vertex (normal unit) stay in a register.
-     - bench ``test=widths`` (W = 223, 221, 176), bank assertion live
+     - bench ``test=odd`` (W = 223, 221, 13) and ``test=widths`` (W = 176), bank assertion live
    * - R3
      - A frame programmed larger than the camera sends stays in capture, and every later ``pix_sof`` is dropped until ``rst_n``.
      - serious
@@ -31,7 +31,7 @@ The plan was reviewed before any design work, from the requirements and the plan
      - ``ctl_rst_n`` just after a request: the core commits a write without acknowledge. ``rst_n`` just after the core acknowledges a read: the core serves the request again and reloads the read data while the front end captures it.
      - serious
      - The core clears its acknowledge and read data on ``rst_n`` only while its synchronized request is low. A waiting request is served after the reset. The front end raises a request only while the synchronized acknowledge is low. An unacknowledged write may have completed, so the host repeats it.
-     - bench ``test=resets``
+     - bench ``test=core_reset`` and ``test=ctl_reset``
    * - R5
      - In shift the ``clk`` tree has about 200 ps more insertion than the ``ctl_clk`` tree, so a chain passing from a ``ctl_clk`` flop to a ``clk`` flop misses hold by 100 to 150 ps.
      - serious
@@ -51,7 +51,7 @@ The plan was reviewed before any design work, from the requirements and the plan
      - After ``rst_n`` rises the synchronizer holds the core for two more edges, so a ``pix_sof`` there is lost.
      - minor
      - A reset ends at the third rising edge after its pin rises and must be held for two edges. Outputs reach their reset values at the first edge inside the reset.
-     - bench ``test=resets``, first access at the third edge
+     - bench ``test=core_reset`` and ``test=ctl_reset``, first access at the third edge
    * - R9
      - A sticky fail bit in the ``l0_bank[0]`` collar, about 207 um from its pin, leaves little of the 425 ps output budget.
      - minor
@@ -66,12 +66,12 @@ The plan was reviewed before any design work, from the requirements and the plan
      - Size 224x172 and a camera that stops mid-frame: the unit stays in capture, a ray-table access is held until idle and never completes, and the register port hangs.
      - serious
      - Ray-table accesses are held only while the tables are in use, from the cycle after a frame's last pixel to its last word. Capture does not hold them.
-     - bench ``test=tables`` (table write during a frame that never completes)
+     - bench ``test=tables`` (ray-table writes during capture are performed and apply to that frame)
    * - S2
      - A ``pix_sof`` 100 cycles after a frame's last pixel, during the flush: read as capture, it abandons a complete frame, and a source with short gaps never gets output.
      - serious
      - Capture ends at the edge that samples the frame's last pixel. From the next cycle until its last word every ``pix_sof`` is dropped and counted.
-     - bench ``test=frames`` (``pix_sof`` shortly after the last pixel)
+     - bench ``test=frames`` (``pix_sof`` in the cycle after the last pixel)
    * - S3
      - A full table load (384 writes, at least 2,304 ``ctl_clk`` cycles) is longer than the idle time between frames, so a frame is sent with half-loaded tables.
      - serious
@@ -81,11 +81,11 @@ The plan was reviewed before any design work, from the requirements and the plan
      - At W = 176 and a write-back delay of 7, the pull's write of level-3 columns 12 to 15 meets the read of the next row's first word in ``lc_bank[3]``. Other delays fail at other widths.
      - serious
      - Pull write-backs go through a two-word queue per bank that writes in a cycle with no read of that bank and is empty before the next pass.
-     - bench ``test=widths`` (W = 176, 200, 216, 224), bank assertion live
+     - bench ``test=widths`` (W = 176, 200, 216) and ``test=workload`` (W = 224), queue and bank assertions live
    * - S5
      - A ray-table write held in the core, then ``ctl_rst_n``, then a new write B: the core finishes the old write when the tables are free and acknowledges B, which was never written.
      - serious
      - The core cancels a held access, without acknowledge, when its synchronized request falls. Only an access already being performed may complete.
-     - bench ``test=tables`` (held write cancelled by ``ctl_rst_n``, then a write that must land)
+     - bench ``test=ctl_reset`` (held write cancelled by ``ctl_rst_n``, then writes that must land)
 
 The reviews also checked and found sound the macro capacities and address ranges at 224x172, the level-0 and level-1 banking at every width, the cycle budgets, the outline of about 332 x 256 um at 54%, the pin counts per edge, the SRAM read path to a collar register, the first request after ``ctl_rst_n``, and scan shift with the reset bypass and ``ce_in`` held low.

@@ -4,9 +4,9 @@ module dcu_tb;
   import dcu_tb_pkg::*;
 
   // PORTS
-  logic         clk;
+  logic         clk = 1'b0;
   logic         rst_n;
-  logic         ctl_clk;
+  logic         ctl_clk = 1'b0;
   logic         ctl_rst_n;
   logic         pix_valid;
   logic         pix_sof;
@@ -95,6 +95,7 @@ module dcu_tb;
   localparam int PlainStyle = 0;         // synthetic frame styles
   localparam int RimStyle = 1;
   localparam int SparseStyle = 2;
+  localparam int CheckerStyle = 3;
 
   // RUN STATE
   string  test_name;
@@ -105,7 +106,7 @@ module dcu_tb;
   string  first_error;
   string  group_name;
   int     group_errors;
-  bit     watch_outputs;
+  bit     watch_outputs = 1'b0;
   bit     bist_quiet;                     // bist_done and bist_fail must stay low
   bit     core_reset_low;
   longint core_reset_edge;                // first rising edge inside the core reset
@@ -215,6 +216,7 @@ module dcu_tb;
     endtask
 
     static task watchdog(longint cycles);
+      @(posedge clk);
       #(cycles * period_ns);
       fail($sformatf("watchdog expired after %0d cycles", cycles));
       finish_run();
@@ -741,15 +743,18 @@ module dcu_tb;
           if (style == RimStyle && x == c.width - 1) begin
             depth += 600;
           end
-          if (style == SparseStyle && state[29:28] != 2'd0) begin
-            depth = 0;
-          end
           case (state[30:28])
             3'd0: depth += 250 + int'(state[7:0]);
             3'd1: depth -= 250 + int'(state[7:0]);
             3'd2: depth = (state[27:26] == 2'd0) ? 0 : depth;
             default: depth += int'(state[3:0]) - 8;
           endcase
+          if (style == SparseStyle && state[25:24] != 2'd0) begin
+            depth = 0;
+          end
+          if (style == CheckerStyle && (((x / 16 + y / 16) % 2 == 1) || (x % 16 < 8 && y % 16 < 8))) begin
+            depth = 0;
+          end
           state = state * 32'd1103515245 + 32'd12345;
           in_pixel[y * c.width + x] = {state[27:16], 13'(depth)};
         end
@@ -1448,6 +1453,10 @@ module dcu_tb;
       synthetic = new("synthetic_f");
       synthetic.make(26, 18, 32'h0090_0020, 32'h0000_0040, source);
       run_synthetic(synthetic, 21, 1500, SparseStyle);
+      // level 4 a checkerboard of holes, and a hole quadrant in every valid block
+      synthetic = new("synthetic_g");
+      synthetic.make(64, 48, 32'h0090_0020, 32'h0000_0040, source);
+      run_synthetic(synthetic, 1, 1500, CheckerStyle);
       group_end();
 
       group_begin("truncated and dropped counts");
