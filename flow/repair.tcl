@@ -5,16 +5,20 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 estimate_parasitics -placement
 
+# SCAN ENABLE
+# The functional constraints hold scan_en low by case analysis, which hides its net, some 11,000
+# scan flops wide, from buffering and electrical repair. It switches in shift, so the hold is
+# lifted here and its paths are left to the shift mode, which times them at the tester's period.
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+
 # PORT BUFFERS
-# buffer_ports leaves out the inputs under case analysis, yet they switch in the test modes, so
-# those get their buffer by name.
+# buffer_ports leaves out test_mode and bist_en, which case analysis still holds, yet they switch
+# between modes, so they get their buffer by name.
 buffer_ports -inputs -outputs
-foreach port {test_mode scan_en bist_en} {
+foreach port {test_mode bist_en} {
   set net [[[block] findBTerm $port] getNet]
-  set loads [$net getITerms]
-  if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$net getName]] -buffer_name input_$port -net_name ${port}_buffered
-  }
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$net getName]] -buffer_name input_$port -net_name ${port}_buffered
 }
 
 # ELECTRICAL AND SETUP REPAIR
