@@ -4,10 +4,11 @@ export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 export TMPDIR ?= /tmp
 PYTHON ?= python3
+PYTHON_EXE ?= /opt/eda/bin/python3
 CONFIG := signoff/skiver_dcu.toml
 SIGNOFF_CORES ?= 6
 
-.PHONY: all ci model-test cases cases-check bench function early final signoff clean
+.PHONY: all ci model-test cases cases-check bench function picture early final signoff clean
 
 all: place
 
@@ -29,6 +30,11 @@ function:
 
 # LAYOUT
 include flow/flow.mk
+
+# The layout picture of runs/ from a placed database
+picture: $(PLACED_ODB)
+	PICTURE_ODB=$(PLACED_ODB) PICTURE_BOXES=build/flow/picture_boxes.txt openroad -exit -no_init flow/picture_boxes.tcl
+	$(PYTHON_EXE) flow/picture.py build/flow/picture_boxes.txt runs/placed.png
 
 early: $(PLACED_ODB)
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $(PLACED_ODB) --out build/signoff/early

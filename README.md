@@ -4,6 +4,8 @@ Skiver-DCU is the time-of-flight depth conditioning unit of the depth-SLAM chip.
 
 ![placed layout](runs/placed.png)
 
+Placed layout after global placement and scan stitching (CI run of 9701f1a): macros grey, logic blue, flip-flops orange.
+
 The design is specified in `doc/spec.rst` (function, arithmetic, memories, schedule, clocks and floorplan) and `doc/interface.rst` (ports and registers). `doc/design_review.rst` holds the review table.
 
 ## Status
@@ -12,17 +14,17 @@ The RTL, testbench, constraints and the flow through detailed placement are in p
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock | 943 ps at SS | placed WNS RUNS_WNS | RUNS_PLACE |
-| Frame, first pixel to last word | 105,000 cycles | 93,578 | bench `test=workload`, commit RUNS_COMMIT |
+| Core clock | 943 ps at SS | placed WNS -8.8 ps, TNS -11.2 ps (setup, func) | runs/placement.rst, commit 1bb07aa |
+| Frame, first pixel to last word | 105,000 cycles | 93,578 | bench `test=workload`, commit 9701f1a |
 | Last pixel to last level-4 word | 14,000 cycles | 3,803 | bench `test=workload` |
 | Last pixel to last word | 66,000 cycles | 55,051 | bench `test=workload` |
 | MBIST, `bist_start` to `bist_done` | 25,000 cycles | 20,485 | bench `test=mbist` |
 | Synthesized cells | 96,000 (1.5 x 64,000) | 71,564 (`NEWTON_STEPS` = 1) | runs/synthesis.rst |
-| Utilization at floorplan | 54% | 54.0% | RUNS_PLACE |
-| Outline, core | about 1.3:1 | 347.49 x 267.30 um | RUNS_PLACE |
-| SLVT share | at most 25% | RUNS_SLVT | RUNS_PLACE |
-| Scan chains | 8, within 10% | RUNS_CHAINS | RUNS_PLACE |
-| Mutants | 26 of 30, 14 of 20 | passed (4 survivors) | `signoff run --only mutants` |
+| Utilization | 54% at floorplan | 54.3% after global placement | `make floorplan-check`, CI run of 9701f1a |
+| Outline, core | about 1.3:1 | 347.49 x 267.30 um (1.300:1), die 351.81 x 271.62 um | the same |
+| SLVT share | at most 25% | 2.2% after repair | runs/placement.rst |
+| Scan chains | 8, within 10% | 1,407 to 1,408 flops, lockup latch at the `ctl_clk` segment | CI run of 9701f1a |
+| Mutants | 26 of 30, 14 of 20 | passed, 4 survivors | runs/mutants.rst, CI run of 9701f1a |
 | Setup and hold in every mode, IR drop, DRC, LVS | sign-off | not run | flow ends at placement |
 
 ## Tools
