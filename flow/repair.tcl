@@ -8,9 +8,11 @@ estimate_parasitics -placement
 # SCAN ENABLE
 # The functional constraints hold scan_en low by case analysis, which hides its net, some 11,000
 # scan flops wide, from buffering and electrical repair. It switches in shift, so the hold is
-# lifted here and its paths are left to the shift mode, which times them at the tester's period.
+# lifted here. Its paths and the scan outputs that it gates are left to the shift mode, which
+# times them at the tester's period.
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
+set_false_path -to [get_ports scan_out[*]]
 
 # PORT BUFFERS
 # buffer_ports leaves out test_mode and bist_en, which case analysis still holds, yet they switch
