@@ -705,11 +705,11 @@ module dcu_normal #(
   assign nrm_normal_valid = pad_ok[LATENCY];
 
   // CHECKS
-  always_ff @(posedge clk) begin
-    if (!core_rst && !bist_en) begin
-      assert (!(vtx_early_valid && (vtx_early_x != 8'd0 || vtx_early_y != 8'd0) && !early_valid[1]));
-      assert (!(pair_done && write_pending && !write_issue));
-    end
-  end
+  // Sampled on the falling edge, so that the guard sees the reset that the rising
+  // edge has just applied. At power-up the synchronizer can start out of reset.
+  assert property (@(negedge clk) disable iff (core_rst || bist_en)
+    !(vtx_early_valid && (vtx_early_x != 8'd0 || vtx_early_y != 8'd0) && !early_valid[1]));
+  assert property (@(negedge clk) disable iff (core_rst || bist_en)
+    !(pair_done && write_pending && !write_issue));
 
 endmodule

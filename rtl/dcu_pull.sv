@@ -736,12 +736,12 @@ module dcu_pull (
 
   assign wb_idle = (queue_count[0] == 2'd0) & (queue_count[1] == 2'd0) & (queue_count[2] == 2'd0);
 
-  always_ff @(posedge clk) begin
-    if (!core_rst) begin
-      for (int q = 0; q < 3; q++) begin
-        assert (!(take[q] && queue_count[q] == 2'd2 && !wb_write[q]));
-      end
-    end
+  // CHECKS
+  // Sampled on the falling edge, so that the guard sees the reset that the rising
+  // edge has just applied. At power-up the synchronizer can start out of reset.
+  for (genvar q = 0; q < 3; q++) begin : queue_check
+    assert property (@(negedge clk) disable iff (core_rst)
+      !(take[q] && queue_count[q] == 2'd2 && !wb_write[q]));
   end
 
 endmodule

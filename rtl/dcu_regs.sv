@@ -326,11 +326,10 @@ module dcu_regs (
   assign ray_row_addr = host_row ? access_addr[7:0] : bp_row_addr;
   assign ray_row_wdata = access_wdata;
 
-  always_ff @(posedge clk) begin
-    if (~core_rst) begin
-      assert (~(host_col & bp_col_ce));
-      assert (~(host_row & bp_row_ce));
-    end
-  end
+  // CHECKS
+  // Sampled on the falling edge, so that the guard sees the reset that the rising
+  // edge has just applied. At power-up the synchronizer can start out of reset.
+  assert property (@(negedge clk) disable iff (core_rst) ~(host_col & bp_col_ce));
+  assert property (@(negedge clk) disable iff (core_rst) ~(host_row & bp_row_ce));
 
 endmodule

@@ -934,16 +934,17 @@ module dcu_seq #(
   end
 
   // One request per bank and cycle.
-  always_ff @(posedge clk) begin
-    if (!core_rst) begin
-      for (int k = 0; k < BANKS; k++) begin
-        assert ({3'd0, from_a[k]} + {3'd0, from_b[k]} + {3'd0, from_c[k]} + {3'd0, from_filter[k]}
-              + {3'd0, from_push[k]} + {3'd0, from_mirror[k]} + {3'd0, from_queue[k]} <= 4'd1);
-      end
-      for (int q = 0; q < 3; q++) begin
-        assert (!wb_write[q] || bank_queue(wb_write_bank[q]) == 2'(q));
-      end
-    end
+  // Sampled on the falling edge, so that the guard sees the reset that the rising
+  // edge has just applied. At power-up the synchronizer can start out of reset.
+  for (genvar k = 0; k < BANKS; k++) begin : bank_check
+    assert property (@(negedge clk) disable iff (core_rst)
+      {3'd0, from_a[k]} + {3'd0, from_b[k]} + {3'd0, from_c[k]} + {3'd0, from_filter[k]}
+      + {3'd0, from_push[k]} + {3'd0, from_mirror[k]} + {3'd0, from_queue[k]} <= 4'd1);
+  end
+
+  for (genvar q = 0; q < 3; q++) begin : queue_check
+    assert property (@(negedge clk) disable iff (core_rst)
+      !wb_write[q] || bank_queue(wb_write_bank[q]) == 2'(q));
   end
 
   // LINE BUFFERS
@@ -961,11 +962,7 @@ module dcu_seq #(
   assign line_rdata_even = line_buf_rdata[0];
   assign line_rdata_odd = line_buf_rdata[1];
 
-  always_ff @(posedge clk) begin
-    if (!core_rst) begin
-      assert (!(line_read && line_write));
-    end
-  end
+  assert property (@(negedge clk) disable iff (core_rst) !(line_read && line_write));
 
   // READ DATA
   // Read data comes back three cycles after the request, from the bank
@@ -1022,10 +1019,6 @@ module dcu_seq #(
 
   // PASS BOUNDARIES
   // Every write-back has left its queue before the next pass starts.
-  always_ff @(posedge clk) begin
-    if (!core_rst) begin
-      assert (!(start_pass && !wb_idle));
-    end
-  end
+  assert property (@(negedge clk) disable iff (core_rst) !(start_pass && !wb_idle));
 
 endmodule
