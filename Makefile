@@ -8,7 +8,7 @@ PYTHON_EXE ?= /opt/eda/bin/python3
 CONFIG := signoff/skiver_dcu.toml
 SIGNOFF_CORES ?= 6
 
-.PHONY: all ci model-test cases cases-check bench function picture early final signoff clean
+.PHONY: all ci model-test cases cases-check bench function picture early final final-check signoff clean
 
 all: place
 
@@ -26,7 +26,7 @@ bench:
 	signoff run $(CONFIG) --only lock,design,bench
 
 function:
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants
 
 # LAYOUT
 include flow/flow.mk
@@ -39,20 +39,68 @@ picture: $(PLACED_ODB)
 early: $(PLACED_ODB)
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $(PLACED_ODB) --out build/signoff/early
 
+# NETLIST SIMULATION
+# Scan flush and four-state run on a netlist written from a database. The database is no
+# prerequisite, so these targets never start a flow stage, and they fail when it is missing.
+NETLIST_ODB ?= build/flow/6_final.odb
+DFT_BUILD := build/dft
+SCAN_CASES := $(basename $(notdir $(wildcard tests/cases/scan/*.tcl)))
+FOUR_STATE_CASES := $(basename $(notdir $(wildcard tests/cases/four_state/*.tcl)))
+
+.PHONY: scan-flush four-state scan-flush-cases four-state-cases
+
+scan-flush:
+	tb/netlist_sim.sh scan-flush $(NETLIST_ODB) $(DFT_BUILD)/scan_flush
+
+four-state:
+	tb/netlist_sim.sh four-state $(NETLIST_ODB) $(DFT_BUILD)/four_state
+
+# Each case spoils the database before the netlist is written, and the simulation must fail on
+# it by its own verdicts, not by a crash. Cases run in parallel under make -j.
+define netlist_sim_case
+	@mkdir -p $(DFT_BUILD)/cases/$(1)
+	@log=$(DFT_BUILD)/cases/$(1)/$*.log; \
+	if tb/netlist_sim.sh $(1) $(NETLIST_ODB) $(DFT_BUILD)/cases/$(1)/$* tests/cases/$(2)/$*.tcl > $$log 2>&1; then \
+	  echo "tests/cases/$(2)/$*.tcl: $(1) passed, see $$log"; exit 1; \
+	elif grep -q '^FAIL ' $(DFT_BUILD)/cases/$(1)/$*/sim.log 2>/dev/null; then \
+	  echo "tests/cases/$(2)/$*.tcl: $(1) fails as it must"; grep '^FAIL ' $(DFT_BUILD)/cases/$(1)/$*/sim.log | sed 's/^/  /'; \
+	else \
+	  echo "tests/cases/$(2)/$*.tcl: $(1) stopped before its verdicts, see $$log"; exit 1; \
+	fi
+endef
+
+scan-flush-cases: $(addprefix scan-flush-case-,$(SCAN_CASES))
+	@test -n "$(SCAN_CASES)" || { echo "no cases in tests/cases/scan"; exit 1; }
+
+four-state-cases: $(addprefix four-state-case-,$(FOUR_STATE_CASES))
+	@test -n "$(FOUR_STATE_CASES)" || { echo "no cases in tests/cases/four_state"; exit 1; }
+
+scan-flush-case-%:
+	$(call netlist_sim_case,scan-flush,scan)
+
+four-state-case-%:
+	$(call netlist_sim_case,four-state,four_state)
+
 # CONTINUOUS INTEGRATION
 # CI takes the flow through global placement and scan stitching, and judges that database.
 ci: model-test cases-check function
 	$(MAKE) floorplan-check floorplan-check-cases early PLACED_ODB=$(GLOBAL_PLACED_ODB)
+	$(MAKE) four-state four-state-cases NETLIST_ODB=$(GLOBAL_PLACED_ODB)
 
 # FULL SIGN-OFF
-# The stages after placement (clock tree, routing, fill, GDS) are not written yet, so the full
-# sign-off stops here with an error instead of judging a partial layout.
-final:
-	@echo "the flow ends at detailed placement; clock tree, routing and GDS stages are not written yet"
-	@exit 1
+# From the sources to GDS, then every check of the sign-off command and the project's own.
+final: layout
 
+final-check: $(FLOW_BUILD)/6_final.odb
+	CHECK_ODB=$(FLOW_BUILD)/6_final.odb openroad -exit -no_init -threads $(NUM_CORES) flow/check_floorplan.tcl
+
+# Every check runs, and the target fails at the end if any of them failed.
 signoff: final
-	signoff run $(CONFIG)
+	status=0; \
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) final-check || status=1; \
+	$(MAKE) scan-flush four-state NETLIST_ODB=$(FLOW_BUILD)/6_final.odb || status=1; \
+	exit $$status
 
 clean:
-	rm -rf build/flow build/signoff
+	rm -rf build/flow build/signoff build/dft

@@ -334,7 +334,21 @@ fakeram_256x128    1      16.72 x 84.0      1,404
 total              19                       39,507
 =================  =====  ================  ==========
 
-With about 6,500 um^2 of standard cells after scan and repair, the core is (39,510 + 6,500) / 0.54 = 85,200 um^2, or about 332 x 256 um at 1.3:1. The outline is fixed at RTL freeze from the measured cell area, and the run records give the figures.
+The plan assumed about 6,500 um^2 of standard cells, which gave a core of 85,200 um^2 (about 332 x 256 um). The outline is fixed at RTL freeze from the measured scan netlist instead:
+
+==============================  ======================================
+Quantity                        Value
+==============================  ======================================
+standard cells after scan       10,235 um^2
+macros                          39,508 um^2
+well taps, about 14,490         422 um^2
+total                           50,165 um^2
+core                            347.87 x 267.57 um (93,079 um^2)
+die, 2.16 um margin             352.19 x 271.89 um (95,756 um^2)
+utilization                     53.9%
+==============================  ======================================
+
+The core is sized for 54% at 1.3:1, and its width and height are then rounded to the site width (0.054 um) and the row height (0.27 um). The margin between die and core is eight rows. Taps and end caps are counted in the same pass, since the tall macro row splits every row it crosses. Clock tree, hold and timing repair then add cells inside this outline, so the final utilization is higher than 54%. The run records give it.
 
 Placement
 ~~~~~~~~~

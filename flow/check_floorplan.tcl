@@ -91,6 +91,7 @@ foreach inst [[block] getInsts] {
     set macro_area [expr {$macro_area + $area}]
     continue
   }
+  if {[regexp {^(FILLER|DECAP)} [$master getName]]} continue
   set cell_area [expr {$cell_area + $area}]
   if {![string match TAPCELL* [$master getName]]} {
     incr cells
@@ -295,6 +296,26 @@ foreach bterm [[block] getBTerms] {
 verdict pins [expr {![llength $pin_notes]}] [expr {[llength $pin_notes] ? "[llength $pin_notes] faults: [join [lrange $pin_notes 0 4] {; }]" : "pix_ west and map_ east within the band, the rest south, clk in the middle, ctl_clk and reg_ west"}]
 
 # SCAN CHAINS
+# The output port that a net reaches through buffers, or an empty string.
+proc port_reached {net} {
+  for {set depth 0} {$net ne "NULL" && $depth < 16} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set next "NULL"
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      if {![$term isOutputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        set next [[$inst findITerm Y] getNet]
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
 proc scan_step {net} {
   set found {}
   set nets [list $net]
@@ -317,7 +338,7 @@ proc scan_step {net} {
         lappend found [list flop $inst]
       } elseif {[string match DLL* $master] && $pin eq "D"} {
         lappend found [list latch $inst]
-      } elseif {[string match AND* $master] && [[[$inst findITerm Y] getNet] getBTerms] ne ""} {
+      } elseif {[string match AND* $master] && [port_reached [[$inst findITerm Y] getNet]] ne ""} {
         lappend found [list gate $inst]
       } elseif {[regexp {^(BUF|HB)} $master]} {
         lappend nets [[$inst findITerm Y] getNet]
@@ -382,9 +403,9 @@ for {set chain 0} {$chain < $target_chains} {incr chain} {
         set net [[$target findITerm Q] getNet]
       }
       gate {
-        set out [lindex [[[$target findITerm Y] getNet] getBTerms] 0]
-        if {[$out getName] ne "scan_out\[$chain\]"} {
-          lappend chain_notes "chain $chain ends on [$out getName]"
+        set out [port_reached [[$target findITerm Y] getNet]]
+        if {$out ne "scan_out\[$chain\]"} {
+          lappend chain_notes "chain $chain ends on $out"
         }
         set enable [net_source [[$target findITerm A] getNet]]
         if {$enable ne "scan_en"} {

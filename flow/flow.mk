@@ -6,13 +6,18 @@ FLOW_COMMON := flow/settings.tcl flow/procs.tcl
 FLOW_SDC := constraints/skiver_dcu_common.sdc constraints/skiver_dcu_func.sdc
 GLOBAL_PLACED_ODB := $(FLOW_BUILD)/3_2_scan_chains.odb
 PLACED_ODB ?= $(FLOW_BUILD)/3_4_place.odb
+FLOW_CLOSURE := flow/closure.tcl
 OPENROAD_STAGE = /usr/bin/time -f '$(1): %e s, %M kB' openroad -exit -no_init -threads $(NUM_CORES) -log $(FLOW_BUILD)/logs/$(1).log flow/$(2).tcl
 
-.PHONY: synth floorplan global-place place floorplan-check floorplan-check-cases FORCE_FLOW_STAMP
+.PHONY: synth floorplan global-place place clock-tree global-route route layout floorplan-check floorplan-check-cases FORCE_FLOW_STAMP
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_5_pdn.odb
 global-place: $(GLOBAL_PLACED_ODB)
 place: $(FLOW_BUILD)/3_4_place.odb
+clock-tree: $(FLOW_BUILD)/4_2_cts.odb
+global-route: $(FLOW_BUILD)/5_1_global_route.odb
+route: $(FLOW_BUILD)/5_2_route.odb
+layout: $(FLOW_BUILD)/6_final.gds
 
 # CONTENT STAMPS
 # A stamp holds the checksums of a stage's inputs and is rewritten only when they change, so a
@@ -34,7 +39,14 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
   FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(SYNTH_DONT_USE)'
 ORFS_RESULTS := $(FLOW_BUILD)/orfs/results/asap7/skiver_dcu/base
 
-$(eval $(call flow_stamp,synth,$(sort $(wildcard rtl/*.sv)) flow/config.mk flow/flow.mk $(FLOW_SDC)))
+# The synthesis command line is stamped with the sources, so that edits to later stages of this
+# file leave the netlist alone.
+$(FLOW_STAMPS)/synth_command.txt: FORCE_FLOW_STAMP
+	@mkdir -p $(@D)
+	@echo 'DONT_USE_CELLS=$(SYNTH_DONT_USE)' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(eval $(call flow_stamp,synth,$(sort $(wildcard rtl/*.sv)) flow/config.mk $(FLOW_STAMPS)/synth_command.txt $(FLOW_SDC)))
 $(FLOW_BUILD)/1_synth.v: $(FLOW_STAMPS)/synth.md5
 	$(ORFS) clean_synth
 	$(ORFS) synth
@@ -58,6 +70,21 @@ $(eval $(call flow_stage,3_1_global_place,global_place,2_5_pdn.odb,$(FLOW_SDC)))
 $(eval $(call flow_stage,3_2_scan_chains,scan_chains,3_1_global_place.odb))
 $(eval $(call flow_stage,3_3_repair,repair,3_2_scan_chains.odb,$(FLOW_SDC)))
 $(eval $(call flow_stage,3_4_place,detail_place,3_3_repair.odb,$(FLOW_SDC)))
+$(eval $(call flow_stage,4_1_tree,clock_tree,3_4_place.odb,$(FLOW_SDC) $(FLOW_CLOSURE)))
+$(eval $(call flow_stage,4_2_cts,clock_repair,4_1_tree.odb,$(FLOW_SDC) $(FLOW_CLOSURE)))
+$(eval $(call flow_stage,5_1_global_route,global_route,4_2_cts.odb,$(FLOW_SDC) $(FLOW_CLOSURE)))
+$(eval $(call flow_stage,5_2_route,detail_route,5_1_global_route.odb,$(FLOW_CLOSURE)))
+$(eval $(call flow_stage,6_final,final,5_2_route.odb,$(FLOW_CLOSURE)))
+
+# GDS
+# The flow's own stream-out merges the cell layouts into the final DEF. The fakeram macros have
+# no layout in the kit.
+GDS_CELLS := $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb
+	mkdir -p $(ORFS_RESULTS)
+	cp $(FLOW_BUILD)/6_final.def $(ORFS_RESULTS)/6_final.def
+	$(ORFS) do-gds GDS_ALLOW_EMPTY='fakeram.*' ADDITIONAL_GDS='$(GDS_CELLS)'
+	cp $(ORFS_RESULTS)/6_final.gds $@
 
 # CHECKS
 floorplan-check: $(PLACED_ODB)

@@ -1,9 +1,14 @@
 include = "signoff/skiver_dcu.limits.toml"
 design = "design.json"
 
+# A placed or routed stage can stand in for the final database while the flow is being built
+# (signoff run ... -D layout=3_4_place).
+[vars]
+layout = "6_final"
+
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
+odb = "build/flow/$layout.odb"
 gds = "build/flow/6_final.gds"
 
 # MODES

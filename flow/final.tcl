@@ -1,0 +1,14 @@
+source flow/settings.tcl
+source flow/procs.tcl
+source flow/closure.tcl
+load_stage $build_dir/5_2_route.odb 0
+
+# FILL
+filler_placement $filler_cells
+check_placement -verbose
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_stage 6_final
+write_def $build_dir/6_final.def
