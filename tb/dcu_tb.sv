@@ -29,6 +29,53 @@ module dcu_tb;
   logic [7:0]   scan_in;
   logic [7:0]   scan_out;
 
+  // INPUT DRIVE
+  // The steps set drive and raise inputs_written, and this process copies
+  // drive to the ports. Verilator does not pass a port written inside a class
+  // method through a netlist's input gates until a later clock, so a netlist
+  // would sample that input a cycle late.
+  typedef struct packed {
+    logic        rst_n;
+    logic        ctl_rst_n;
+    logic        pix_valid;
+    logic        pix_sof;
+    logic [12:0] pix_depth;
+    logic [11:0] pix_amp;
+    logic        reg_req;
+    logic        reg_we;
+    logic [9:0]  reg_addr;
+    logic [31:0] reg_wdata;
+    logic        bist_en;
+    logic        bist_start;
+    logic        scan_en;
+    logic        test_mode;
+    logic [7:0]  scan_in;
+  } inputs_t;
+
+  inputs_t drive;
+  event    inputs_written;
+
+  initial begin
+    forever begin
+      rst_n = drive.rst_n;
+      ctl_rst_n = drive.ctl_rst_n;
+      pix_valid = drive.pix_valid;
+      pix_sof = drive.pix_sof;
+      pix_depth = drive.pix_depth;
+      pix_amp = drive.pix_amp;
+      reg_req = drive.reg_req;
+      reg_we = drive.reg_we;
+      reg_addr = drive.reg_addr;
+      reg_wdata = drive.reg_wdata;
+      bist_en = drive.bist_en;
+      bist_start = drive.bist_start;
+      scan_en = drive.scan_en;
+      test_mode = drive.test_mode;
+      scan_in = drive.scan_in;
+      @(inputs_written);
+    end
+  end
+
   skiver_dcu dut (
     .clk        (clk),
     .rst_n      (rst_n),
@@ -385,18 +432,20 @@ module dcu_tb;
     endfunction
 
     static task drive_request(bit write, logic [9:0] address, logic [31:0] data);
-      reg_req = 1'b1;
-      reg_we = write;
-      reg_addr = address;
-      reg_wdata = data;
+      drive.reg_req = 1'b1;
+      drive.reg_we = write;
+      drive.reg_addr = address;
+      drive.reg_wdata = data;
+      -> inputs_written;
       host_pending++;
     endtask
 
     static task release_request();
-      reg_req = 1'b0;
-      reg_we = 1'($urandom);
-      reg_addr = 10'($urandom);
-      reg_wdata = $urandom;
+      drive.reg_req = 1'b0;
+      drive.reg_we = 1'($urandom);
+      drive.reg_addr = 10'($urandom);
+      drive.reg_wdata = $urandom;
+      -> inputs_written;
     endtask
 
     // One transfer with the request/acknowledge handshake, performed by the
@@ -632,10 +681,11 @@ module dcu_tb;
 
     // PIXEL PORT
     static task pixel_idle();
-      pix_valid = 1'b0;
-      pix_sof = 1'($urandom);
-      pix_depth = 13'($urandom);
-      pix_amp = 12'($urandom);
+      drive.pix_valid = 1'b0;
+      drive.pix_sof = 1'($urandom);
+      drive.pix_depth = 13'($urandom);
+      drive.pix_amp = 12'($urandom);
+      -> inputs_written;
     endtask
 
     static function void load_input(dcu_case c, int frame);
@@ -676,10 +726,11 @@ module dcu_tb;
             @(posedge clk);
             #(DriveDelay);
           end
-          pix_valid = 1'b1;
-          pix_sof = send_sof && i == 0;
-          pix_depth = in_pixel[send_first + i][12:0];
-          pix_amp = in_pixel[send_first + i][24:13];
+          drive.pix_valid = 1'b1;
+          drive.pix_sof = send_sof && i == 0;
+          drive.pix_depth = in_pixel[send_first + i][12:0];
+          drive.pix_amp = in_pixel[send_first + i][24:13];
+          -> inputs_written;
           if (i == 0) begin
             sent_first_edge = edge_count + 1;
           end
@@ -858,7 +909,8 @@ module dcu_tb;
     static task core_reset_assert();
       @(negedge clk);
       #(period_ns / 8.0);
-      rst_n = 1'b0;
+      drive.rst_n = 1'b0;
+      -> inputs_written;
       core_reset_low = 1'b1;
       core_reset_edge = edge_count + 1;
       exp_stop = edge_count + 1;
@@ -869,7 +921,8 @@ module dcu_tb;
     static task core_reset_release(output longint end_edge);
       @(negedge clk);
       #(period_ns / 8.0);
-      rst_n = 1'b1;
+      drive.rst_n = 1'b1;
+      -> inputs_written;
       core_reset_low = 1'b0;
       end_edge = edge_count + 3;
     endtask
@@ -885,7 +938,8 @@ module dcu_tb;
     static task ctl_reset_assert();
       @(negedge ctl_clk);
       #(0.3);
-      ctl_rst_n = 1'b0;
+      drive.ctl_rst_n = 1'b0;
+      -> inputs_written;
       host_cancel = 1'b1;
       host_pending = 0;
     endtask
@@ -893,7 +947,8 @@ module dcu_tb;
     static task ctl_reset_release(output longint end_edge);
       @(negedge ctl_clk);
       #(0.3);
-      ctl_rst_n = 1'b1;
+      drive.ctl_rst_n = 1'b1;
+      -> inputs_written;
       end_edge = ctl_edge_count + 3;
     endtask
 
@@ -907,18 +962,19 @@ module dcu_tb;
 
     // START
     static task start_up();
-      rst_n = 1'b0;
-      ctl_rst_n = 1'b0;
+      drive.rst_n = 1'b0;
+      drive.ctl_rst_n = 1'b0;
       pixel_idle();
-      reg_req = 1'b0;
-      reg_we = 1'b0;
-      reg_addr = '0;
-      reg_wdata = '0;
-      bist_en = 1'b0;
-      bist_start = 1'b0;
-      scan_en = 1'b0;
-      test_mode = 1'b0;
-      scan_in = '0;
+      drive.reg_req = 1'b0;
+      drive.reg_we = 1'b0;
+      drive.reg_addr = '0;
+      drive.reg_wdata = '0;
+      drive.bist_en = 1'b0;
+      drive.bist_start = 1'b0;
+      drive.scan_en = 1'b0;
+      drive.test_mode = 1'b0;
+      drive.scan_in = '0;
+      -> inputs_written;
       watch_outputs = 1'b0;
       bist_quiet = 1'b1;
       core_reset_low = 1'b0;
@@ -956,10 +1012,12 @@ module dcu_tb;
       watch_outputs = 1'b1;
       @(negedge clk);
       #(period_ns / 8.0);
-      rst_n = 1'b1;
+      drive.rst_n = 1'b1;
+      -> inputs_written;
       @(negedge ctl_clk);
       #(0.3);
-      ctl_rst_n = 1'b1;
+      drive.ctl_rst_n = 1'b1;
+      -> inputs_written;
       repeat (4) begin
         @(posedge ctl_clk);
       end
@@ -1619,7 +1677,8 @@ module dcu_tb;
       group_begin("resets with test_mode high");
       reg_write(AddrFilter, 32'h0012_3456);
       reg_write(AddrAmplitude, 32'h0000_0321);
-      test_mode = 1'b1;
+      drive.test_mode = 1'b1;
+      -> inputs_written;
       core_reset_pulse(2, end_edge);
       ctl_reset_assert();
       repeat (2) begin
@@ -1627,7 +1686,8 @@ module dcu_tb;
       end
       ctl_reset_release(end_edge);
       host_cancel = 1'b0;
-      test_mode = 1'b0;
+      drive.test_mode = 1'b0;
+      -> inputs_written;
       wait_cycles(10);
       reg_expect(AddrFilter, ResetFilter, "after rst_n with test_mode high");
       reg_expect(AddrAmplitude, ResetAmplitude, "after rst_n with test_mode high");
@@ -1880,12 +1940,20 @@ module dcu_tb;
       wait_frame();
       reg_expect(AddrFramesDone, 32'd2);
       group_end();
+
+      group_begin("rst_n in a pass with reads in the compare pipeline");
+      reset_in_pass(10, 1'b1, 0, 0, 1'b0);
+      reset_in_pass(10, 1'b1, 1, 40, 1'b1);
+      reset_in_pass(16, 1'b0, 0, 0, 1'b0);
+      bist_control(1'b0, 1'b0);
+      group_end();
     endtask
 
     // MBIST
     static task bist_control(bit enable, bit start);
-      bist_en = enable;
-      bist_start = start;
+      drive.bist_en = enable;
+      drive.bist_start = start;
+      -> inputs_written;
     endtask
 
     // One March C- pass with macro `faulty` (or none when -1) failing.
@@ -1968,6 +2036,40 @@ module dcu_tb;
       dcu_fault_pkg::fault_instance = "";
       $display("mbist pass %s: %0d cycles, bist_fail %b", faulty >= 0 ? MacroName[faulty] : "clean", cycles,
                bist_fail);
+    endtask
+
+    // Resets the core in element up(r0,w1) of a pass in which macro faulty
+    // reads a stuck bit, so that failing reads are still in its collar's
+    // compare pipeline when the reset ends. With bypass set, test_mode
+    // shortens the reset to the edges with the pin low. The next pass is
+    // sampled restart_delay cycles after the reset ends.
+    static task reset_in_pass(int faulty, bit bypass, int offset, int restart_delay, bit keep_fault);
+      longint start;
+      longint end_edge;
+      dcu_fault_pkg::fault_instance = MacroName[faulty];
+      dcu_fault_pkg::fault_bit = 0;
+      drive.test_mode = bypass;
+      -> inputs_written;
+      wait_cycles(1);
+      bist_control(1'b1, 1'b1);
+      start = edge_count + 1;
+      wait_cycles(1);
+      bist_control(1'b1, 1'b0);
+      wait_edge(start + 2048 + 100 + offset);
+      core_reset_pulse(2, end_edge);
+      if (!keep_fault) begin
+        dcu_fault_pkg::fault_instance = "";
+      end
+      while (edge_count < end_edge + restart_delay - 1) begin
+        @(negedge clk);
+        if (bist_done !== 1'b0 || bist_fail !== '0) begin
+          fail($sformatf("bist_done %b bist_fail %h after rst_n aborted the pass", bist_done, bist_fail));
+          break;
+        end
+      end
+      mbist_pass(keep_fault ? faulty : -1, end_edge + restart_delay);
+      drive.test_mode = 1'b0;
+      -> inputs_written;
     endtask
 
     static task test_mbist(int first, int last);
