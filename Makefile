@@ -8,7 +8,7 @@ PYTHON_EXE ?= /opt/eda/bin/python3
 CONFIG := signoff/skiver_dcu.toml
 SIGNOFF_CORES ?= 6
 
-.PHONY: all ci model-test cases cases-check bench function picture early final final-check signoff clean
+.PHONY: all ci model-test cases cases-check bench function picture routed-picture early final final-check signoff clean
 
 all: place
 
@@ -35,6 +35,10 @@ include flow/flow.mk
 picture: $(PLACED_ODB)
 	PICTURE_ODB=$(PLACED_ODB) PICTURE_BOXES=build/flow/picture_boxes.txt openroad -exit -no_init flow/picture_boxes.tcl
 	$(PYTHON_EXE) flow/picture.py build/flow/picture_boxes.txt runs/placed.png
+
+# The routed layout picture of runs/ from the final GDS, routing layers only
+routed-picture: $(FLOW_BUILD)/6_final.gds
+	$(PYTHON_EXE) flow/layout_picture.py $(FLOW_BUILD)/6_final.gds $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp runs/routed.png
 
 early: $(PLACED_ODB)
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $(PLACED_ODB) --out build/signoff/early

@@ -4,6 +4,8 @@ source flow/closure.tcl
 load_stage $build_dir/5_2_route.odb 0
 
 # FILL
+# Timing repair used SLVT cells, whose implant needs fillers of its own flavor.
+lappend filler_cells FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
 filler_placement $filler_cells
 check_placement -verbose
 global_connect

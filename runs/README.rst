@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every figure is from the SS corner at 943 ps. Routing, DRC and hold are not reached yet.
+Every figure is from the SS corner at 943 ps. Flow figures are the flow's own timer with estimated or global-route parasitics; the sign-off run extracts its own.
 
 .. list-table::
    :header-rows: 1
@@ -87,4 +87,67 @@ Every figure is from the SS corner at 943 ps. Routing, DRC and hold are not reac
      - 50,603
      - placement.rst
 
+   * - placement, frozen RTL
+     - 40122f6
+     - detailed placement
+     - +0.02
+     - 0
+     - not run
+     - 
+     - 
+     - 50,599
+     - clock_tree.rst
+   * - clock tree and repair
+     - 40122f6
+     - clock tree
+     - -18.2
+     - -20.3
+     - +5.0
+     - 
+     - 
+     - 51,935
+     - clock_tree.rst
+   * - global routing
+     - 40122f6
+     - global routing
+     - -3.95
+     - -13.2
+     - +13.3
+     - 0
+     - 
+     - 51,995
+     - global_route.rst
+   * - detailed routing, fill, GDS
+     - 62f40db
+     - GDS
+     - 
+     - 
+     - 
+     - 
+     - 0 router markers
+     - 
+     - route.rst
+   * - CI trial
+     - 3a19ded
+     - global placement and scan stitching
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - full sign-off
+     - 62f40db
+     - sign-off
+     - +3.2
+     - 
+     - -35.4 ps
+     - 
+     - DRC and LVS pass
+     - 
+     - signoff.rst
+
 Area is the design area with macros as the flow reports it. The CI run of 9701f1a took 28 minutes on 12 cores: 5 for the function checks, 6 for synthesis, 8 for global placement, 4 for scan stitching and 3 for the early sign-off.
+
+The CI trial of 3a19ded ran on a clean clone with an empty HOME beside the detailed routing, niced, and passed in 35 minutes. The working tree of the later rows differs from its commit only in records, the routed picture and the fill stage's SLVT fillers.

@@ -82,3 +82,8 @@ reason = "scan flops, chains and the scan_out gates are inserted after synthesis
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "DLLx1 lockup latch where a chain passes from the ctl_clk tree to the clk tree"
+
+[[allow]]
+what = "constant_output"
+names = ["map_data[59]"]
+reason = "vz[19], the top bit of the 20-bit vertex z field: depth has 13 integer bits, so z = d * 64 stays below 2^19 and the bit is always zero"

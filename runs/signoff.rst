@@ -1,0 +1,99 @@
+Sign-off, first full run
+========================
+
+``make signoff NUM_CORES=12 SIGNOFF_CORES=10`` started at 23:15 on the working tree after commit 62f40db, the state that the landing commit holds. The layout stages were already built from the same files, so make only ran the checks. The table below holds every check that had reported 90 minutes later, when the results were written down. The timing audits of the clocks check and the routing check were still running then, so their rows stay in the pending list, and the run's verdict is not recorded here. The floorplan check, the scan flush and the four-state run were started by hand on the same final database while the sign-off command was still running.
+
+Results
+-------
+
+Each row is the run's own line. "Pending row only" means the check passed and failed only on its row in the pending list, which was written before the layout existed and is now removed.
+
+==============  ===============================  ==============================================
+Check           Items                            Result
+==============  ===============================  ==============================================
+lock            2 of 2                           pass
+size            2 of 2                           pass
+design          14 of 14                         pass
+bench           14 of 14                         pass
+coverage        3 of 3                           pass
+mutants         2 of 2                           pass, 28 of 30 and 18 of 20, four survivors
+gatesim         20 of 21                         pending row only, every run passes on both netlists
+equiv           6 of 7                           pending row only
+crossings       8 of 9                           pending row only
+structure       6 of 7                           fails on the constant ``map_data[59]``
+rtl             4 of 6                           fails, see below
+placement       4 of 5                           pending row only
+macros          23 of 24                         pending row only
+grid            7 of 8                           pending row only
+antenna         0 of 1                           pending row only, the kit has no antenna rules
+power           4 of 5                           pending row only
+ir              2 of 3                           pending row only
+lvs             7 of 8                           pending row only
+drc             3 of 4                           pending row only, 202 of 1,008 windows drawn
+electrical      19 of 20                         pending row only
+parasitics      3 of 4                           pending row only
+corners         14 of 15                         pending row only
+slack           54 of 66                         hold misses, see Timing
+==============  ===============================  ==============================================
+
+Timing
+------
+
+Setup and hold from the sign-off timer, extracted parasitics, clocks propagated, one session for each mode and corner:
+
+=======  ======  ============  ==========  =================
+Mode     Corner  Setup WNS     Hold WNS    Hold misses (TNS)
+=======  ======  ============  ==========  =================
+func     SS      +3.2 ps       -35.4 ps    31 (-555 ps)
+func     TT                    -33.4 ps    31 (-518 ps)
+func     FF      +297.8 ps     -33.2 ps    36 (-594 ps)
+mbist    SS      +3.2 ps       -35.4 ps    31 (-555 ps)
+mbist    TT      +222.3 ps     -33.4 ps
+mbist    FF      +297.8 ps     -33.2 ps
+shift    SS      +4,894 ps     -69.9 ps    35 (-753 ps)
+shift    TT      +4,915 ps     -57.7 ps
+shift    FF      +4,928 ps     -50.0 ps    40 (-736 ps)
+=======  ======  ============  ==========  =================
+
+Setup closes in every mode and corner, by 3.2 ps in the functional mode at SS. Every hold miss starts at an input port:
+
+- In func and mbist, ``pix_amp``, ``pix_depth`` and ``scan_in`` reach their first register with up to 35 ps too little delay. The port budgets count from ``u_regs.access_addr[8]``, the register nearest the mean arrival (363 ps at SS), while the pixel input registers sit on later leaves, and the input buffer and its wire are all that lies between. The flow's repair counted from a reference chosen on its own parasitics and saw these paths met by 13 ps.
+- In shift, ``rst_n`` and ``ctl_rst_n`` reach the reset synchronizers through the test bypass with 50 to 70 ps too little delay.
+
+Worst func hold paths at SS::
+
+    hold -0.035436 u_backproj.vtx_vx[5]$_SDFF_PN1_/SI scan_in[6]
+    hold -0.031217 u_normal.cross_part_4[5][14]$_DFF_P_/SI scan_in[5]
+    hold -0.030835 u_pixel_in.pin_amp[9]$_DFF_P_/D pix_amp[9]
+    hold -0.026168 u_pixel_in.pin_depth[9]$_DFF_P_/D pix_depth[9]
+
+These are a few dozen endpoints, each on a port's own net, which hold buffers at the ports close without touching the rest of the layout.
+
+Own checks
+----------
+
+=============================================  ======================================================
+Check                                          Result on the final database
+=============================================  ======================================================
+floorplan and scan (``make final-check``)      12 of 12 pass: utilization 55.9%, core 347.87 x 267.57 um at 1.300:1, SLVT 3.1%, macro row, channels, halos, pins, 8 chains of 1,407 to 1,408 flops, supplies, routing layers
+scan flush (``make scan-flush``)               10 of 10 verdicts pass, every chain at its traced length and polarity, 504 s
+four-state (``make four-state``)               9 of 9 verdicts pass, 133 s
+=============================================  ======================================================
+
+Figures
+-------
+
+- Cells 91,028 with 2,858 SLVT (3.1%), utilization 55.9% of the 93,079 um^2 core.
+- Signal wire 544,938 um, 844,788 vias, no router marker.
+- Static IR drop 1.51% on VDD (10.6 mV) and 1.40% on VSS (9.8 mV), fed over the 16 and 17 M9 pin shapes, with the macros at the powers that the specification estimates.
+- Workload power 91.6 mW at TT, summed over the run's instance table. Its activity comes from a simulation without cell delays, so glitches are left out.
+- Clock reference for the port budgets: ``u_regs.access_addr[8]`` at 363 ps for ``clk`` and ``u_reg_bridge.port_addr[3]`` at 70 ps for ``ctl_clk`` (func, SS).
+- Bench figures (unchanged by the layout): frame 93,578 cycles, last pixel to last level-4 word 3,803, to last word 55,051, MBIST 20,485.
+
+Not done in this run
+--------------------
+
+- The ``structure`` check failed on ``map_data[59]``, which is constant. It is the top bit of the 20-bit vertex z field, which a 13-bit depth times 64 never reaches. The configuration now lists it under ``[[allow]]`` with that reason, and ``signoff run --only structure`` then gave 7 of 8 items, the eighth being the pending row, which is removed.
+- The ``rtl`` check pairs the registers of the RTL with those of the final netlist. 432 of 11,421 registers and 360 of 1,203 macro inputs differ in their next state, and 776 RTL registers (``u_normal.scale_part[8]`` among them) and 299 netlist registers with generated names have no partner. The synthesized and final netlists are equivalent, so the difference arises in synthesis. We have not diagnosed it.
+- No ECO was run. The hold misses above are the next work.
+- The run was made without ``--record``, so ``runs/signoff.csv`` does not exist yet.
