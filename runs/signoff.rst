@@ -1,7 +1,7 @@
 Sign-off, first full run
 ========================
 
-``make signoff NUM_CORES=12 SIGNOFF_CORES=10`` started at 23:15 on the working tree after commit 62f40db, the state that the landing commit holds. The layout stages were already built from the same files, so make only ran the checks. The table below holds every check that had reported 90 minutes later, when the results were written down. The timing audits of the clocks check and the routing check were still running then, so their rows stay in the pending list, and the run's verdict is not recorded here. The floorplan check, the scan flush and the four-state run were started by hand on the same final database while the sign-off command was still running.
+``make signoff NUM_CORES=12 SIGNOFF_CORES=10`` started at 23:15 on the working tree after commit 62f40db, the state that the landing commit holds. The layout stages were already built from the same files, so make only ran the checks. The table below holds every check that had reported 102 minutes later, when the results were written down. The routing check was still running then, so its row stays in the pending list, and the run's verdict is not recorded here. The floorplan check, the scan flush and the four-state run were started by hand on the same final database while the sign-off command was still running.
 
 Results
 -------
@@ -34,6 +34,10 @@ electrical      19 of 20                         pending row only
 parasitics      3 of 4                           pending row only
 corners         14 of 15                         pending row only
 slack           54 of 66                         hold misses, see Timing
+constrained     26 of 26                         pass
+clocks          24 of 25                         pending row only
+exceptions      3 of 3                           pass
+sdc             30 of 30                         pass
 ==============  ===============================  ==============================================
 
 Timing
