@@ -1,7 +1,7 @@
 Sign-off, first full run
 ========================
 
-``make signoff NUM_CORES=12 SIGNOFF_CORES=10`` started at 23:15 on the working tree after commit 62f40db, the state that the landing commit holds. The layout stages were already built from the same files, so make only ran the checks. The table below holds every check that had reported 102 minutes later, when the results were written down. The routing check was still running then, so its row stays in the pending list, and the run's verdict is not recorded here. The floorplan check, the scan flush and the four-state run were started by hand on the same final database while the sign-off command was still running.
+``make signoff NUM_CORES=12 SIGNOFF_CORES=10`` started at 23:15 on the working tree after commit 62f40db, the state that the landing commit holds. The layout stages were already built from the same files, so make only ran the checks. ``signoff run`` took 107 minutes and ended ``SIGNOFF FAIL``: every failing check but ``structure`` failed only on a row of the pending list that was written before the layout existed, and those rows are removed. The open checks are ``rtl``, ``slack`` and ``record``. The floorplan check, the scan flush and the four-state run were started by hand on the same final database while the sign-off command was still running.
 
 Results
 -------
@@ -38,6 +38,12 @@ constrained     26 of 26                         pass
 clocks          24 of 25                         pending row only
 exceptions      3 of 3                           pass
 sdc             30 of 30                         pass
+routing         5 of 6                           pending row only, no marker, open or short
+goals           4 of 4                           pass, the frame and MBIST cycle counts
+record          0 of 1                           no ``runs/signoff.csv`` yet
+levels          N/A                              no hardened block
+frozen          N/A                              nothing frozen
+faults          N/A                              no project fault listed
 ==============  ===============================  ==============================================
 
 Timing

@@ -36,7 +36,7 @@ Figures from the first full `make signoff` (runs/signoff.rst), on the working tr
 | Hold, func and mbist | 0 | -35.4 ps at SS, -33.4 at TT, -33.2 at FF, 31 to 36 endpoints, all input ports to their first registers | open |
 | Removal and hold, shift | 0 | -69.9 ps at SS on `rst_n` and `ctl_rst_n` at the reset synchronizers | open |
 | Clock tree | clock slew, port skew | passed in every mode and corner | met |
-| Routing | no marker, no open or short | the router ended with 0 markers; the sign-off check was still running when these figures were written | open |
+| Routing | no marker, no open or short | 0 markers, opens and shorts | met |
 | DRC | no class beyond a stock block's | passed on the 202 windows that the deck ran | met |
 | LVS | clean | passed (metal traced to the cells' pins, macros as black boxes) | met |
 | Antenna | none | 0 nets, 0 pins (the kit has no antenna rules) | met |
