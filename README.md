@@ -15,8 +15,8 @@ The RTL is frozen at commit 307e6cd. Later RTL changes cite a report, a review f
 | Item | Value |
 |---|---|
 | `NEWTON_STEPS` | 1 |
-| Synthesized cells | 71,564 (66,910 without buffers and ties) |
-| Synthesized area | 48,407 um^2, of which 39,508 um^2 are macros |
+| Synthesized cells | 72,161 (67,438 without buffers and ties), the synthesis of the frozen RTL |
+| Synthesized area | 48,456 um^2, of which 39,508 um^2 are macros |
 | Scan netlist, standard cells | 10,235 um^2 |
 | Core at 54%, 1.3:1 | 347.87 x 267.57 um, 93,079 um^2 |
 | Die | 352.19 x 271.89 um, 95,756 um^2 |
