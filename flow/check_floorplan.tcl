@@ -6,6 +6,8 @@ source flow/procs.tcl
 set target_utilization 54.0
 set utilization_tolerance 3.0
 set target_aspect 1.3
+set target_core {347.868 267.570}  ;# frozen outline, um
+set target_die {352.188 271.890}
 set aspect_tolerance 0.05
 set largest_halo 1.0
 set target_channel 16.0
@@ -101,6 +103,12 @@ foreach inst [[block] getInsts] {
 set measured [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 verdict utilization [expr {[near $measured $target_utilization $utilization_tolerance] && [near [expr {100 * $utilization}] $target_utilization 0.01]}] \
   [format "%.1f%% of the core, settings %.0f%% (target %.0f%%, within %.0f points)" $measured [expr {100 * $utilization}] $target_utilization $utilization_tolerance]
+set die_width [expr {$die_x1 - $die_x0}]
+set die_height [expr {$die_y1 - $die_y0}]
+verdict outline [expr {[near $core_width [lindex $target_core 0] 0.0005] && [near $core_height [lindex $target_core 1] 0.0005]
+    && [near $die_width [lindex $target_die 0] 0.0005] && [near $die_height [lindex $target_die 1] 0.0005]
+    && [near $frozen_core_width [lindex $target_core 0] 0.0005] && [near $frozen_core_height [lindex $target_core 1] 0.0005]}] \
+  [format "core %.3f x %.3f um, die %.3f x %.3f um (frozen core %.3f x %.3f, die %.3f x %.3f)" $core_width $core_height $die_width $die_height {*}$target_core {*}$target_die]
 set aspect [expr {$core_width / $core_height}]
 verdict aspect [expr {[near $aspect $target_aspect $aspect_tolerance] && [near $aspect_ratio $target_aspect 0.001]}] \
   [format "core %.2f x %.2f um, %.3f:1, settings %.2f:1 (target %.2f:1)" $core_width $core_height $aspect $aspect_ratio $target_aspect]

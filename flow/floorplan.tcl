@@ -17,55 +17,20 @@ foreach inst [[block] getInsts] {
 }
 
 # OUTLINE
-# The core follows from the scan netlist's area at the target utilization and aspect ratio. Taps
-# count too. Every row segment ends in two end caps: the tall row splits its rows seven ways and
-# each small macro splits the rows it spans once more. Taps add about one per 150 um of row.
-set tap_master [$db findMaster $tap_cell]
-set tap_area [expr {[microns [$tap_master getWidth]] * [microns [$tap_master getHeight]]}]
+# The outline was frozen with the RTL (54% at 1.3:1 then), so the utilization follows the netlist.
 foreach lib [$db getLibs] {
   if {[$lib findSite $site] ne "NULL"} {
-    set site_object [$lib findSite $site]
+    set site_width [microns [[$lib findSite $site] getWidth]]
   }
 }
-set row_height [microns [$site_object getHeight]]
-set site_width [microns [$site_object getWidth]]
 set tall_height [microns [[$db findMaster fakeram7_2048x39] getHeight]]
-set small_rows 0.0
-set tallest_small 0.0
-foreach {group index position} $small_macros {
-  foreach {name master count} $macro_groups {
-    if {$name eq $group} {
-      set height [microns [[$db findMaster $master] getHeight]]
-      set small_rows [expr {$small_rows + $height / $row_height}]
-      set tallest_small [expr {max($tallest_small, $height)}]
-    }
-  }
-}
-set core_area [expr {($macro_area + $cell_area) / $utilization}]
-for {set pass 0} {$pass < 3} {incr pass} {
-  set core_height [expr {sqrt($core_area / $aspect_ratio)}]
-  set core_width [expr {$core_area / $core_height}]
-  set rows [expr {$core_height / $row_height}]
-  set segments [expr {$rows + 6 * $tall_height / $row_height + $small_rows}]
-  set taps [expr {2 * $segments + $rows * $core_width / (6.0 * $tap_distance)}]
-  set core_area [expr {($macro_area + $cell_area + $taps * $tap_area) / $utilization}]
-}
-set core_height [expr {sqrt($core_area / $aspect_ratio)}]
-
-# The tall row and the tallest small macro under it set the least height. Below it the outline
-# keeps the aspect ratio and the utilization falls short of the target.
-set stack_height [expr {$tall_height + $small_macro_gap + $tallest_small}]
-if {$core_height < $stack_height} {
-  puts [format "the macro stack needs a core height of %.2f um, above the %.2f um of the target" $stack_height $core_height]
-  set core_height $stack_height
-}
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
-set core_width [expr {ceil($aspect_ratio * $core_height / $site_width) * $site_width}]
+set core_width $frozen_core_width
+set core_height $frozen_core_height
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "cell area %.1f um2, macro area %.1f um2, about %.0f taps" $cell_area $macro_area $taps]
-puts [format "core %.3f x %.3f um, die %.3f x %.3f um, utilization %.1f%%" $core_width $core_height $die_width $die_height \
-  [expr {100 * ($macro_area + $cell_area + $taps * $tap_area) / ($core_width * $core_height)}]]
+puts [format "cell area %.1f um2, macro area %.1f um2" $cell_area $macro_area]
+puts [format "core %.3f x %.3f um, die %.3f x %.3f um, utilization %.1f%% before taps" $core_width $core_height $die_width $die_height \
+  [expr {100 * ($macro_area + $cell_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \

@@ -30,8 +30,10 @@ set slvt_share_max 0.25
 
 # FLOORPLAN
 set site asap7sc7p5t
-set utilization 0.54               ;# cells, taps and macros over the core
+set utilization 0.54               ;# at the outline's freeze
 set aspect_ratio 1.3               ;# core width over height
+set frozen_core_width 347.868
+set frozen_core_height 267.570
 set core_margin 2.16               ;# die edge to core edge, eight rows
 set macro_halo 1.0
 set channel_width 16.0             ;# between the pin edges of a facing pair

@@ -90,3 +90,9 @@ max = 66000
 [[goal]]
 figure = "bench_max_mbist_cycles"
 max = 25000
+
+# OUTLINE
+# Fixed at RTL freeze: 54% utilization at 1.3:1 gives a die of 352.188 x 271.890 um.
+[[goal]]
+figure = "die_area_um2"
+max = 95760
