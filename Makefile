@@ -30,6 +30,7 @@ function:
 
 # LAYOUT
 include flow/flow.mk
+include flow/views.mk
 
 # The layout picture of runs/ from a placed database
 picture: $(PLACED_ODB)
