@@ -1,4 +1,4 @@
-// Simulation model of the 2048x39 macro fakeram7_2048x39, with a read fault hook.
+// Simulation model of the 2048x39 macro fakeram7_2048x39, with a read fault hook and enable checks.
 module fakeram7_2048x39
 (
   output reg [38:0]   rd_out,
@@ -17,6 +17,7 @@ module fakeram7_2048x39
   string path;
   string watched;
   bit    faulty;
+  bit    broke_rule;
   reg [38:0] stuck;
 
   initial begin
@@ -33,6 +34,11 @@ module fakeram7_2048x39
     stuck = '0;
     if (faulty && dcu_fault_pkg::fault_bit >= 0 && dcu_fault_pkg::fault_bit < 39) begin
       stuck[dcu_fault_pkg::fault_bit] = 1'b1;
+    end
+
+    // ENABLE RULES
+    if (ce_in === 1'b1 && (dcu_fault_pkg::rule_shift || dcu_fault_pkg::rule_idle)) begin
+      broke_rule = dcu_fault_pkg::enable_seen(path, 1'b0);
     end
 
     // ACCESS

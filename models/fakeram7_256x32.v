@@ -1,4 +1,4 @@
-// Simulation model of the 256x32 macro fakeram7_256x32, with a read fault hook.
+// Simulation model of the 256x32 macro fakeram7_256x32, with a read fault hook and enable checks.
 module fakeram7_256x32
 (
   output reg [31:0]   rd_out,
@@ -17,6 +17,7 @@ module fakeram7_256x32
   string path;
   string watched;
   bit    faulty;
+  bit    broke_rule;
   reg [31:0] stuck;
 
   initial begin
@@ -33,6 +34,13 @@ module fakeram7_256x32
     stuck = '0;
     if (faulty && dcu_fault_pkg::fault_bit >= 0 && dcu_fault_pkg::fault_bit < 32) begin
       stuck[dcu_fault_pkg::fault_bit] = 1'b1;
+    end
+
+    // ENABLE RULES
+    // Both ray tables are of this master, and a register transfer may enable
+    // them while the unit is idle.
+    if (ce_in === 1'b1 && (dcu_fault_pkg::rule_shift || dcu_fault_pkg::rule_idle)) begin
+      broke_rule = dcu_fault_pkg::enable_seen(path, 1'b1);
     end
 
     // ACCESS

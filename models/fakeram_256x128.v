@@ -1,4 +1,4 @@
-// Simulation model of the 256x128 macro fakeram_256x128, with a read fault hook.
+// Simulation model of the 256x128 macro fakeram_256x128, with a read fault hook and enable checks.
 module fakeram_256x128
 (
   output reg [127:0]  rd_out,
@@ -17,6 +17,7 @@ module fakeram_256x128
   string path;
   string watched;
   bit    faulty;
+  bit    broke_rule;
   reg [127:0] stuck;
 
   initial begin
@@ -33,6 +34,11 @@ module fakeram_256x128
     stuck = '0;
     if (faulty && dcu_fault_pkg::fault_bit >= 0 && dcu_fault_pkg::fault_bit < 128) begin
       stuck[dcu_fault_pkg::fault_bit] = 1'b1;
+    end
+
+    // ENABLE RULES
+    if (ce_in === 1'b1 && (dcu_fault_pkg::rule_shift || dcu_fault_pkg::rule_idle)) begin
+      broke_rule = dcu_fault_pkg::enable_seen(path, 1'b0);
     end
 
     // ACCESS

@@ -1,4 +1,4 @@
-// Simulation model of the 256x64 macro fakeram_256x64, with a read fault hook.
+// Simulation model of the 256x64 macro fakeram_256x64, with a read fault hook and enable checks.
 module fakeram_256x64
 (
   output reg [63:0]   rd_out,
@@ -17,6 +17,7 @@ module fakeram_256x64
   string path;
   string watched;
   bit    faulty;
+  bit    broke_rule;
   reg [63:0] stuck;
 
   initial begin
@@ -33,6 +34,11 @@ module fakeram_256x64
     stuck = '0;
     if (faulty && dcu_fault_pkg::fault_bit >= 0 && dcu_fault_pkg::fault_bit < 64) begin
       stuck[dcu_fault_pkg::fault_bit] = 1'b1;
+    end
+
+    // ENABLE RULES
+    if (ce_in === 1'b1 && (dcu_fault_pkg::rule_shift || dcu_fault_pkg::rule_idle)) begin
+      broke_rule = dcu_fault_pkg::enable_seen(path, 1'b0);
     end
 
     // ACCESS

@@ -55,6 +55,11 @@ module dcu_scan_flush_tb;
   // Written with the netlist: Macros and macro_enable, each bit the ce_in pin of one macro.
   `include "macros.vh"
 
+  // CAPTURE PINS
+  // Written with the netlist: the tasks that read the D and QN pins of every scan flop in shift
+  // order and the enable of every clock gate, and load_macro_outputs.
+  `include "capture.vh"
+
   // EXPECTED CHAINS
   int length [Chains];
   int inverting [Chains];
@@ -85,12 +90,63 @@ module dcu_scan_flush_tb;
     end
   endtask
 
+  // CAPTURE TABLE
+  int    flop_gate [CaptureFlops];       // clock gate in front of the flop, -1 for none
+  bit    flop_parity [CaptureFlops];     // from the flop's QN to scan_out
+  string flop_name [CaptureFlops];
+  int    chain_first [Chains];           // table index of each chain's first flop
+
+  task automatic read_capture(input string path);
+    int file;
+    int chain;
+    int position;
+    int gate;
+    int parity;
+    string name;
+    int count;
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      $fatal(1, "cannot open the capture table %s", path);
+    end
+    count = 0;
+    for (int c = 0; c < Chains; c++) begin
+      chain_first[c] = -1;
+    end
+    while ($fscanf(file, "%d %d %d %d %s", chain, position, gate, parity, name) == 5) begin
+      if (count >= CaptureFlops || chain < 0 || chain >= Chains || gate < -1 || gate >= CaptureGates ||
+          parity < 0 || parity > 1) begin
+        $fatal(1, "unreadable line %0d in %s", count + 1, path);
+      end
+      if (position == 0) begin
+        chain_first[chain] = count;
+      end
+      if (chain_first[chain] < 0 || count - chain_first[chain] != position) begin
+        $fatal(1, "line %0d of %s: chain %0d position %0d out of order", count + 1, path, chain, position);
+      end
+      flop_gate[count] = gate;
+      flop_parity[count] = parity[0];
+      flop_name[count] = name;
+      count++;
+    end
+    $fclose(file);
+    if (count != CaptureFlops) begin
+      $fatal(1, "the capture table %s lists %0d flops, the pins %0d", path, count, CaptureFlops);
+    end
+    for (int c = 0; c < Chains; c++) begin
+      if (chain_first[c] < 0 || (c + 1 < Chains ? chain_first[c + 1] : CaptureFlops) - chain_first[c] != length[c]) begin
+        $fatal(1, "the capture table %s and the chain table differ on chain %0d", path, c);
+      end
+    end
+  endtask
+
   // SHIFT CYCLE
   // scan_in changes and scan_out is sampled while the clock is low. The value sampled in cycle c
   // shows the chain after rising edge c - 1, so a chain of L flops returns the bit driven in
   // cycle c at cycle c + L.
   logic [7:0] sent [MaxCycles];
   logic [7:0] seen [MaxCycles];
+  logic [7:0] unloaded [MaxCycles];
+  logic       expect_qn [CaptureFlops];  // after the capture edge
 
   int enable_samples = 0;
   int enabled_samples = 0;
@@ -163,11 +219,25 @@ module dcu_scan_flush_tb;
     int lag;
     string note;
     logic [7:0] observed;
+    string capture_table;
+    logic clocked;
+    int clocked_flops;
+    int held_flops;
+    int changed_flops;
+    int unknown_flops;
+    int first_unknown;
+    int wrong_flops;
+    int flop;
+    logic expected;
 
     if (!$value$plusargs("chains=%s", chain_table)) begin
       $fatal(1, "no +chains=FILE");
     end
+    if (!$value$plusargs("capture=%s", capture_table)) begin
+      $fatal(1, "no +capture=FILE");
+    end
     read_chains(chain_table);
+    read_capture(capture_table);
     longest = 0;
     for (int chain = 0; chain < Chains; chain++) begin
       longest = length[chain] > longest ? length[chain] : longest;
@@ -176,7 +246,8 @@ module dcu_scan_flush_tb;
     if (cycles > MaxCycles) begin
       $fatal(1, "%0d shift cycles exceed the bench's %0d", cycles, MaxCycles);
     end
-    $display("shift: %0d cycles, longest chain %0d flops, %0d patterns", cycles, longest, Patterns);
+    $display("shift: %0d cycles, longest chain %0d flops, %0d patterns, then one capture and %0d unload cycles", cycles,
+      longest, Patterns, longest);
 
     // SCAN ENABLE LOW, FLOPS UNKNOWN
     low_samples = 0;
@@ -197,6 +268,64 @@ module dcu_scan_flush_tb;
       sent[c] = $urandom;
       cycle(sent[c], observed);
       seen[c] = observed;
+    end
+
+    // CAPTURE
+    // One pulse of both clocks with scan_en low. A scan flop takes its D pin, unless its clock
+    // gate's enable is low, which keeps its value. The expected values are sampled 1 ns before
+    // the edge.
+    scan_en = 1'b0;
+    load_macro_outputs();
+    #1.0;
+    low_samples++;
+    low_faults += (scan_out !== 8'h00);
+    #(Period / 2 - 2.0);
+    sample_capture_inputs();
+    sample_capture_outputs();
+    clocked_flops = 0;
+    held_flops = 0;
+    unknown_flops = 0;
+    first_unknown = -1;
+    for (int k = 0; k < CaptureFlops; k++) begin
+      clocked = flop_gate[k] < 0 ? 1'b1 : capture_enable[flop_gate[k]];
+      if (clocked === 1'b1) begin
+        expect_qn[k] = ~capture_d[k];
+        clocked_flops++;
+      end else if (clocked === 1'b0) begin
+        expect_qn[k] = capture_qn[k];
+        held_flops++;
+      end else begin
+        expect_qn[k] = 1'bx;
+      end
+      if (expect_qn[k] !== 1'b0 && expect_qn[k] !== 1'b1) begin
+        unknown_flops++;
+        if (first_unknown < 0) begin
+          first_unknown = k;
+        end
+      end
+    end
+    changed_flops = 0;
+    for (int k = 0; k < CaptureFlops; k++) begin
+      changed_flops += (expect_qn[k] !== capture_qn[k]);
+    end
+    low_samples++;
+    low_faults += (scan_out !== 8'h00);
+    #1.0;
+    shift_clock = 1'b1;
+    #1.0;
+    sample_capture_outputs();
+    wrong_flops = 0;
+    for (int k = 0; k < CaptureFlops; k++) begin
+      wrong_flops += (capture_qn[k] !== expect_qn[k]);
+    end
+    #(Period / 2 - 1.0);
+    shift_clock = 1'b0;
+
+    // UNLOAD
+    scan_en = 1'b1;
+    for (int c = 0; c < longest; c++) begin
+      cycle($urandom, observed);
+      unloaded[c] = observed;
     end
 
     // SCAN ENABLE LOW, FLOPS KNOWN
@@ -238,6 +367,35 @@ module dcu_scan_flush_tb;
         verdict(1'b0, $sformatf("chain %0d: expected %0d cycles, %s. %0d of %0d bits differ, the first at cycle %0d (scan_out %b). %s",
           chain, length[chain], polarity(inverting[chain]), mismatches, cycles - length[chain],
           first, seen[first][chain], note));
+      end
+    end
+
+    // CAPTURED VALUES
+    // Unload cycle j shows the flop at position L - 1 - j of a chain of L flops.
+    verdict(unknown_flops == 0 && changed_flops > 0, $sformatf("capture: %0d scan flops clocked, %0d held by a clock gate, %0d change value, %0d unknown%s",
+      clocked_flops, held_flops, changed_flops, unknown_flops,
+      first_unknown < 0 ? "" : $sformatf(", the first %s", flop_name[first_unknown])));
+    for (int chain = 0; chain < Chains; chain++) begin
+      mismatches = 0;
+      first = -1;
+      for (int j = 0; j < length[chain]; j++) begin
+        flop = chain_first[chain] + length[chain] - 1 - j;
+        expected = expect_qn[flop] ^ flop_parity[flop];
+        if (unloaded[j][chain] !== expected) begin
+          mismatches++;
+          if (first < 0) begin
+            first = j;
+          end
+        end
+      end
+      if (mismatches == 0) begin
+        verdict(1'b1, $sformatf("chain %0d capture: %0d of %0d flops unload the value they captured",
+          chain, length[chain], length[chain]));
+      end else begin
+        flop = chain_first[chain] + length[chain] - 1 - first;
+        verdict(1'b0, $sformatf("chain %0d capture: %0d of %0d flops unload a value other than the one captured, the first at position %0d (%s): scan_out %b, expected %b. %0d scan flops of all chains hold a wrong value after the capture edge",
+          chain, mismatches, length[chain], flop - chain_first[chain], flop_name[flop], unloaded[first][chain],
+          expect_qn[flop] ^ flop_parity[flop], wrong_flops));
       end
     end
 

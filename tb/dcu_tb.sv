@@ -221,6 +221,20 @@ module dcu_tb;
   int mbist_worst;
   int mbist_clean;
 
+  // MACRO ENABLE RULES
+  // A macro may be enabled only for a requester's access and never while
+  // scan_en is high. Seen from the ports, no requester runs inside a core
+  // reset, nor from the edge after a frame's last word, or after a reset,
+  // until a pix_sof or bist_en is sampled. The ray tables also serve an open
+  // ray-table transfer.
+  localparam realtime TableMargin = 100.0;  // ns after a ray-table transfer closes
+  localparam realtime Never = 1.0e15;
+  bit      idle_armed;
+  longint  idle_from;                        // first edge of the idle state
+  longint  reset_end_edge;                   // edge that ends the latest core reset
+  longint  sof_edge;                         // latest edge that sampled a pix_sof out of reset
+  realtime table_open_until;
+
   // Every procedure of the bench is a static method, so that Verilator builds
   // it once rather than inlining it at each call.
   class steps;
@@ -253,6 +267,9 @@ module dcu_tb;
     endtask
 
     static task finish_run();
+      while (dcu_fault_pkg::enable_errors.size() > 0) begin
+        fail(dcu_fault_pkg::enable_errors.pop_front());
+      end
       if (errors == 0) begin
         $display("BENCH PASS");
       end else begin
@@ -338,6 +355,10 @@ module dcu_tb;
         if (exp_index == exp_words) begin
           exp_active = 1'b0;
           frames_complete++;
+          if (sof_edge < cycle) begin
+            idle_armed = 1'b1;
+            idle_from = cycle + 2;
+          end
           last_word_time = $realtime;
           done_flying = exp_flying;
           done_multipath = exp_multipath;
@@ -406,6 +427,33 @@ module dcu_tb;
       end
     endtask
 
+    // Sets the enable rules for the next clk edge and reports what the macro
+    // models found at the last one. A request presented in cycle n reaches the
+    // macro at edge n + 2.
+    static task macro_rules();
+      longint next;
+      next = edge_count + 1;
+      while (dcu_fault_pkg::enable_errors.size() > 0) begin
+        fail(dcu_fault_pkg::enable_errors.pop_front());
+      end
+      if (errors > 200) begin
+        finish_run();
+      end
+      if (bist_en === 1'b1) begin
+        idle_armed = 1'b0;
+      end
+      if (pix_valid === 1'b1 && pix_sof === 1'b1 && !(core_reset_edge != 0 && next >= core_reset_edge &&
+                                                        next < reset_end_edge)) begin
+        idle_armed = 1'b0;
+        sof_edge = next;
+      end
+      dcu_fault_pkg::rule_edge = next;
+      dcu_fault_pkg::rule_idle = (core_reset_edge != 0 && next > core_reset_edge && next <= reset_end_edge + 1) ||
+                                 (idle_armed && next >= idle_from);
+      dcu_fault_pkg::rule_tables = $realtime < table_open_until;
+      dcu_fault_pkg::rule_shift = scan_en === 1'b1;
+    endtask
+
     // REGISTER HOST
     static function string register_name(logic [9:0] address);
       case (address)
@@ -438,9 +486,21 @@ module dcu_tb;
       drive.reg_wdata = data;
       -> inputs_written;
       host_pending++;
+      if (address[9:8] == 2'd1 || address[9:8] == 2'd2) begin
+        table_open_until = Never;
+      end else begin
+        close_table_window();
+      end
     endtask
 
+    static function void close_table_window();
+      if (table_open_until == Never) begin
+        table_open_until = $realtime + TableMargin;
+      end
+    endfunction
+
     static task release_request();
+      close_table_window();
       drive.reg_req = 1'b0;
       drive.reg_we = 1'($urandom);
       drive.reg_addr = 10'($urandom);
@@ -913,6 +973,7 @@ module dcu_tb;
       -> inputs_written;
       core_reset_low = 1'b1;
       core_reset_edge = edge_count + 1;
+      reset_end_edge = 64'h7FFF_FFFF_FFFF_FFFE;
       exp_stop = edge_count + 1;
       tables_case = "";
     endtask
@@ -925,6 +986,9 @@ module dcu_tb;
       -> inputs_written;
       core_reset_low = 1'b0;
       end_edge = edge_count + 3;
+      reset_end_edge = end_edge;
+      idle_armed = 1'b1;
+      idle_from = end_edge + 2;
     endtask
 
     static task core_reset_pulse(int edges, output longint end_edge);
@@ -1003,6 +1067,13 @@ module dcu_tb;
       last_word_time = 0.0;
       dcu_fault_pkg::fault_instance = "";
       dcu_fault_pkg::fault_bit = 0;
+      // rst_n is low from the start, so the request registers are clear from
+      // the first edge and the macros from the second.
+      idle_armed = 1'b1;
+      idle_from = 2;
+      reset_end_edge = 0;
+      sof_edge = 0;
+      table_open_until = 0.0;
     endtask
 
     static task power_on_reset();
@@ -1715,6 +1786,53 @@ module dcu_tb;
       reg_expect(AddrFramesDone, 32'd1);
       expect_counts("after the frame");
       group_end();
+
+      // A netlist shifts its chains here, so the outputs mean nothing until
+      // both resets have acted. Both domains are reset together, so that no
+      // shifted request level reaches a core out of reset.
+      group_begin("scan_en in output, then both resets");
+      play_frame(a, 0);
+      while (exp_active && exp_index < exp_words / 2) begin
+        @(negedge clk);
+      end
+      if (!exp_active) begin
+        fail("bench: the frame ended before scan_en rose");
+      end
+      #(DriveDelay);
+      drive.test_mode = 1'b1;
+      -> inputs_written;
+      wait_cycles(1);
+      watch_outputs = 1'b0;
+      exp_stop = edge_count + 1;
+      drive.scan_en = 1'b1;
+      drive.scan_in = 8'($urandom);
+      -> inputs_written;
+      wait_cycles(300);
+      drive.scan_en = 1'b0;
+      drive.scan_in = '0;
+      -> inputs_written;
+      core_reset_assert();
+      ctl_reset_assert();
+      repeat (2) begin
+        @(posedge ctl_clk);
+      end
+      ctl_reset_release(end_edge);
+      host_cancel = 1'b0;
+      core_reset_release(end_edge);
+      wait_edge(end_edge + 2);
+      drive.test_mode = 1'b0;
+      -> inputs_written;
+      wait_cycles(10);
+      ack_last = 1'b0;
+      watch_outputs = 1'b1;
+      reg_expect(AddrStatus, StatusIdle, "after scan_en and both resets");
+      reg_expect(AddrFramesDone, 32'd0, "after scan_en and both resets");
+      configure(a);
+      play_frame(a, 1);
+      wait_frame();
+      reg_expect(AddrFramesDone, 32'd1);
+      expect_counts("after the frame");
+      group_end();
     endtask
 
     // CONTROL RESET
@@ -2108,6 +2226,7 @@ module dcu_tb;
 
   always @(negedge clk) begin
     steps::check_core_outputs();
+    steps::macro_rules();
   end
 
   always @(negedge ctl_clk) begin

@@ -14,11 +14,13 @@ cell_models=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 case $check in
   scan-flush)
     bench=dcu_scan_flush_tb
+    export_script=tb/scan_capture.tcl
     chains=1
-    plusargs="+chains=$out/chains.txt"
+    plusargs="+chains=$out/chains.txt +capture=$out/capture.txt"
     ;;
   four-state)
     bench=dcu_four_state_tb
+    export_script=flow/sim_netlist.tcl
     chains=
     plusargs=
     ;;
@@ -46,12 +48,12 @@ start=$SECONDS
 
 # NETLIST
 NETLIST_ODB=$odb NETLIST_OUT=$out NETLIST_CASE=$case_file NETLIST_CHAINS=$chains \
-  timeout 600 openroad -exit -no_init -threads 1 -log "$out/netlist.log" flow/sim_netlist.tcl > /dev/null || {
-  grep -E '^(case:|chain |scan flops|nets named|Error)' "$out/netlist.log" >&2
+  timeout 600 openroad -exit -no_init -threads 1 -log "$out/netlist.log" $export_script > /dev/null || {
+  grep -E '^(case:|chain |scan flops|nets named|capture table|Error)' "$out/netlist.log" >&2
   echo "$check: netlist export failed, see $out/netlist.log" >&2
   exit 1
 }
-grep -E '^(case:|chain |scan flops|macros)' "$out/netlist.log" || true
+grep -E '^(case:|chain |scan flops|macros|capture table)' "$out/netlist.log" || true
 python3 tb/cell_flavors.py "$cell_models"/asap7sc7p5t_*_RVT_*.v --out "$out/cells.v" > /dev/null
 
 # COMPILE
@@ -66,7 +68,7 @@ timeout 900 iverilog -g2012 -s $bench -I "$out" -o "$out/sim.vvp" \
 
 # SIMULATION
 status=0
-timeout 1800 vvp -n "$out/sim.vvp" $plusargs > "$out/sim.log" 2>&1 || status=$?
+timeout 3600 vvp -n "$out/sim.vvp" $plusargs > "$out/sim.log" 2>&1 || status=$?
 grep -E '^(PASS|FAIL|shift|resets)|passed, .* failed$' "$out/sim.log" || true
 echo "$check: $odb${case_file:+ with $case_file}, $((SECONDS - start)) s"
 if [ $status -ne 0 ] || ! grep -qE '^[1-9][0-9]* passed, 0 failed$' "$out/sim.log"; then
