@@ -303,12 +303,24 @@ mbist       0              0            1
 
 The one clock crossing is the register bridge, a four-phase level handshake. The request level goes into the core and the acknowledge level comes back, each through a two-flop ``dcu_sync``. Address, write data and read data are held in registers that stay stable while their level is up, so they cross without synchronizers. The resets are the other asynchronous inputs.
 
+Clock tree
+~~~~~~~~~~
+
+The ``clk`` tree is built after placement from BUFx12 leaves under a BUFx24 root, with repeaters at most 60 um apart on the trunks. The tree builder is allowed to place buffers over the macro row, and legalization then moves them a few microns. Keeping the buffers out of the row made the trunks to the channel collars detour, and those collars arrived about 100 ps after the band. The ``ctl_clk`` tree drives 126 registers and is built the same way.
+
+The registers of ``clk``, the gated branches of the normal unit and the BIST included, may spread by at most 100 ps at SS, about 10% of the period, and the tree aims at 60 ps. The collars in the channels at the west and east ends of the macro row lie farthest from the ``clk`` pin and set the late edge.
+
+Two kinds of sinks get a branch of their own, tapped from an ancestor of their leaf with a buffer beside the ancestor's driver, repeaters every 50 um and a last buffer beside the sinks. The tap moves along the ancestors until the branch arrives in its window.
+
+- Port registers. The port budgets count from the mean arrival of the ``clk`` registers, and every minimum input delay is zero. The first registers behind ``pix_``, ``bist_en``, ``bist_start`` and ``rst_n`` are therefore clocked 30 to 70 ps ahead of that mean at SS. Thirty picoseconds cover the data pin's hold time, the 10 ps uncertainty and the derates on a zero-delay port, and the 33 ps removal time of the reset synchronizer against ``rst_n``, whose path from the pin is about 30 ps. The check holds the latest port register at least 10 ps ahead of the mean at SS and FF.
+- SRAM clock pins. A macro needs 50 ps of setup and hold on every input at every corner. Its inputs are launched by the collar registers, whose clock-to-output delay is about 15 ps at FF, and the wire and buffers up the channel add at least 20 ps more. With 10 ps of uncertainty the macro clock must therefore arrive at least 25 ps before the earliest of its collar registers at FF, which is about 40 ps at SS. The tree aims at 90 ps at SS. The upper bound comes from the collar-to-macro setup path, which has about 700 ps to spare at SS, and from the read path: read data leaves the macro 218 ps after its clock (240 ps with the 10% derate) and is still registered in the collar in the same cycle, which an earlier macro clock only helps. The check allows 25 to 200 ps at both corners.
+
 DFT
 ---
 
 Every flop except those of the reset synchronizers is a scan flop. ASAP7's scan flop (SDFH) has only an inverted output, so chains invert. Clock gates are ``dcu_clock_gate`` around an ICG cell whose test enable is driven by ``scan_en``, so scan passes through them. The collars hold every macro's ``ce_in`` low while ``scan_en`` is high.
 
-Eight chains, whose lengths lie within 10% of each other, are stitched by location after global placement, from ``scan_in[i]`` to ``scan_out[i]``. ``scan_out`` is gated by ``scan_en`` and is low outside shift. The ``ctl_clk`` flops form one contiguous segment of a single chain. At each pass between the ``clk`` and ``ctl_clk`` trees, in either direction, a DLLx1 lockup latch clocked by the launching tree follows the last flop before the crossing. The ``ctl_clk`` tree has far less insertion delay than the ``clk`` tree, so the pass from ``ctl_clk`` to ``clk`` would otherwise miss hold in shift. No chain ends on the first stage of a synchronizer.
+Eight chains, whose lengths lie within 10% of each other, run from ``scan_in[i]`` to ``scan_out[i]``. They are stitched by location after global placement, so that timing repair sees the scan paths, and stitched again once the clock tree is built. The second stitching keeps the flops of one leaf buffer together and takes the leaves in columns about 40 um wide, north in one column and south in the next. A pass into a leaf that the clock reaches more than 20 ps later than the launching flop (SS) goes through a DLLx1 lockup latch on the launching leaf, instead of a string of hold buffers. ``scan_out`` is gated by ``scan_en`` and is low outside shift. The ``ctl_clk`` flops form one contiguous segment of a single chain. At each pass between the ``clk`` and ``ctl_clk`` trees, in either direction, a DLLx1 lockup latch clocked by the launching tree follows the last flop before the crossing. The ``ctl_clk`` tree has far less insertion delay than the ``clk`` tree, so the pass from ``ctl_clk`` to ``clk`` would otherwise miss hold in shift. No chain ends on the first stage of a synchronizer.
 
 MBIST
 -----
@@ -348,7 +360,7 @@ die, 2.16 um margin             352.19 x 271.89 um (95,756 um^2)
 utilization                     53.9%
 ==============================  ======================================
 
-The core is sized for 54% at 1.3:1, and its width and height are then rounded to the site width (0.054 um) and the row height (0.27 um). The margin between die and core is eight rows. Taps and end caps are counted in the same pass, since the tall macro row splits every row it crosses. Clock tree, hold and timing repair then add cells inside this outline, so the final utilization is higher than 54%. The run records give it.
+The core was sized for 54% at 1.3:1, and its width and height were then rounded to the site width (0.054 um) and the row height (0.27 um). The margin between die and core is eight rows. Taps and end caps were counted in the same pass, since the tall macro row splits every row it crosses. The outline is frozen at these numbers: the floorplan takes them as given and reports the utilization that the netlist reaches inside them, so that a change of synthesis or scan moves the utilization and never the outline. Clock tree, hold and timing repair add cells inside it, and the run records give the final utilization.
 
 Placement
 ~~~~~~~~~

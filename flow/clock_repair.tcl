@@ -5,9 +5,8 @@ source flow/closure.tcl
 # TIMING WITH THE TREE
 # The port budgets count from the registers' mean arrival, so the constraints are read with the
 # tree built.
-load_clocked_stage $build_dir/4_1_tree.odb
+load_clocked_stage $build_dir/4_2_scan_order.odb
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
-set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use_cells
 estimate_parasitics -placement
 report_timing_figures
@@ -28,4 +27,4 @@ estimate_parasitics -placement
 report_timing_figures
 report_checks -path_delay max -group_path_count 3
 report_checks -path_delay min -group_path_count 3
-write_stage 4_2_cts
+write_stage 4_3_cts

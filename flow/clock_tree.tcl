@@ -20,85 +20,295 @@ foreach inst [[block] getInsts] {
 }
 
 # TREE
+# The builder's detours around the macro row left the channel collars 100 ps behind the band.
+# Without them the buffers land over the macros and legalization moves them a few microns.
 set_dont_use $dont_use_cells
 clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_root_buffer \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -distance_between_buffers $clock_buffer_distance -no_obstruction_aware -repair_clock_nets
+detailed_placement
+set_propagated_clock [all_clocks]
 
-# MACROS ON REGISTER LEAVES
-# Each macro gets a buffer of its own beside its clock pin, driven from the net that drives the
-# nearest register leaf of the tree that the builder grew from the macro's clock net. Its 25 fF
-# pin then loads no register leaf, and it arrives about 40 ps after the registers beside it, which
-# hold repair covers at its inputs. Leaves behind a clock gate belong to another net.
-proc tree_root {net} {
-  for {set depth 0} {$depth < 32} {incr depth} {
-    set driver ""
-    foreach term [$net getITerms] {
-      if {[$term isOutputSignal]} {
-        set driver [$term getInst]
-      }
+proc driver_of {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return [$term getInst]
     }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-      return [$net getName]
-    }
-    set net [[$driver findITerm A] getNet]
   }
   return ""
 }
 
-set leaves {}
-foreach net [[block] getNets] {
-  if {![string match clknet* [$net getName]]} continue
-  set driver ""
-  set registers 0
-  foreach term [$net getITerms] {
-    if {[$term isOutputSignal]} {
-      set driver $term
-    } elseif {[[$term getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF)} [[[$term getInst] getMaster] getName]]} {
-      incr registers
-    }
-  }
-  if {$driver eq "" || !$registers || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-  set leaf_buffer [$driver getInst]
-  lappend leaves [list [[$leaf_buffer findITerm A] getNet] [tree_root $net] {*}[$leaf_buffer getLocation]]
+proc is_clock_buffer {inst} {
+  return [expr {$inst ne "" && [string match BUF* [[$inst getMaster] getName]]}]
 }
 
-set buffer_master [[ord::get_db] findMaster $clock_buffer]
-set index 0
-dict for {inst root} $macro_clocks {
-  set pin [$inst findITerm clk]
-  set box [$pin getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best ""
-  foreach leaf $leaves {
-    lassign $leaf parent leaf_root leaf_x leaf_y
-    if {$leaf_root ne $root} continue
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $parent
-      set best_distance $distance
+# Nets from a leaf up to the clock port or clock gate: the leaf net first.
+proc tree_path {net} {
+  set path [list $net]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver [driver_of $net]
+    if {![is_clock_buffer $driver]} break
+    set net [[$driver findITerm A] getNet]
+    lappend path $net
+  }
+  return $path
+}
+
+proc pin_arrival {inst pin} {
+  return [get_property [get_pins [$inst getName]/$pin] arrival_max_rise]
+}
+
+# Register leaves of the clk tree and its gated branches: {net arrival registers}.
+proc register_leaves {} {
+  set found {}
+  foreach net [[block] getNets] {
+    if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} continue
+    set driver [driver_of $net]
+    if {![is_clock_buffer $driver]} continue
+    set latest ""
+    set registers 0
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      if {[[$term getMTerm] getName] ne "CLK" || ![regexp {^(SDF|DFF|DLL)} [[$inst getMaster] getName]]} continue
+      incr registers
+      set arrival [pin_arrival $inst CLK]
+      if {$latest eq "" || $arrival > $latest} {
+        set latest $arrival
+      }
+    }
+    if {$registers && [clock_root [lindex [$net getITerms] 0]] eq "clk"} {
+      lappend found [list $net $latest $registers]
     }
   }
-  if {$best eq ""} {
-    error "no register leaf of $root for macro [$inst getName]"
+  return $found
+}
+
+proc report_leaves {label} {
+  set arrivals [lsort -real [lmap leaf [register_leaves] { lindex $leaf 1 }]]
+  puts [format "%s: %d register leaves of clk, latest register %.1f to %.1f ps at the slow corner" $label [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end]]
+}
+
+# EARLY BRANCHES
+# Sinks that must see the clock ahead of the registers around them get a branch of their own: a
+# tap buffer beside the driver of an ancestor net of a reference leaf, so that the trunk sees
+# only one more short load, and a second buffer beside the sinks. The tap then moves up or down
+# the ancestors until the branch arrives inside its window.
+proc place_tap {branch} {
+  global clock_buffer early_repeater_distance
+  set tap [dict get $branch tap]
+  set net [lindex [dict get $branch path] [dict get $branch level]]
+  [$tap findITerm A] disconnect
+  [$tap findITerm A] connect $net
+  set anchor [driver_of $net]
+  if {$anchor eq ""} {
+    set anchor [[lindex [$net getITerms] 0] getInst]
   }
-  set buffer [odb::dbInst_create [block] $buffer_master clkbuf_macro_$index]
-  set net [odb::dbNet_create [block] clknet_macro_$index]
+  lassign [$anchor getLocation] tap_x tap_y
+  $tap setLocation $tap_x $tap_y
+  $tap setPlacementStatus PLACED
+
+  # Repeaters from the tap to the end buffer, evenly along the way
+  set end [dict get $branch end]
+  set name [dict get $branch name]
+  foreach repeater [dict get $branch repeaters] {
+    set output [[$repeater findITerm Y] getNet]
+    odb::dbInst_destroy $repeater
+    odb::dbNet_destroy $output
+  }
+  [$end findITerm A] disconnect
+  lassign [$end getLocation] end_x end_y
+  set count [expr {int([microns [expr {abs($end_x - $tap_x) + abs($end_y - $tap_y)}]] / $early_repeater_distance)}]
+  set previous [[$tap findITerm Y] getNet]
+  set repeaters {}
+  for {set index 1} {$index <= $count} {incr index} {
+    set fraction [expr {double($index) / ($count + 1)}]
+    set repeater [odb::dbInst_create [block] [[ord::get_db] findMaster $clock_buffer] clkbuf_${name}_repeater_$index]
+    set output [odb::dbNet_create [block] clknet_${name}_repeater_$index]
+    $output setSigType CLOCK
+    [$repeater findITerm A] connect $previous
+    [$repeater findITerm Y] connect $output
+    $repeater setLocation [expr {round($tap_x + $fraction * ($end_x - $tap_x))}] [expr {round($tap_y + $fraction * ($end_y - $tap_y))}]
+    $repeater setPlacementStatus PLACED
+    lappend repeaters $repeater
+    set previous $output
+  }
+  [$end findITerm A] connect $previous
+  return $repeaters
+}
+
+proc new_branch {name reference sinks target window} {
+  global clock_buffer early_buffer_delay early_top_levels
+  set master [[ord::get_db] findMaster $clock_buffer]
+  set tap [odb::dbInst_create [block] $master clkbuf_${name}_tap]
+  set end [odb::dbInst_create [block] $master clkbuf_$name]
+  set middle [odb::dbNet_create [block] clknet_${name}_tap]
+  set net [odb::dbNet_create [block] clknet_$name]
+  $middle setSigType CLOCK
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $best
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-  set macro_box [$inst getBBox]
-  set side [expr {$x < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? -1 : 1}]
-  $buffer setLocation [expr {$x + $side * [dbu 2.0]}] $y
-  $buffer setPlacementStatus PLACED
-  puts [format "macro %s on clkbuf_macro_%d from %s of %s, %.1f um from its leaf" [$inst getName] $index [$best getName] $root [microns $best_distance]]
+  [$tap findITerm Y] connect $middle
+  [$end findITerm Y] connect $net
+  set sum_x 0
+  set sum_y 0
+  foreach term $sinks {
+    if {[$term getNet] ne "NULL"} {
+      $term disconnect
+    }
+    $term connect $net
+    set box [$term getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]
+  }
+  $end setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+  $end setPlacementStatus PLACED
+
+  # First guess: the lowest ancestor whose loads see the clock two buffers ahead of the target.
+  # The port net and the first trunk levels carry no taps, since every load there slows the
+  # whole tree.
+  set path [lrange [tree_path $reference] 0 end-$early_top_levels]
+  set level [expr {[llength $path] - 1}]
+  for {set candidate 1} {$candidate < [llength $path]} {incr candidate} {
+    set load ""
+    foreach term [[lindex $path $candidate] getITerms] {
+      if {![$term isOutputSignal]} {
+        set load $term
+        break
+      }
+    }
+    if {$load ne "" && [pin_arrival [$load getInst] [[$load getMTerm] getName]] + 2 * $early_buffer_delay <= $target} {
+      set level $candidate
+      break
+    }
+  }
+  return [dict create name $name tap $tap end $end sinks $sinks path $path level $level target $target window $window \
+    repeaters {} visited [list $level]]
+}
+
+proc branch_arrival {branch} {
+  set latest ""
+  foreach term [dict get $branch sinks] {
+    set arrival [pin_arrival [$term getInst] [[$term getMTerm] getName]]
+    if {$latest eq "" || $arrival > $latest} {
+      set latest $arrival
+    }
+  }
+  return $latest
+}
+
+estimate_parasitics -placement
+report_leaves "tree"
+set branches {}
+
+# Port registers: the port budgets count from the registers' mean arrival, so the first
+# registers of the pixel, BIST and reset inputs are clocked port_clock_lead ahead of it.
+set sums {}
+set counts {}
+foreach inst [[block] getInsts] {
+  if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+  set root [clock_root [$inst findITerm CLK]]
+  dict incr counts $root
+  dict set sums $root [expr {([dict exists $sums $root] ? [dict get $sums $root] : 0.0) + [pin_arrival $inst CLK]}]
+}
+set port_groups {}
+set port_registers 0
+foreach pin [get_fanout -from [get_ports $early_ports] -endpoints_only -flat -levels $early_port_levels] {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+  set clock_pin [$inst findITerm CLK]
+  set root [clock_root $clock_pin]
+  if {![dict exists $sums $root]} continue
+  incr port_registers
+  set mean_arrival($root) [expr {[dict get $sums $root] / [dict get $counts $root]}]
+  set port_target($root) [expr {$mean_arrival($root) - $port_clock_lead}]
+  if {[pin_arrival $inst CLK] <= $port_target($root)} continue
+  dict set port_groups [$clock_pin getNet] $inst 1
+}
+set index 0
+dict for {leaf registers} $port_groups {
+  set sinks [lmap inst [dict keys $registers] { $inst findITerm CLK }]
+  set root [clock_root [lindex $sinks 0]]
+  set branch [new_branch port_$index $leaf $sinks $port_target($root) $early_window]
+  dict set branch repeaters [place_tap $branch]
+  lappend branches $branch
+  puts "clkbuf_port_$index: [join [lmap inst [dict keys $registers] { $inst getName }] {, }]"
   incr index
+}
+foreach root [array names mean_arrival] {
+  puts [format "%s: mean register arrival %.1f ps" $root $mean_arrival($root)]
+}
+puts "$port_registers port registers, $index groups moved ahead"
+
+# Macros: sram_clock_lead ahead of the collar's earliest register, so that the collar meets the
+# macro's input hold with the clock.
+set index 0
+dict for {inst root} $macro_clocks {
+  set prefix [lindex [split [$inst getName] .] 0]_collar.
+  set earliest ""
+  foreach register [[block] getInsts] {
+    if {![string match $prefix* [$register getName]]} continue
+    set clock_pin [$register findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    set arrival [pin_arrival $register CLK]
+    if {$earliest eq "" || $arrival < $earliest} {
+      set earliest $arrival
+      set collar_leaf [$clock_pin getNet]
+    }
+  }
+  if {$earliest eq ""} {
+    error "no collar registers $prefix* for macro [$inst getName]"
+  }
+  set pin [$inst findITerm clk]
+  set branch [new_branch macro_$index $collar_leaf [list $pin] [expr {$earliest - $sram_clock_lead}] $early_window]
+  set box [$pin getBBox]
+  set macro_box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set side [expr {$x < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? -1 : 1}]
+  [dict get $branch end] setLocation [expr {$x + $side * [dbu 2.0]}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  dict set branch collar $earliest
+  dict set branch repeaters [place_tap $branch]
+  lappend branches $branch
+  incr index
+}
+
+# Taps move until every branch lands in its window, target minus window to target. A branch
+# that would return to a level it has left stays on the earlier of the two.
+for {set pass 0} {$pass < $early_passes} {incr pass} {
+  estimate_parasitics -placement
+  set moved 0
+  set updated {}
+  foreach branch $branches {
+    set arrival [branch_arrival $branch]
+    set level [dict get $branch level]
+    set next $level
+    if {$arrival > [dict get $branch target] && $level < [llength [dict get $branch path]] - 1} {
+      set next [expr {$level + 1}]
+    } elseif {$arrival < [dict get $branch target] - [dict get $branch window] && $level > 1} {
+      set next [expr {$level - 1}]
+    }
+    if {$next != $level && ($next ni [dict get $branch visited] || $next > $level)} {
+      dict set branch level $next
+      dict lappend branch visited $next
+      dict set branch repeaters [place_tap $branch]
+      incr moved
+    }
+    lappend updated $branch
+  }
+  set branches $updated
+  puts "early branch pass $pass: $moved taps moved"
+  if {!$moved} break
 }
 detailed_placement
 global_connect
 
 # FIGURES
 estimate_parasitics -placement
+report_leaves "final"
+foreach branch $branches {
+  set arrival [branch_arrival $branch]
+  set line [format "%-12s tap on level %d, %d repeaters, arrival %.1f ps, target %.1f ps" [dict get $branch name] [dict get $branch level] \
+    [llength [dict get $branch repeaters]] $arrival [dict get $branch target]]
+  if {[dict exists $branch collar]} {
+    append line [format ", %.1f ps ahead of the earliest collar register" [expr {[dict get $branch collar] - $arrival}]]
+  }
+  puts $line
+}
 report_clock_skew
 write_stage 4_1_tree

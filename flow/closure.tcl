@@ -2,7 +2,20 @@
 set clock_wire_layer M5
 set clock_buffer BUFx12_ASAP7_75t_L
 set clock_root_buffer BUFx24_ASAP7_75t_L
-set hold_margin 15                 ;# ps, at both corners
+set clock_buffer_distance 60       ;# um, repeaters along the trunks
+set early_ports {pix_* rst_n bist_en bist_start}
+set early_port_levels 4            ;# input buffer, enable mux and the register
+set port_clock_lead 30             ;# ps at the slow corner, port registers ahead of the mean
+set sram_clock_lead 90             ;# ps at the slow corner, macro clock ahead of its collar
+set early_window 40                ;# ps, a branch may arrive this much earlier than its target
+set early_repeater_distance 50     ;# um between a branch's buffers
+set early_buffer_delay 25          ;# ps, a branch buffer and its wire, for the first guess
+set early_passes 6
+set early_top_levels 3             ;# port net, input buffer and root buffer carry no tap
+set hold_margin 5                  ;# ps, at both corners
+
+# SCAN ORDER
+set lockup_skew 20                 ;# ps at the slow corner, launch leaf to capture leaf
 
 # GLOBAL ROUTING
 set layer_adjustment 0.25
@@ -10,6 +23,9 @@ set congestion_iterations 100
 
 # DETAILED ROUTING
 set route_end_iteration 64
+
+# ECO
+set eco_hold_margin 3              ;# ps, against the flow's own extraction
 
 # FILL
 set filler_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
@@ -24,11 +40,18 @@ proc free_scan_enable {} {
   set_false_path -to [get_ports scan_out[*]]
 }
 
-# Reads a stage after the tree, with the constraints counted from the built tree.
+# Reads a stage after the tree, with the constraints counted from the built tree. The port
+# budgets take their reference register when the constraints are read, so the wires are
+# estimated first.
 proc load_clocked_stage {odb} {
-  global func_sdc
+  global func_sdc platform_dir clock_wire_layer
   set ::clock_tree_built 1
-  load_stage $odb
+  read_libraries
+  read_db $odb
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer $clock_wire_layer
+  estimate_parasitics -placement
+  read_sdc $func_sdc
   set_propagated_clock [all_clocks]
   free_scan_enable
 }

@@ -14,7 +14,7 @@ synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_5_pdn.odb
 global-place: $(GLOBAL_PLACED_ODB)
 place: $(FLOW_BUILD)/3_4_place.odb
-clock-tree: $(FLOW_BUILD)/4_2_cts.odb
+clock-tree: $(FLOW_BUILD)/4_3_cts.odb
 global-route: $(FLOW_BUILD)/5_1_global_route.odb
 route: $(FLOW_BUILD)/5_2_route.odb
 layout: $(FLOW_BUILD)/6_final.gds
@@ -46,7 +46,7 @@ $(FLOW_STAMPS)/synth_command.txt: FORCE_FLOW_STAMP
 	@echo 'DONT_USE_CELLS=$(SYNTH_DONT_USE)' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(eval $(call flow_stamp,synth,$(sort $(wildcard rtl/*.sv)) flow/config.mk $(FLOW_STAMPS)/synth_command.txt $(FLOW_SDC)))
+$(eval $(call flow_stamp,synth,$(sort $(wildcard rtl/*.sv)) flow/config.mk flow/synth_canonicalize.tcl $(FLOW_STAMPS)/synth_command.txt $(FLOW_SDC)))
 $(FLOW_BUILD)/1_synth.v: $(FLOW_STAMPS)/synth.md5
 	$(ORFS) clean_synth
 	$(ORFS) synth
@@ -71,10 +71,12 @@ $(eval $(call flow_stage,3_2_scan_chains,scan_chains,3_1_global_place.odb))
 $(eval $(call flow_stage,3_3_repair,repair,3_2_scan_chains.odb,$(FLOW_SDC)))
 $(eval $(call flow_stage,3_4_place,detail_place,3_3_repair.odb,$(FLOW_SDC)))
 $(eval $(call flow_stage,4_1_tree,clock_tree,3_4_place.odb,$(FLOW_SDC) $(FLOW_CLOSURE)))
-$(eval $(call flow_stage,4_2_cts,clock_repair,4_1_tree.odb,$(FLOW_SDC) $(FLOW_CLOSURE)))
-$(eval $(call flow_stage,5_1_global_route,global_route,4_2_cts.odb,$(FLOW_SDC) $(FLOW_CLOSURE)))
+$(eval $(call flow_stage,4_2_scan_order,scan_order,4_1_tree.odb,$(FLOW_SDC) $(FLOW_CLOSURE)))
+$(eval $(call flow_stage,4_3_cts,clock_repair,4_2_scan_order.odb,$(FLOW_SDC) $(FLOW_CLOSURE)))
+$(eval $(call flow_stage,5_1_global_route,global_route,4_3_cts.odb,$(FLOW_SDC) $(FLOW_CLOSURE)))
 $(eval $(call flow_stage,5_2_route,detail_route,5_1_global_route.odb,$(FLOW_CLOSURE)))
-$(eval $(call flow_stage,6_final,final,5_2_route.odb,$(FLOW_CLOSURE)))
+$(eval $(call flow_stage,5_3_eco,eco,5_2_route.odb,$(FLOW_SDC) $(FLOW_CLOSURE)))
+$(eval $(call flow_stage,6_final,final,5_3_eco.odb,$(FLOW_CLOSURE)))
 
 # GDS
 # The flow's own stream-out merges the cell layouts into the final DEF. The fakeram macros have

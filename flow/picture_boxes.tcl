@@ -1,4 +1,6 @@
-# Writes the die, macro and cell boxes of a database for flow/picture.py.
+# Writes the die, macro and cell boxes of a database for flow/picture.py. Each instance line also
+# carries the instance name and the ids of its signal nets, from which the picture of units finds
+# the unit of an unnamed cell.
 read_db $::env(PICTURE_ODB)
 set out [open $::env(PICTURE_BOXES) w]
 set block [ord::get_db_block]
@@ -16,6 +18,13 @@ foreach inst [$block getInsts] {
   } else {
     set kind cell
   }
-  puts $out "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      lappend nets [$net getId]
+    }
+  }
+  puts $out "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$inst getName] [lsort -unique -integer $nets]"
 }
 close $out
