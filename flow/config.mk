@@ -15,6 +15,7 @@ export ADDITIONAL_LEFS = $(foreach master,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(
 # LVT maps the logic. The RVT libraries are read only for the kit cells that the wrappers
 # instantiate by name; mapping never picks them (DONT_USE_CELLS on the command line).
 export SYNTH_HDL_FRONTEND = slang
+export SYNTH_CANONICALIZE_TCL = flow/synth_canonicalize.tcl
 export CORNER = WC
 export ASAP7_USE_VT = LVT
 export ADDITIONAL_LIBS = $(SRAM_LIBS) $(subst PLACEHOLDER,R,$(WC_NLDM_LIB_FILES_T))

@@ -1,0 +1,37 @@
+RTL against the netlist
+=======================
+
+The sign-off command's ``rtl`` check compares the final netlist with the RTL register by register. In the first full run (working tree after 62f40db, built from the frozen RTL of 307e6cd, since only assertions changed after it) it failed:
+
+.. code-block:: text
+
+   fail registers: 432 of 11421 registers' next states differ from the RTL
+   fail macros: 360 of 1203 macro inputs differ from the RTL: u_ray_col.u_macro/wd_in[0], ...
+   note: 776 registers of the RTL have no partner: u_normal.scale_part[8][20], ...
+   note: 299 registers of the final netlist have no partner: _127169_, _127170_, ...
+
+``equiv`` between the synthesized and the final netlist passed, so the difference arose in synthesis. The check pairs registers by name, and two synthesis steps broke the names.
+
+Causes
+------
+
+- Unpacked arrays (``logic [13:0] s6_difference [8]`` and 19 more) leave the reader as memories. The memory passes of synthesis merge their write ports and widen them into a single word, so the flop of ``s6_difference[1][0]`` came out as ``s6_difference[0][14]``. The check then paired it with the RTL's ``s6_difference[0][14]`` and found the next states different (``points.txt``: 15 registers ``differ``, the rest unpaired).
+- Equal registers are merged across modules. The write data registers of all seven level-0 collars hold the same value, and synthesis kept the 39 flops of ``u_l0_bank_6_collar`` for all seven macros (likewise for ``line_buf``, ``ray_col`` and ``prev_row``). The RTL registers named after ``l0_bank_mem_wdata`` then had no partner, and neither did the 360 macro inputs behind them. The merge also hung every level-0 macro on the collar of bank 6, against the plan's collar beside each macro.
+
+Fixes
+-----
+
+Both fixes sit in ``flow/synth_canonicalize.tcl``, which ORFS runs right after reading the RTL, while the design is still hierarchical. Memories are mapped to flops there, ahead of the passes that widen them, and every flop gets the ``keep`` attribute, so that no flop is merged with another and each keeps its own name through flattening.
+
+Six registers still have no partner: bit 14 of ``u_normal.g_newton[0].estimate_pipe[1]`` to ``[6]``. Every seed of the reciprocal square root lies between 16,514 and 32,767, so that bit is one as soon as the pipeline is loaded, and synthesis ties it to a constant despite ``keep``. They are listed under ``[[retimed]]`` in ``signoff/skiver_dcu.toml`` with that reason, and what they feed rests on the check's random runs.
+
+================================================  ==========  =============  ============  ============
+Synthesis                                         differ      macro inputs   RTL unpaired  netlist unp.
+================================================  ==========  =============  ============  ============
+first full run, final netlist                     432         360            776           299
+``--no-implicit-memories`` (flat names), scan     312         360            828           344
+memories mapped early, scan netlist               395         360            507           6
+memories mapped early and flops kept, scan        14          0              6             0
+================================================  ==========  =============  ============  ============
+
+The last three rows ran ``signoff run --only rtl`` on the scan netlist (``2_1_scan``) of each synthesis, since the check takes about 8 minutes there. Keeping the flops costs 720 flops, 2,177 cells and 332 um^2 (74,777 cells and 48,813 um^2 synthesized, against 72,600 and 48,480).
