@@ -15,6 +15,8 @@ Every figure is from the SS corner at 943 ps. Flow figures are the flow's own ti
      - Overflow
      - DRC
      - Area (um^2)
+     - Hold buffers
+     - Clock spread (ps, SS)
      - Record
    * - synthesis, 2 Newton steps
      - before 7828ef1
@@ -25,6 +27,8 @@ Every figure is from the SS corner at 943 ps. Flow figures are the flow's own ti
      - 
      - 
      - 49,201
+     - 
+     - 
      - synthesis.rst
    * - placement, 2 Newton steps
      - before 7828ef1
@@ -35,10 +39,14 @@ Every figure is from the SS corner at 943 ps. Flow figures are the flow's own ti
      - not run
      - not run
      - 51,504
+     - 
+     - 
      - placement.rst
    * - mutants
      - 7828ef1
      - function
+     - 
+     - 
      - 
      - 
      - 
@@ -55,10 +63,14 @@ Every figure is from the SS corner at 943 ps. Flow figures are the flow's own ti
      - 
      - 
      - 48,407
+     - 
+     - 
      - synthesis.rst
    * - mutants
      - 08cdb77
      - function
+     - 
+     - 
      - 
      - 
      - 
@@ -75,6 +87,8 @@ Every figure is from the SS corner at 943 ps. Flow figures are the flow's own ti
      - 
      - 
      - 50,432
+     - 
+     - 
      - placement.rst
    * - placement, 1 Newton step
      - 1bb07aa
@@ -85,8 +99,9 @@ Every figure is from the SS corner at 943 ps. Flow figures are the flow's own ti
      - not run
      - not run
      - 50,603
+     - 
+     - 
      - placement.rst
-
    * - placement, frozen RTL
      - 40122f6
      - detailed placement
@@ -96,6 +111,8 @@ Every figure is from the SS corner at 943 ps. Flow figures are the flow's own ti
      - 
      - 
      - 50,599
+     - 
+     - 
      - clock_tree.rst
    * - clock tree and repair
      - 40122f6
@@ -106,6 +123,8 @@ Every figure is from the SS corner at 943 ps. Flow figures are the flow's own ti
      - 
      - 
      - 51,935
+     - 13,129
+     - 380 to 509
      - clock_tree.rst
    * - global routing
      - 40122f6
@@ -116,6 +135,8 @@ Every figure is from the SS corner at 943 ps. Flow figures are the flow's own ti
      - 0
      - 
      - 51,995
+     - 
+     - 
      - global_route.rst
    * - detailed routing, fill, GDS
      - 62f40db
@@ -126,10 +147,14 @@ Every figure is from the SS corner at 943 ps. Flow figures are the flow's own ti
      - 
      - 0 router markers
      - 
+     - 
+     - 
      - route.rst
    * - CI trial
      - 3a19ded
      - global placement and scan stitching
+     - 
+     - 
      - 
      - 
      - 
@@ -146,8 +171,82 @@ Every figure is from the SS corner at 943 ps. Flow figures are the flow's own ti
      - 
      - DRC and LVS pass
      - 
+     - 
+     - 
      - signoff.rst
+   * - rtl check, memories mapped early
+     - scan netlist
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - rtl.rst
+   * - rtl check, flops kept
+     - 26da1c4 (scan netlist)
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - rtl.rst
+   * - tree trials, four builder settings
+     - first run placement
+     - clock tree
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 366 to 446 at best
+     - clock_tree.rst
+   * - tree, branches and scan order, trial
+     - first run placement
+     - clock repair
+     - -5.0
+     - -27.2
+     - +9.0
+     - 
+     - 
+     - 51,576
+     - 5,860
+     - 
+     - clock_tree.rst
+   * - placement, registers kept
+     - 26da1c4
+     - detailed placement
+     - -0.59
+     - -0.66
+     - not run
+     - 
+     - 
+     - 51,004
+     - 
+     - 
+     - clock_tree.rst
+   * - clock tree and repair
+     - 26da1c4
+     - clock repair
+     - -11.5
+     - -70.4
+     - -7.4
+     - 
+     - 
+     - 51,685
+     - 2,629
+     - 96.1
+     - clock_tree.rst
 
-Area is the design area with macros as the flow reports it. The CI run of 9701f1a took 28 minutes on 12 cores: 5 for the function checks, 6 for synthesis, 8 for global placement, 4 for scan stitching and 3 for the early sign-off.
+Area is the design area with macros as the flow reports it. Hold buffers are those that the clock repair stage inserted, and the clock spread is that of the ``clk`` registers with placement parasitics (the latest arrival of each register in the first run, the midpoint of early and late arrival from ``make clock-check`` in the last row). The CI run of 9701f1a took 28 minutes on 12 cores: 5 for the function checks, 6 for synthesis, 8 for global placement, 4 for scan stitching and 3 for the early sign-off.
 
 The CI trial of 3a19ded ran on a clean clone with an empty HOME beside the detailed routing, niced, and passed in 35 minutes. The working tree of the later rows differs from its commit only in records, the routed picture and the fill stage's SLVT fillers.

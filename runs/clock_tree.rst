@@ -1,47 +1,81 @@
 Clock tree
 ==========
 
-Run of ``make clock-tree`` on the working tree after commit 40122f6 (12 threads), from the detailed placement of the same tree (setup WNS +0.02 ps with ideal clocks, 76,957 cells). Stage ``4_1_tree`` builds the trees, ``4_2_cts`` repairs timing with the constraints read again against the built trees.
+Stage ``4_1_tree`` (``flow/clock_tree.tcl``) builds the trees and hangs the port registers and the SRAM clock pins on branches of their own, ``4_2_scan_order`` stitches the scan chains again by leaf, and ``4_3_cts`` repairs timing with the constraints read again against the built trees. The figures below are from ``make clock-tree`` at 12 threads on commit 26da1c4, from the detailed placement of the same commit (setup WNS -0.59 ps with ideal clocks, 77,797 cells), unless a row names another run. Arrivals are at the slow corner with placement parasitics.
 
-Tree
-----
+First full run
+--------------
 
-- Leaves are BUFx12 and the root buffer BUFx24, both LVT. The tree builder characterizes with BUFx12 alone.
-- The platform's clock wire model (51 ohm/um) is replaced by M5 (19 ohm/um), since the tree is routed on M4 to M7.
-- The builder finds five clock nets: ``clk`` with 6,271 registers, the gated ``u_normal.gated_clk`` with 4,844, ``u_mbist.march_clk`` with 24, and ``ctl_clk`` with 126. The two clock gates are sinks of the ``clk`` tree.
-- The SRAM clock pins are taken off the clock before the tree is built, because the builder otherwise gives the macros a tree of their own. A trial with the macros left on showed the spread that this causes: ``u_lc_bank_2`` at 224 ps and ``u_l0_bank_0`` at 530 ps with a 216 ps slew, registers at 468 to 578 ps (slow corner).
-- After the tree, each macro gets a BUFx12 of its own beside its clock pin, driven from the net that drives the nearest register leaf. Two earlier trials hung the macro on a register leaf, and then on the net above it. Both slowed the registers of that leaf by 100 to 250 ps, because the macro's clock pin is 25 fF.
+The first full run (working tree after 62f40db) left the ``clk`` registers at 380 to 509 ps at SS, with the channel collars latest, and clocked each SRAM about 40 ps after the collar registers that launch its inputs. Its clock repair needed 13,129 hold buffers on 7,719 endpoints, most on scan hops between leaves up to 130 ps apart and on the 1,203 SRAM inputs, and they cost 18 ps of setup.
 
-Clock arrival at the registers after the tree, placement parasitics (``report_clock_skew`` and a per-leaf summary):
+Trials
+------
 
-==========================  ==========  =================  =================
-Tree                        Registers   Slow, min to max   Fast, min to max
-==========================  ==========  =================  =================
-``clk``                     6,271       380 to 509 ps      242 to 350 ps
-``u_normal.gated_clk``      4,844       367 to 393 ps      227 to 246 ps
-``u_mbist.march_clk``       24          405 to 408 ps      252 to 254 ps
-``ctl_clk``                 126         72 to 78 ps        44 to 45 ps
-SRAM clock pins             19          about 550 ps
-==========================  ==========  =================  =================
+The trials built the tree on the detailed placement of the first full run (working tree after 62f40db) at 3 threads and measured the latest rising-edge arrival of every clock pin at the slow corner with placement parasitics (``arrival_max_rise``, late derate included). The settings of each row add to those above it unless the row says otherwise.
 
-The ``clk`` registers above 440 ps (114 of them) are the collars in the channels between the tall macros, whose leaves hang at the end of the longest branches. The 293 ps that ``report_clock_skew`` prints for ``clk`` is the clock-gating check at ``u_normal.u_clock_gate`` (launch at 416 ps, gate at 145 ps), which the gate needs, and not a skew between registers. The SRAMs arrive about 40 ps after the collar registers that drive them.
+================================================  ==============  ==============  ==============  ==============
+Tree builder settings                             ``clk``         collars         gated           SRAM pins
+================================================  ==============  ==============  ==============  ==============
+stock, as in the first full run                   405 to 489      404 to 543      393 to 422      425 to 552
+``-no_obstruction_aware``                         407 to 438      407 to 480      391 to 416      424 to 492
+``-distance_between_buffers 60``                  366 to 403      367 to 446      358 to 394      389 to 458
+``-distance_between_buffers 40`` instead          405 to 438      400 to 486      375 to 404      421 to 497
+================================================  ==============  ==============  ==============  ==============
+
+- Keeping the buffers out of the macro row made the trunks to the channel collars detour. Without it the collars came 60 ps earlier. Repeaters every 60 um took another 35 ps off the trunks, while 40 um made the gated branch the earliest and the collars later again.
+- Two ways of pulling the late leaves in were tried and dropped. Moving each leaf that was more than 50 ps behind the earliest one level up the tree loaded the grandparent nets, and the latest leaf went from 433 to 443 ps. Swapping the late leaf buffers and their parents for BUFx24 left the latest collar within 5 ps of where it was, since the delay sits in the wire into the channel.
+- The latest leaves after these settings are the collars at the top of the westmost channel, about 260 um from the ``clk`` pin, and the SRAM clock pins at the north edge.
+
+Branches
+--------
+
+After the tree, the first registers of ``pix_``, ``bist_en``, ``bist_start`` and ``rst_n`` (30 registers in 11 groups) and each SRAM clock pin get a branch: a tap buffer beside the driver of an ancestor net, repeaters every 50 um and a buffer beside the sinks. The tap moves up or down the ancestors for six passes until the branch lands in its window. The port net, the input buffer and the root buffer carry no tap, since a trial that allowed them slowed the root stage by 30 ps and every leaf with it.
+
+- Port registers: target 30 ps ahead of the mean register arrival (387 ps at SS in ``4_1_tree``), reached by all 11 groups at 302 to 356 ps.
+- SRAM clock pins: target 90 ps ahead of the earliest collar register. The ``lc_bank``, ``line_buf``, ``prev_row``, ``ray_col`` and ``ray_row`` macros and the middle level-0 banks got there or close. The two westmost and two eastmost tall macros did not: their clock pins sit at the north edge, about 260 um of wire from the ``clk`` pin, and a branch of BUFx12 repeaters takes longer to reach them than the tree takes to reach their collars in the channels below.
+
+``make clock-check`` on the database after clock repair (``4_3_cts``), placement parasitics, midpoint of early and late arrival so that the derates cancel:
+
+=============================  ===============  ===============
+Tree                           SS (ps)          FF (ps)
+=============================  ===============  ===============
+``clk``, ungated               361.5 to 425.8   229.6 to 281.0
+``clk``, gated branches        329.6 to 368.9   201.9 to 240.0
+``clk`` registers, together    96.1 spread      79.0 spread
+port registers                 282.0 to 331.9   182.0 to 210.9
+latest port register ahead     35.6             21.5
+``ctl_clk``                    80.5 to 82.2     49.6 to 51.4
+SRAM clock pins                222.8 to 397.8   142.6 to 253.8
+SRAM lead, at least 40 / 25    11 of 19         12 of 19
+=============================  ===============  ===============
+
+The spread of 96 ps stays inside the 100 ps that the specification allows but misses its aim of 60 ps. The gated branch of the normal unit now comes about 30 ps before the ungated registers, and a delay in front of its clock gate would bring the spread to about 65 ps. That change has not been run. The SRAMs that miss their lead are ``l0_bank_0`` to ``l0_bank_3``, ``l1_bank_0`` to ``l1_bank_2`` at FF (worst -14.9 ps) and at SS also ``l0_bank_6``, whose collars spread over 38 ps.
+
+Scan order
+----------
+
+``4_2_scan_order`` takes the leaves in eight columns of about 44 um, north in one and south in the next, keeps the flops of each leaf together, and cuts eight chains of 1,496 flops. A lockup latch on the launching leaf goes in where the next leaf is more than 20 ps later at SS: 91 latches. The ``ctl_clk`` segment keeps its latch at the head of its chain.
 
 Repair
 ------
 
-==========================  ============  =====================  ==================
-Figure                      Tree          After setup repair     After hold repair
-==========================  ============  =====================  ==================
-Setup WNS, slow             -97.8 ps      +0.08 ps               -18.2 ps
-Setup TNS                   -32,369 ps    0                      -20.3 ps
-Hold WNS                    -73.2 ps                             +5.0 ps
-Cells                       76,976                               90,288
-SLVT share                  1.5%                                 2.5%
-Utilization                 55%                                  56%
-==========================  ============  =====================  ==================
+==========================  =======================  =======================
+Figure                      trial, first run's place  this run
+==========================  =======================  =======================
+hold margin                 15 ps                    5 ps
+setup WNS after the tree    -208.8 ps                -154.5 ps
+setup WNS after repair      -5.0 ps                  -11.5 ps (TNS -70 ps)
+hold WNS before repair      -47.6 ps                 -59.8 ps
+hold endpoints repaired     4,506                    798
+hold buffers                5,860                    2,629
+on scan hops                3,742                    65
+on SRAM inputs              37                       380
+on other registers' paths   2,081                    2,184
+hold WNS after repair       +9.0 ps                  -7.4 ps
+cells after repair          84,818                   83,159
+SLVT share                  3.3%                     2.5%
+==========================  =======================  =======================
 
-The worst setup path after the tree runs from ``u_filter.l0_write`` (clock at 472 ps) through 24 cells to ``u_l1_bank_0_collar.mem_wdata[13]`` (clock at 357 ps). The tree's spread, not the logic, costs it the 98 ps. Setup repair resized 1,326 cells (1,121 by threshold voltage) and added 181 buffers.
+The trial ran the same stages on the placement of the first full run, whose synthesis still merged equal collar registers. Its 3,742 hold buffers on scan hops came from the flow's 15 ps hold margin on hops inside one leaf: the scan input's hold time is about -4 ps at FF and clock-to-output about 20 ps, so a direct hop needs no buffer only with a margin below 10 ps. This run lowered the margin to 5 ps and left the rest to the ECO stage on the extracted route. Of the 2,629 buffers that remain, 380 sit on the inputs of the SRAMs that miss their lead and 2,184 on paths into other registers, which cross leaves up to 96 ps apart.
 
-Hold repair found 7,719 endpoints below the 15 ps margin at one corner or the other and inserted 13,129 hold buffers (1.9% of area). Most sit on scan paths, where a chain passes between leaves that arrive up to 130 ps apart with no logic in between, and on the SRAM inputs, whose models ask for 50 ps of hold against a clock that arrives after the collar's. The buffers cost 18 ps of setup, left for global routing to repair.
-
-Not done in this run: the scan chains were stitched before the tree, so they ignore the leaves, and the tree was not rebuilt to close the spread at the collars.
+The worst hold path after repair is a scan hop, ``u_backproj.depth_pipe[6][15]`` to ``u_normal.cross_term_5[2][12]/SI``, whose capture leaf is 28.7 ps later at FF than in the arrival that the scan order used. Repair stopped at -7.4 ps there. The worst setup path after repair ends in the normal unit's cross product at -11.5 ps. Global routing repairs both.

@@ -56,3 +56,27 @@ The repair stage's own closing line reads ``worst slack max -3319.22`` instead, 
 The first 1-step repair ended at -411.6 ps on one path, ``u_l1_bank_1_collar.request_ce`` to the macro's ``ce_in``, with a slew of 11,280 ps at the NOR2 that gates ``ce_in`` with ``scan_en``. Case analysis holds ``scan_en`` low in the functional constraints, which hid its net, about 11,000 scan flops wide, from buffering. The repair stage now lifts that case analysis and buffers the net, and leaves its paths to the shift mode. The next worst path had +0.1 ps.
 
 Not checked here: hold, the shift and mbist modes (only the functional constraints drive the repair), and congestion, which global routing will show.
+
+Units against the data flow
+---------------------------
+
+``make unit-picture`` colors the cells of the detailed placement by unit (``runs/placed_units.png``, commit 26da1c4). Cells without a unit in their name take the unit of most of their neighbours on nets of at most 32 cells, so the borders are approximate. Centroids from ``build/clock_check/unit_centroids.tsv``, in um from the south-west corner of the die (352 x 272 um, the macro row from y = 103 um upward):
+
+==================  ======  ==========  =====  =====  =============================================
+Unit                Cells   Area um^2   x      y      Against the plan
+==================  ======  ==========  =====  =====  =============================================
+pixel input         756     121         108    100    west, about 110 um in from the ``pix_`` pins
+filter              3,560   587         100    96     west, beside the line buffers
+sequencer           4,016   539         167    171    middle in x, but up in the channel of level-0
+                                                      banks 4 and 5 rather than in the band
+push                3,389   517         173    80     middle
+pull                8,730   1,283       197    66     middle
+back-projection     4,996   696         215    26     south of the middle, between pull and normal,
+                                                      not at the east end
+normal              34,525  4,884       293    56     east, filling the east half of the band
+output              349     57          348    85     east edge
+registers, bridge   1,090   196         144    42     south, west of the middle
+collars             8,251   1,376       185    110    in the channels
+==================  ======  ==========  =====  =====  =============================================
+
+The order along x follows the data flow except back-projection, which the normal unit's 34,525 cells push west of its planned place. The south-west quarter of the band is nearly empty, since the cells at 55% utilization gather toward the east half where the normal unit sits. No placement region was added: the detailed placement misses setup by 0.59 ps with ideal clocks, global routing found no overflow in the first run, and the worst paths lie inside the normal unit, so no path or wire yet shows a cost of this placement. The long wire from the ``pix_`` pins to the pixel input registers (about 110 um) has 380 ps of budget and helps hold.
