@@ -108,13 +108,15 @@ final: layout
 final-check: $(FLOW_BUILD)/6_final.odb
 	CHECK_ODB=$(FLOW_BUILD)/6_final.odb openroad -exit -no_init -threads $(NUM_CORES) flow/check_floorplan.tcl
 
-# Every check runs, and the target fails at the end if any of them failed.
+# Every check runs, the project's own beside the sign-off command, and the target fails at the end
+# if any of them failed. SIGNOFF_FLAGS passes --record or --release.
+SIGNOFF_FLAGS ?=
+.PHONY: signoff-run
 signoff: final
-	status=0; \
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) || status=1; \
-	$(MAKE) final-check || status=1; \
-	$(MAKE) scan-flush four-state NETLIST_ODB=$(FLOW_BUILD)/6_final.odb || status=1; \
-	exit $$status
+	$(MAKE) -k -j 6 signoff-run final-check scan-flush four-state clock-check NETLIST_ODB=$(FLOW_BUILD)/6_final.odb
+
+signoff-run:
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 clean:
 	rm -rf build/flow build/signoff build/dft
