@@ -23,7 +23,7 @@ Fixes
 
 Both fixes sit in ``flow/synth_canonicalize.tcl``, which ORFS runs right after reading the RTL, while the design is still hierarchical. Memories are mapped to flops there, ahead of the passes that widen them, and every flop gets the ``keep`` attribute, so that no flop is merged with another and each keeps its own name through flattening.
 
-Six registers still have no partner: bit 14 of ``u_normal.g_newton[0].estimate_pipe[1]`` to ``[6]``. Every seed of the reciprocal square root lies between 16,514 and 32,767, so that bit is one as soon as the pipeline is loaded, and synthesis ties it to a constant despite ``keep``. They are listed under ``[[retimed]]`` in ``signoff/skiver_dcu.toml`` with that reason, and what they feed rests on the check's random runs.
+Six registers still have no partner: bit 14 of ``u_normal.g_newton[0].estimate_pipe[1]`` to ``[6]``. Every seed of the reciprocal square root lies between 16,514 and 32,767, so that bit is one as soon as the pipeline is loaded, and synthesis ties it to a constant despite ``keep``. The 14 registers whose next state differs (``u_normal.estimate[1][14]`` and ``u_normal.g_newton[0].update_high[6]`` to ``[18]``) all take that bit. Listing the six under ``[[retimed]]`` did not settle them: the check's random runs must then move what they feed, and it stopped with ``error run: nothing behind [[retimed]] changed in the random cycles``, since the normal unit's clock gate stays closed without valid vertices. The entry was taken out again, and the 14 registers stand as a listed miss.
 
 ================================================  ==========  =============  ============  ============
 Synthesis                                         differ      macro inputs   RTL unpaired  netlist unp.
@@ -32,6 +32,7 @@ first full run, final netlist                     432         360            776
 ``--no-implicit-memories`` (flat names), scan     312         360            828           344
 memories mapped early, scan netlist               395         360            507           6
 memories mapped early and flops kept, scan        14          0              6             0
+same, six registers under ``[[retimed]]``         error       error          error         error
 ================================================  ==========  =============  ============  ============
 
-The last three rows ran ``signoff run --only rtl`` on the scan netlist (``2_1_scan``) of each synthesis, since the check takes about 8 minutes there. Keeping the flops costs 720 flops, 2,177 cells and 332 um^2 (74,777 cells and 48,813 um^2 synthesized, against 72,600 and 48,480).
+The rows after the first ran ``signoff run --only rtl`` on the scan netlist (``2_1_scan``) of each synthesis, since the check takes about 8 minutes there. Keeping the flops costs 720 flops, 2,177 cells and 332 um^2 (74,777 cells and 48,813 um^2 synthesized, against 72,600 and 48,480).

@@ -78,10 +78,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and the scan_out gates are inserted after synthesis; the RTL ties scan_out low"
 
-[[retimed]]
-registers = ["u_normal.g_newton[0].estimate_pipe[1][14]", "u_normal.g_newton[0].estimate_pipe[2][14]", "u_normal.g_newton[0].estimate_pipe[3][14]", "u_normal.g_newton[0].estimate_pipe[4][14]", "u_normal.g_newton[0].estimate_pipe[5][14]", "u_normal.g_newton[0].estimate_pipe[6][14]"]
-reason = "every seed of the reciprocal square root lies in 16,514 to 32,767, so bit 14 of the seed and of its six pipeline copies is one once loaded, and synthesis ties those registers to a constant"
-
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]

@@ -69,13 +69,16 @@ The project needs the installed tools of its machine: `signoff` (the project's s
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command that CI runs: model tests, vector check, `signoff run --only lock,design,bench,coverage,mutants`, synthesis and the flow through global placement and scan stitching, the floorplan and scan check with its failing cases, `signoff run --early` on the placed database, and the four-state run with its failing case |
+| `make ci` | the test command that CI runs: model tests, vector check and `signoff run --only lock,design,bench,coverage,mutants` beside synthesis and the flow through global placement and scan stitching, then the floorplan and scan check with its failing cases, `signoff run --early` on the placed database, and the four-state run with its failing case, side by side |
 | `make bench` | the testbench through `signoff run --only lock,design,bench` |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make synth`, `make floorplan`, `make global-place`, `make place`, `make clock-tree`, `make global-route`, `make route`, `make layout` | flow stages into `build/flow`, each redone only when the content of its inputs changes; `make layout` ends with `6_final.odb` and `6_final.gds` |
-| `make signoff` | the full sign-off: the layout from the sources, `signoff run signoff/skiver_dcu.toml`, the floorplan and scan check on the final database, the scan flush and the four-state run; fails if any of them fails |
-| `make scan-flush`, `make four-state` | the scan shift simulation through all eight chains and the four-state run, on the netlist of `NETLIST_ODB` (the final database by default); `make scan-flush-cases` and `make four-state-cases` show each failing on its bad inputs |
-| `make picture`, `make routed-picture` | `runs/placed.png` and `runs/routed.png` |
+| `make signoff` | the full sign-off: the layout from the sources, then `signoff run signoff/skiver_dcu.toml` beside the floorplan and scan check on the final database, the scan flush with its capture pulse, the four-state run and the clock check; fails if any of them fails. `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
+| `make clock-check` | insertion delay and spread of every tree and the SRAM clock lead, in every mode at SS and FF, against the specification (Clock tree); `make clock-check-cases` shows it failing on its bad inputs |
+| `make scan-flush`, `make four-state` | the scan shift and capture simulation through all eight chains and the four-state run, on the netlist of `NETLIST_ODB` (the final database by default); `make scan-flush-cases` and `make four-state-cases` show each failing on its bad inputs |
+| `make views` | the hand-off views of the final database into `build/views` (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF at SS and FF, SDC of each mode), each read back once; `make views-cases` shows the read-back failing on spoiled views |
+| `make pin-order` | writes `doc/pin_order.csv` from the final database |
+| `make picture`, `make routed-picture`, `make unit-picture` | `runs/placed.png`, `runs/routed.png` and `runs/placed_units.png` (cells colored by unit) |
 
 ## Layout of the repository
 
@@ -85,9 +88,9 @@ The project needs the installed tools of its machine: `signoff` (the project's s
 | `tb/` | self-checking testbench (`dcu_tb`), the memory fault package, and the scan flush and four-state netlist benches with their script |
 | `models/` | simulation models of the five SRAM masters |
 | `model/` | bit-exact reference model and the vector generator |
-| `tests/` | model tests, generated vectors (`tests/cases`) and the failing cases of the floorplan check, the scan flush and the four-state run |
+| `tests/` | model tests, generated vectors (`tests/cases`) and the failing cases of the floorplan, clock and view checks, the scan flush and the four-state run |
 | `constraints/` | SDC for the func, shift and mbist modes |
 | `flow/` | ORFS synthesis settings and the project's Tcl stages |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `runs/` | run table, run records and pictures |
-| `doc/` | specification, interface and design review |
+| `doc/` | specification, interface, design review, integration notes and the generated pin order |
