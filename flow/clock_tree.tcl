@@ -193,7 +193,76 @@ proc branch_arrival {branch} {
   return $latest
 }
 
+# GATED BRANCHES
+# The builder balances a gated branch against the ungated tree only coarsely, and the normal
+# unit's branch came out about 30 ps ahead. Buffers in front of each clock gate bring the median
+# of its registers to within gate_tolerance of the ungated median.
+proc gate_of {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    if {![is_clock_buffer $driver]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+proc median {values} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+proc gate_medians {} {
+  set groups {}
+  foreach leaf [register_leaves] {
+    set net [lindex $leaf 0]
+    set gate [gate_of $net]
+    set key [expr {$gate eq "" ? "ungated" : [$gate getName]}]
+    foreach term [$net getITerms] {
+      if {[[$term getMTerm] getName] eq "CLK" && ![$term isOutputSignal]} {
+        dict lappend groups $key [pin_arrival [$term getInst] CLK]
+      }
+    }
+  }
+  return [dict map {key values} $groups { median $values }]
+}
+
 estimate_parasitics -placement
+set gate_delays {}
+for {set pass 0} {$pass < $gate_passes} {incr pass} {
+  set medians [gate_medians]
+  set ungated [dict get $medians ungated]
+  set added 0
+  dict for {name value} $medians {
+    if {$name eq "ungated"} continue
+    puts [format "gate %s: median %.1f ps, ungated median %.1f ps" $name $value $ungated]
+    if {$ungated - $value <= $gate_tolerance} continue
+    set gate [[block] findInst $name]
+    set clock_pin [$gate findITerm CLK]
+    set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $clock_buffer] clkbuf_gate_delay_[llength $gate_delays]]
+    set net [odb::dbNet_create [block] clknet_gate_delay_[llength $gate_delays]]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [$clock_pin getNet]
+    [$buffer findITerm Y] connect $net
+    $clock_pin disconnect
+    $clock_pin connect $net
+    $buffer setLocation {*}[$gate getLocation]
+    $buffer setPlacementStatus PLACED
+    lappend gate_delays $buffer
+    incr added
+  }
+  if {!$added} break
+  estimate_parasitics -placement
+}
+puts "[llength $gate_delays] buffers in front of the clock gates"
+
 report_leaves "tree"
 set branches {}
 

@@ -3,6 +3,8 @@ set clock_wire_layer M5
 set clock_buffer BUFx12_ASAP7_75t_L
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_buffer_distance 60       ;# um, repeaters along the trunks
+set gate_tolerance 10              ;# ps, gated branch median against the ungated median
+set gate_passes 4
 set early_ports {pix_* rst_n bist_en bist_start}
 set early_port_levels 4            ;# input buffer, enable mux and the register
 set port_clock_lead 30             ;# ps at the slow corner, port registers ahead of the mean

@@ -29,3 +29,26 @@ SLVT share             2.5%            3.1%
 =====================  ==============  ==============  ==============
 
 Setup repair resized 757 cells (618 by threshold voltage) and added 186 buffers, and hold repair added 573 hold buffers. Three paths inside the normal unit miss by up to 4 ps, from ``u_normal.normal_vector`` and ``u_normal.estimate`` to ``u_normal.scale_part``, the last multiply of the Newton step. We started detailed routing with them, since the routed parasitics usually add slack here and the misses are within what an ECO closes.
+
+Commit 26da1c4
+--------------
+
+Run of ``make layout`` on commit 26da1c4 (12 threads, 28 minutes, 3.4 GB), from the clock repair of ``clock_tree.rst``. Again no overflow, at 8.8% of the resources and 636,293 um of global routes (667,352 before)::
+
+    M2             1501973        243203           16.19%             0 /  0 /  0
+    M3             1932544        306749           15.87%             0 /  0 /  0
+    M6             1554293        165702           10.66%             0 /  0 /  0
+    Total         10013937        876216            8.75%             0 /  0 /  0
+
+==========================  ======================  ======================
+Figure                      routes, before repair   after repair
+==========================  ======================  ======================
+setup WNS                   -44.6 ps                -15.3 ps
+setup TNS                   -4,044 ps               -85.8 ps
+hold WNS                    -13.7 ps                +1.7 ps
+hold buffers added                                  171
+cells                       83,159                  83,611
+SLVT share                  2.5%                    3.4%
+==========================  ======================  ======================
+
+The estimate of the global routes puts setup 30 ps behind the placement estimate of the clock repair. Setup repair found 330 endpoints and brought WNS to -15.3 ps, leaving the rest for the routed design.

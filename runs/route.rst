@@ -32,3 +32,22 @@ Routed wire, signal nets::
 The fill stage places 1,263,757 filler cells in the empty sites, in LVT and, beside the SLVT cells, in SLVT, since each flavor has an implant of its own. The first attempt with LVT fillers alone stopped with ``DPL-0050 No fillers found for SLVTN``. The GDS is streamed by the flow's own KLayout script with the LVT and SLVT cell layouts. The fakeram macros have no layout in the kit and stay empty cells, which the stream-out allows by name.
 
 ``routed.png`` shows M3 to M7 of the GDS. M6 carries the long east-west wires over the macro row to the collars in the channels, and M7 is nearly unused.
+
+Commit 26da1c4
+--------------
+
+Run of ``make layout`` on commit 26da1c4 (12 threads), from the global routing of ``global_route.rst``. Detailed routing took 71 minutes (65 in the router, 22.6 GB at its peak) and ended clean after seven iterations: 20,735 violations after the first, 1,912, 1,094, 34, 5, 5 and 0. Routed wire is 513,195 um (544,938 before) with 799,419 vias.
+
+ECO stage
+~~~~~~~~~
+
+``5_3_eco`` extracted the routed design with the kit's RC rules and timed it as sign-off does. On the routed database of the first full run the same extraction gave exactly sign-off's figures (setup +3.2 ps, hold -35.4 ps). On this run::
+
+    routed: setup -1.6 ps, hold -16.7 ps
+    [INFO RSZ-0094] Found 1 endpoints with setup violations.
+    [INFO RSZ-0046] Found 348 endpoints with hold violations.
+    0 | ... | -16.695 | -956.286 | u_l1_bank_2.u_macro/addr_in[1]
+    final | ... | 3.030 | 0.000 | u_normal.tag_pipe[10][31]$_DFF_P_/D
+    ECO: 799 cells new or moved, 447 nets rerouted
+
+The 348 hold endpoints are the inputs of the tall SRAMs that the clock reaches after their collars (``clock_tree.rst``). Repair met them in the flow's timer, and detailed placement then moved 799 cells. The detailed router, started on the whole block after the incremental global route, counted 1,346,528 violations at 60% of its first iteration, where the full route had counted 20,735 after the whole iteration, and it was stopped after 14 minutes. The final stage then ran on the routed database without the ECO (``5_2_route.odb`` copied to ``5_3_eco.odb`` by hand), so the final layout carries the misses above. A trial of the same stage on the first run's routed database had counted no violation at 10% of that iteration before it was stopped to free the cores. Why the router diverged has not been found; the incremental global route ran with no layer adjustment, where the stage of ``global_route.rst`` used 0.25, which is one difference to test first.
