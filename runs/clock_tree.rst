@@ -79,3 +79,28 @@ SLVT share                  3.3%                     2.5%
 The trial ran the same stages on the placement of the first full run, whose synthesis still merged equal collar registers. Its 3,742 hold buffers on scan hops came from the flow's 15 ps hold margin on hops inside one leaf: the scan input's hold time is about -4 ps at FF and clock-to-output about 20 ps, so a direct hop needs no buffer only with a margin below 10 ps. This run lowered the margin to 5 ps and left the rest to the ECO stage on the extracted route. Of the 2,629 buffers that remain, 380 sit on the inputs of the SRAMs that miss their lead and 2,184 on paths into other registers, which cross leaves up to 96 ps apart.
 
 The worst hold path after repair is a scan hop, ``u_backproj.depth_pipe[6][15]`` to ``u_normal.cross_term_5[2][12]/SI``, whose capture leaf is 28.7 ps later at FF than in the arrival that the scan order used. Repair stopped at -7.4 ps there. The worst setup path after repair ends in the normal unit's cross product at -11.5 ps. Global routing repairs both.
+
+Routed
+------
+
+``make clock-check`` on the final database of the same commit (extracted parasitics, run inside ``make signoff``), every mode the same:
+
+=============================  ===============  ===============
+Tree                           SS (ps)          FF (ps)
+=============================  ===============  ===============
+``clk``, ungated               318.6 to 359.1   202.5 to 236.1
+``clk``, gated branches        291.7 to 335.6   180.0 to 215.0
+``clk`` registers, together    67.4 spread      56.1 spread
+port registers                 257.1 to 302.2   165.1 to 193.4
+latest port register ahead     23.5             13.0
+``ctl_clk``                    76.8 to 79.9     47.6 to 51.0
+SRAM clock pins                198.1 to 350.2   127.6 to 223.8
+SRAM lead, at least 40 / 25    10 of 19         10 of 19
+=============================  ===============  ===============
+
+The routed wires are faster than the M5 model of the placement estimate, and the spread closes from 96 to 67 ps. The check fails on the nine SRAMs (``l0_bank_0`` to ``l0_bank_3``, ``l0_bank_6``, the three ``l1_bank`` macros and ``line_buf_0``) and on one net without parasitics, the output of the repair buffer ``wire18772``, which drives nothing. Every other verdict passes: 93 passed and 60 failed over the six sessions.
+
+Gate delay trial
+----------------
+
+With one buffer in front of each clock gate (commit 4d8bc20, run on the placement of 26da1c4 only), the normal unit's branch moved from a median of 378.5 to 402.1 ps against 395.1 ps ungated, and the clock check read the ``clk`` registers 73.3 ps apart at the tree stage instead of 96.1 ps.
