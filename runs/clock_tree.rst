@@ -60,7 +60,7 @@ Repair
 ------
 
 ==========================  =======================  =======================
-Figure                      trial, first run's place  this run
+Figure                      trial, first run's       this run
 ==========================  =======================  =======================
 hold margin                 15 ps                    5 ps
 setup WNS after the tree    -208.8 ps                -154.5 ps

@@ -35,7 +35,7 @@ Run                          WNS (ps)     TNS (ps)     cells      SLVT        ut
 ===========================  ===========  ===========  =========  ==========  ========
 2 steps, after repair        -0.003       0            82,599     2.5%        55%
 2 steps, detailed placement  -8.2         -68.5        82,599     2.5%        55%
-1 step, detailed placement   -8.8    -11.2    75,391 2.2%  54%
+1 step, detailed placement   -8.8         -11.2        75,391     2.2%        54%
 ===========================  ===========  ===========  =========  ==========  ========
 
 The 2-step run is the first full placement, on the RTL before the packed-word fix. The worst paths of both runs are in the normal unit's cross product and Newton pipeline, with about 12 to 16 gate levels per stage::

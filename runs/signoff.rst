@@ -1,10 +1,74 @@
-Sign-off, first full run
-========================
+Sign-off
+========
+
+Second full run
+---------------
+
+``make signoff SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record`` started at 06:01 on the final database of commit 26da1c4 (flow stages) with the configuration of commit f107c04. The layout stages were already built from the same files, so make ran the checks only: ``signoff run`` beside the floorplan and scan check, the scan flush with its capture pulse, the four-state run and the clock check. The final database is the detailed route without the ECO stage, which was stopped (``route.rst``).
+
+==============  ============  ==============================================================
+Check           Items         Result
+==============  ============  ==============================================================
+lock            2 of 2        pass
+size            2 of 2        pass
+structure       7 of 7        pass
+design          14 of 14      pass
+bench           14 of 14      pass
+coverage        3 of 3        pass
+equiv           6 of 6        pass
+mutants         2 of 2        pass, 30 of 30 and 18 of 20
+placement       4 of 4        pass, die area within the frozen outline
+crossings       8 of 8        pass
+gatesim         20 of 20      pass
+rtl             5 of 6        open, 14 registers (``rtl.rst``)
+power           4 of 4        pass
+lvs             7 of 7        pass
+grid            7 of 7        pass
+drc             3 of 3        pass
+parasitics      3 of 3        pass
+electrical      10 of 19      fail, slew on 29 pins at SS and 33 at FF
+slack           52 of 66      open, see below
+corners         14 of 14      pass
+antenna         n/a           the kit has no antenna rules
+==============  ============  ==============================================================
+
+The checks that had not reported when this record was written are listed in the README.
+
+Timing
+~~~~~~
+
+Worst slack of each mode and corner, from ``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``:
+
+=====  =======  ============  ===========
+Mode   Corner   Setup (ps)    Hold (ps)
+=====  =======  ============  ===========
+func   SS       -1.6          -6.8
+func   TT       +246.9        -4.1
+func   FF       +331.0        -16.7
+mbist  SS       -1.6          -6.8
+mbist  TT       +246.9        -4.1
+mbist  FF       +331.0        -16.7
+shift  SS       +4,758.9      -27.2
+shift  TT       +4,829.0      -24.0
+shift  FF       +4,867.0      -21.5
+=====  =======  ============  ===========
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.001561 ns, u_push.m1_sum85[2]$_DFF_P_/QN to u_push.m2_product[27]$_SDFF_PN0_/D; 1 of 25216 endpoints miss
+   fail hold/func/SS: -0.006795 ns, scan_in[2] to u_regs.bridge_rdata[5]$_SDFFCE_PN0P_/SI; 1 of 25210 endpoints miss
+   fail hold/func/FF: -0.016695 ns, u_l1_bank_2_collar.mem_addr[1]$_DFF_P_/QN to u_l1_bank_2.u_macro/addr_in[1]; 215 of 25210 endpoints miss
+   fail removal/shift/SS: -0.027234 ns, ctl_rst_n to u_ctl_reset_sync.u_stage_2/SETN; 2 of 4 endpoints miss
+
+Against the first run, the pixel ports and ``rst_n`` now meet hold and removal at every corner: their first registers hang on branches 23.5 ps (SS) and 13.0 ps (FF) ahead of the mean arrival. The misses that remain are the inputs of the tall SRAMs whose clock still arrives after their collars, one scan input whose chain head is on a late leaf, the removal of ``ctl_rst_n``, which was left off the early branches after a branch on the small ``ctl_clk`` tree arrived 175 ps late in a trial, and one setup endpoint in the push unit. The ECO stage repaired the first and last in the flow's timer, whose extraction had matched sign-off to 0.1 ps on the first run's route, but its detailed route diverged.
+
+First full run
+--------------
 
 ``make signoff NUM_CORES=12 SIGNOFF_CORES=10`` started at 23:15 on the working tree after commit 62f40db, the state that the landing commit holds. The layout stages were already built from the same files, so make only ran the checks. ``signoff run`` took 107 minutes and ended ``SIGNOFF FAIL``: every failing check but ``structure`` failed only on a row of the pending list that was written before the layout existed, and those rows are removed. The open checks are ``rtl``, ``slack`` and ``record``. The floorplan check, the scan flush and the four-state run were started by hand on the same final database while the sign-off command was still running.
 
-Results
--------
+Results, first run
+~~~~~~~~~~~~~~~~~~
 
 Each row is the run's own line. "Pending row only" means the check passed and failed only on its row in the pending list, which was written before the layout existed and is now removed.
 
@@ -47,7 +111,7 @@ faults          N/A                              no project fault listed
 ==============  ===============================  ==============================================
 
 Timing
-------
+~~~~~~
 
 Setup and hold from the sign-off timer, extracted parasitics, clocks propagated, one session for each mode and corner:
 
@@ -80,7 +144,7 @@ Worst func hold paths at SS::
 These are a few dozen endpoints, each on a port's own net, which hold buffers at the ports close without touching the rest of the layout.
 
 Own checks
-----------
+~~~~~~~~~~
 
 =============================================  ======================================================
 Check                                          Result on the final database
@@ -91,7 +155,7 @@ four-state (``make four-state``)               9 of 9 verdicts pass, 133 s
 =============================================  ======================================================
 
 Figures
--------
+~~~~~~~
 
 - Cells 91,028 with 2,858 SLVT (3.1%), utilization 55.9% of the 93,079 um^2 core.
 - Signal wire 544,938 um, 844,788 vias, no router marker.
@@ -101,7 +165,7 @@ Figures
 - Bench figures (unchanged by the layout): frame 93,578 cycles, last pixel to last level-4 word 3,803, to last word 55,051, MBIST 20,485.
 
 Not done in this run
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 - The ``structure`` check failed on ``map_data[59]``, which is constant. It is the top bit of the 20-bit vertex z field, which a 13-bit depth times 64 never reaches. The configuration now lists it under ``[[allow]]`` with that reason, and ``signoff run --only structure`` then gave 7 of 8 items, the eighth being the pending row, which is removed.
 - The ``rtl`` check pairs the registers of the RTL with those of the final netlist. 432 of 11,421 registers and 360 of 1,203 macro inputs differ in their next state, and 776 RTL registers (``u_normal.scale_part[8]`` among them) and 299 netlist registers with generated names have no partner. The synthesized and final netlists are equivalent, so the difference arises in synthesis. We have not diagnosed it.

@@ -4,7 +4,7 @@ Skiver-DCU is the time-of-flight depth conditioning unit of the depth-SLAM chip.
 
 ![routed layout](runs/routed.png)
 
-Routed layout, M3 to M7 of the final GDS (working tree after commit 62f40db): M3 green, M4 orange, M5 purple, M6 red, M7 grey. The macros are empty in the GDS, since the kit has no layout for them. The placed picture is `runs/placed.png`.
+Routed layout, M3 to M7 of the final GDS (layout of commit 26da1c4): M3 green, M4 orange, M5 purple, M6 red, M7 grey. The macros are empty in the GDS, since the kit has no layout for them. The placed picture is `runs/placed.png`.
 
 The design is specified in `doc/spec.rst` (function, arithmetic, memories, schedule, clocks and floorplan) and `doc/interface.rst` (ports and registers). `doc/design_review.rst` holds the review table.
 
@@ -21,45 +21,52 @@ The RTL is frozen at commit 307e6cd. Later RTL changes cite a report, a review f
 | Core at 54%, 1.3:1 | 347.87 x 267.57 um, 93,079 um^2 |
 | Die | 352.19 x 271.89 um, 95,756 um^2 |
 
-The outline is derived in the specification (Floorplan, Size), and the floorplan stage computes it from the scan netlist.
+The outline is derived in the specification (Floorplan, Size) and frozen: the floorplan stage takes it as given, and the floorplan check fails if the outline differs. Since commit 26da1c4 synthesis keeps every register of the RTL (74,777 cells, 48,813 um^2), which the RTL check needs (`runs/rtl.rst`).
 
 ## Status
 
-The whole flow runs from RTL to GDS, and one `make signoff` ran every check. The block is **not signed off**. Every miss stands in `signoff/pending` with its figure and cause.
-
-Figures from the first full `make signoff` (runs/signoff.rst), on the working tree after commit 62f40db that the landing commit holds:
+The block is **not signed off**. The flow runs from RTL to GDS with a rebuilt clock tree, scan chains stitched again after the tree and a synthesis that keeps the RTL's registers, and one `make signoff SIGNOFF_FLAGS=--record` ran on its final database. Every miss of the sign-off command stands in `signoff/pending` with its figure and cause. The figures below are from that run, on the layout built from commit 26da1c4 (flow stages) with the configuration of commit f107c04, in `build/signoff/skiver_dcu` (`runs/signoff.rst`), unless a row names another record. The layout's ECO stage was stopped (`runs/route.rst`), so the final database is the detailed route without it.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Setup, func and mbist | 943 ps at SS, FF, TT | WNS +3.2 ps at SS, +222 ps at TT, +298 ps at FF | met |
-| Setup, shift | 10 ns | WNS +4,894 ps at SS | met |
-| Hold, func and mbist | 0 | -35.4 ps at SS, -33.4 at TT, -33.2 at FF, 31 to 36 endpoints, all input ports to their first registers | open |
-| Removal and hold, shift | 0 | -69.9 ps at SS on `rst_n` and `ctl_rst_n` at the reset synchronizers | open |
-| Clock tree | clock slew, port skew | passed in every mode and corner | met |
-| Routing | no marker, no open or short | 0 markers, opens and shorts | met |
-| DRC | no class beyond a stock block's | passed on the 202 windows that the deck ran | met |
+| Setup, func and mbist | 943 ps at SS, TT, FF | WNS -1.6 ps at SS (1 endpoint), +246.9 ps at TT, +331.0 ps at FF | open |
+| Setup, shift | 10 ns | WNS +4,758.9 ps at SS | met |
+| Hold, func and mbist | 0 | -6.8 ps at SS (`scan_in[2]`), -4.1 ps at TT (10 endpoints), -16.7 ps at FF (215 endpoints, tall SRAM inputs) | open |
+| Hold and removal, shift | 0 | -27.2 ps at SS, removal of `ctl_rst_n` at the control reset synchronizer | open |
+| Port registers, pixel and reset inputs | hold met | met at every corner (the first run missed by 33 to 70 ps) | met |
+| Electrical | Liberty and SDC slew | 29 pins over 0.32 ns at SS, 33 at FF | open |
+| Clock spread, `clk` registers (clock check) | 100 ps, aim 60 ps, SS | 67.4 ps at SS, 56.1 ps at FF, routed | met, aim missed |
+| SRAM clock lead (clock check) | 40 ps at SS, 25 ps at FF | 10 of 19 macros | open |
+| Hold buffers | fewer than 3,000 | 2,629 at clock repair and 171 at global routing (13,129 and more in the first run) | met |
+| DRC | no class beyond a stock block's | passed | met |
 | LVS | clean | passed (metal traced to the cells' pins, macros as black boxes) | met |
-| Antenna | none | 0 nets, 0 pins (the kit has no antenna rules) | met |
-| Static IR drop | 2% per rail | 1.51% on VDD (10.6 mV), 1.40% on VSS (9.8 mV), fed over the M9 pins | met |
-| Power, workload | | 91.6 mW at TT over the workload, summed over the instance table of the run, macros at the estimates of the specification | measured |
+| Power | | passed | measured |
 | Equivalence, synthesized against final netlist | equal | passed | met |
-| RTL against final netlist | equal | 432 registers and 360 macro inputs differ | open |
-| Gate-level bench | every run, four starts | 20 of 20 on the synthesized and final netlists | met |
-| Coverage | 90% of lines and branches | 99.7% lines, 99.0% branches | met |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | met |
-| Frame, first pixel to last word | 105,000 cycles | 93,578 | met |
-| Last pixel to last level-4 word | 14,000 cycles | 3,803 | met |
-| Last pixel to last word | 66,000 cycles | 55,051 | met |
-| MBIST, `bist_start` to `bist_done` | 25,000 cycles | 20,485 | met |
-| Utilization | 54% at floorplan | 53.9% at floorplan, 55.9% final | met |
-| Outline, core | 1.3:1 | 347.87 x 267.57 um (1.300:1) | met |
-| SLVT share | at most 25% | 3.1% (2,858 of 91,028 cells) | met |
-| Scan chains | 8, within 10% | 1,407 to 1,408 flops, lockup latch at the `ctl_clk` segment | met |
-| Scan flush, final netlist | every chain | 10 of 10 verdicts, all chains at their traced length and polarity | met |
+| RTL against final netlist | equal | 14 registers differ, macro inputs equal (432 and 360 in the first run) | open |
+| Gate-level bench | every run, four starts | 20 of 20 | met |
+| Coverage | 90% of lines and branches | passed | met |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | met |
+| Crossings, structure, placement, grid, parasitics, corners, size, design, bench | | passed | met |
+| Scan flush and capture, final netlist | every chain | 19 of 19 verdicts, 8 chains of 1,496 flops with 92 lockup latches | met |
 | Four-state, final netlist | no unknown control output | 9 of 9 verdicts | met |
-| Record | within 2% of `runs/signoff.csv` | not recorded yet | open |
+| Floorplan and scan check, final database | | 13 of 13, outline frozen | met |
+| Utilization | 54% at freeze | 53.5% at floorplan before taps, 55.6% final | met |
+| Cells, SLVT share | at most 25% SLVT | 83,611 cells, 3.4% SLVT | met |
+| Routing | no marker | 0 violations after seven iterations of the detailed router | met |
+| Record | `runs/signoff.csv` | written by this run if it completes | open |
 
-Open work: hold buffers at the input ports and the reset inputs by ECO on the routed database, the RTL-to-netlist register mismatch, and the record. The figures of earlier stages are in `runs/README.rst`.
+Checks still running when this commit was made: CHECKS_LEFT.
+
+Still open, with the next step for each:
+
+- Hold and setup at the routed design: the ECO stage on the routed database diverged in the detailed router and was stopped, so the misses that it had repaired in the flow's timer (hold -16.7 ps on the inputs of the tall SRAMs, setup -1.6 ps on one endpoint) reach the final layout. The incremental global route of the ECO ran without the layer adjustment of the global routing stage, which is the first difference to test.
+- SRAM clock lead: the two westmost and two eastmost tall macros, `l0_bank_6` and `line_buf_0` arrive less than 40 ps (SS) ahead of their collars, some after them, so their inputs still take hold buffers (`runs/clock_tree.rst`).
+- Clock spread: 67 ps at SS on the routed design, against an aim of 60 ps; the normal unit's gated branch is about 30 ps early, and one buffer in front of its clock gate took the spread at the tree stage from 96 to 73 ps in a trial that is not in this run.
+- RTL against the netlist: 14 registers behind bit 14 of the Newton estimate pipeline, which synthesis ties to a constant (`runs/rtl.rst`).
+- The clock check counts one repair buffer whose output drives nothing (`wire18772`) as a net without parasitics.
+- Release 1.0 and the views of this run: `make views` was last built and read back on the final database of the first full run (48 of 48 read-backs passed); it has not run on this one.
+
+The CI trial of commit 26da1c4 on a clean clone with an empty HOME passed in 22.6 minutes, beside the global routing of the flow.
 
 ## Tools
 
