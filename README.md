@@ -55,7 +55,7 @@ The block is **not signed off**. The flow runs from RTL to GDS with a rebuilt cl
 | Routing | no marker | 0 violations after seven iterations of the detailed router | met |
 | Record | `runs/signoff.csv` | written by this run if it completes | open |
 
-Checks still running when this commit was made: CHECKS_LEFT.
+Checks of the sign-off command still running when this commit was made: clocks, constrained, exceptions, sdc, macros, routing, ir, goals and record. `runs/signoff.csv` is written when the run completes.
 
 Still open, with the next step for each:
 
