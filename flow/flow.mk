@@ -14,7 +14,7 @@ synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_5_pdn.odb
 global-place: $(GLOBAL_PLACED_ODB)
 place: $(FLOW_BUILD)/3_4_place.odb
-clock-tree: $(FLOW_BUILD)/4_3_cts.odb
+clock-tree: $(FLOW_BUILD)/4_4_shift_hold.odb
 global-route: $(FLOW_BUILD)/5_1_global_route.odb
 route: $(FLOW_BUILD)/5_2_route.odb
 layout: $(FLOW_BUILD)/6_final.gds
@@ -73,7 +73,8 @@ $(eval $(call flow_stage,3_4_place,detail_place,3_3_repair.odb,$(FLOW_SDC)))
 $(eval $(call flow_stage,4_1_tree,clock_tree,3_4_place.odb,$(FLOW_SDC) $(FLOW_CLOSURE)))
 $(eval $(call flow_stage,4_2_scan_order,scan_order,4_1_tree.odb,$(FLOW_SDC) $(FLOW_CLOSURE)))
 $(eval $(call flow_stage,4_3_cts,clock_repair,4_2_scan_order.odb,$(FLOW_SDC) $(FLOW_CLOSURE)))
-$(eval $(call flow_stage,5_1_global_route,global_route,4_3_cts.odb,$(FLOW_SDC) $(FLOW_CLOSURE)))
+$(eval $(call flow_stage,4_4_shift_hold,shift_hold,4_3_cts.odb,$(FLOW_SDC) constraints/skiver_dcu_shift.sdc $(FLOW_CLOSURE)))
+$(eval $(call flow_stage,5_1_global_route,global_route,4_4_shift_hold.odb,$(FLOW_SDC) $(FLOW_CLOSURE)))
 $(eval $(call flow_stage,5_2_route,detail_route,5_1_global_route.odb,$(FLOW_CLOSURE)))
 $(eval $(call flow_stage,5_3_eco,eco,5_2_route.odb,$(FLOW_SDC) $(FLOW_CLOSURE)))
 $(eval $(call flow_stage,6_final,final,5_3_eco.odb,$(FLOW_CLOSURE)))

@@ -1,7 +1,7 @@
 source flow/settings.tcl
 source flow/procs.tcl
 source flow/closure.tcl
-load_clocked_stage $build_dir/4_3_cts.odb
+load_clocked_stage $build_dir/4_4_shift_hold.odb
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_adjustment
