@@ -15,7 +15,13 @@ estimate_parasitics -global_routing
 report_timing_figures
 
 # ELECTRICAL REPAIR
-repair_design
+# Case analysis holds the mode ports constant, which hides their nets from electrical repair, yet
+# they switch whenever the mode changes. Their cases are lifted for this repair alone. The margin
+# covers the step from global-route estimates to extracted wires.
+set slew_margin 10                 ;# percent of the library limit
+unset_case_analysis [get_ports {test_mode bist_en}]
+repair_design -slew_margin $slew_margin
+set_case_analysis 0 [get_ports {test_mode bist_en}]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair_design.rpt
