@@ -76,7 +76,19 @@ $(eval $(call flow_stage,4_3_cts,clock_repair,4_2_scan_order.odb,$(FLOW_SDC) $(F
 $(eval $(call flow_stage,4_4_shift_hold,shift_hold,4_3_cts.odb,$(FLOW_SDC) constraints/skiver_dcu_shift.sdc $(FLOW_CLOSURE)))
 $(eval $(call flow_stage,5_1_global_route,global_route,4_4_shift_hold.odb,$(FLOW_SDC) $(FLOW_CLOSURE)))
 $(eval $(call flow_stage,5_2_route,detail_route,5_1_global_route.odb,$(FLOW_CLOSURE)))
-$(eval $(call flow_stage,5_3_eco,eco,5_2_route.odb,$(FLOW_SDC) $(FLOW_CLOSURE)))
+
+# ECO
+# Extraction, repair and rerouting run in sessions of their own. The repair writes its changes as
+# commands, which the routing session applies to the routed database.
+$(eval $(call flow_stamp,5_2_extract,$(FLOW_BUILD)/5_2_route.odb flow/extract.tcl $(FLOW_COMMON)))
+$(FLOW_BUILD)/5_2_route.spef: $(FLOW_STAMPS)/5_2_extract.md5
+	$(call OPENROAD_STAGE,5_2_extract,extract)
+
+$(eval $(call flow_stamp,5_3_eco_repair,$(FLOW_BUILD)/5_2_route.odb $(FLOW_BUILD)/5_2_route.spef flow/eco_repair.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_CLOSURE)))
+$(FLOW_BUILD)/5_3_eco_changes.tcl: $(FLOW_STAMPS)/5_3_eco_repair.md5
+	$(call OPENROAD_STAGE,5_3_eco_repair,eco_repair)
+
+$(eval $(call flow_stage,5_3_eco,eco_route,5_2_route.odb,$(FLOW_BUILD)/5_3_eco_changes.tcl $(FLOW_CLOSURE)))
 $(eval $(call flow_stage,6_final,final,5_3_eco.odb,$(FLOW_CLOSURE)))
 
 # GDS
