@@ -51,3 +51,21 @@ ECO stage
     ECO: 799 cells new or moved, 447 nets rerouted
 
 The 348 hold endpoints are the inputs of the tall SRAMs that the clock reaches after their collars (``clock_tree.rst``). Repair met them in the flow's timer, and detailed placement then moved 799 cells. The detailed router, started on the whole block after the incremental global route, counted 1,346,528 violations at 60% of its first iteration, where the full route had counted 20,735 after the whole iteration, and it was stopped after 14 minutes. The final stage then ran on the routed database without the ECO (``5_2_route.odb`` copied to ``5_3_eco.odb`` by hand), so the final layout carries the misses above. A trial of the same stage on the first run's routed database had counted no violation at 10% of that iteration before it was stopped to free the cores. Why the router diverged has not been found; the incremental global route ran with no layer adjustment, where the stage of ``global_route.rst`` used 0.25, which is one difference to test first.
+
+Cause of the divergence
+~~~~~~~~~~~~~~~~~~~~~~~
+
+We reproduced the divergence on a small routed block (the flow's own ``gcd`` example for the same platform, routed in a scratch folder) and took the ECO apart step by step. Each line is a session that read the routed database, did one thing and ran the detailed router:
+
+================================================  ===================================
+Session before the detailed router                Router, end of the first iteration
+================================================  ===================================
+nothing                                           clean after 4 iterations
+incremental global route, start and end           clean after 4 iterations
+detailed placement                                clean after 4 iterations
+``extract_parasitics``                            5,699 violations, ``DRT-0206``
+================================================  ===================================
+
+Extraction rewrites the wires in memory, and the router then sees faults on nets that nobody touched (``Error: _018_ 1 pin not visited``). The layer adjustment made no difference. A second fault showed once extraction had moved to a session of its own: with the detailed wires still in the database, timing repair stopped on the first resized cell with ``RSZ-0074 Failed to build tree from global routes for pin '_496_/CON'``.
+
+The ECO is now three sessions (``flow/extract.tcl``, ``flow/eco_repair.tcl``, ``flow/eco_route.tcl``). The first writes the SPEF. The second reads the routed database with that SPEF, drops the wires in memory, repairs slew, setup and hold, removes buffers that drive nothing, legalizes with the old cells locked, and writes its changes as commands (new nets and cells, resizes, moves, connections, removals, with the expected cell and net counts). The third applies them to the routed database, drops the wires of every net whose pins changed, and routes incrementally. On the small block with a tightened clock, 17 changes (one resize, one hold buffer, pin swaps) rerouted 26 nets, and the router ended clean after four iterations.
