@@ -36,3 +36,25 @@ same, six registers under ``[[retimed]]``         error       error          err
 ================================================  ==========  =============  ============  ============
 
 The rows after the first ran ``signoff run --only rtl`` on the scan netlist (``2_1_scan``) of each synthesis, since the check takes about 8 minutes there. Keeping the flops costs 720 flops, 2,177 cells and 332 um^2 (74,777 cells and 48,813 um^2 synthesized, against 72,600 and 48,480).
+
+Where the six flops go
+----------------------
+
+A probe of the synthesis script, with the flops listed after each step, found the pass. Bit 14 of ``estimate[0]`` and of ``estimate_pipe[1]`` to ``[6]`` is still a kept ``$dff`` after ``synth -run :fine`` and after ``opt -fast -full``. The ``opt -full`` of the fine step removes it. Its ``opt_reduce -fine`` folds the seed table's mux tree until ``seed[14]`` is a constant, and ``opt_dff`` then ties each stage to it, one stage per iteration::
+
+    OPT_REDUCE: New connections: \u_normal.seed [14] = 1'1
+    OPT_DFF: Setting constant 1-bit at position 14 on $flatten\u_normal.$memory\g_newton[0].estimate_pipe[1]$24060 ($dff)
+    ...
+    OPT_DFF: Setting constant 1-bit at position 14 on $flatten\u_normal.$memory\g_newton[0].estimate_pipe[6]$24070 ($dff)
+
+``keep`` does not stop this, because the flops have no initial value and ``opt_dff`` without ``-keepdc`` then takes a constant D for a constant output. The flow offers no setting that reaches that pass. Two trials in a scratch synthesis, with a kept buffer mapped in front of D in the canonicalizing hook, kept the six flops (``DFFHQNx1_ASAP7_75t_L``, named ``estimate_pipe[k][14]``):
+
+===============================================  ========  ==========  =======
+Synthesis                                        Cells     Area um^2   Flops
+===============================================  ========  ==========  =======
+as in the flow                                   74,777    48,813.0    11,972
+buffer in front of every kept flop               76,706    49,031.8    12,128
+buffer in front of the estimate pipeline only    74,686    48,831.7    11,994
+===============================================  ========  ==========  =======
+
+The first form also hides every enable and synchronous reset from ``opt_dff`` (all flops map as plain ``$_DFF_P_``) and keeps about 150 more constant flops, the second picks registers by name. Neither has been through ``signoff run --only rtl`` or a full run, so the miss stays listed with this diagnosis.
