@@ -117,7 +117,7 @@ check_placement -verbose
 global_route -end_incremental
 
 # FIGURES
-estimate_parasitics -global_routing
+# Unchanged nets keep their extracted parasitics, changed ones have the repair's estimates.
 report_timing_figures
 
 # CHANGES
