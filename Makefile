@@ -41,6 +41,7 @@ picture: $(PLACED_ODB)
 # The routed layout picture of runs/ from the final GDS, routing layers only
 routed-picture: $(FLOW_BUILD)/6_final.gds
 	$(PYTHON_EXE) flow/layout_picture.py $(FLOW_BUILD)/6_final.gds $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp runs/routed.png
+	$(PYTHON_EXE) flow/layout_picture.py $(FLOW_BUILD)/6_final.gds $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp runs/routed_small.png 600
 
 early: $(PLACED_ODB)
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $(PLACED_ODB) --out build/signoff/early

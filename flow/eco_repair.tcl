@@ -53,6 +53,35 @@ foreach net [[block] getNets] {
 }
 set ports_before [lmap port [[block] getBTerms] { list [$port getName] [[$port getNet] getName] }]
 
+# SLEW
+# The electrical repair judges slew on its own wire estimates, and the routed wires of a few wide
+# nets go past them. The pins over the limit in the extracted design are read here, and the
+# loads of their nets are shared among buffers placed beside them.
+set split_buffer BUFx6f_ASAP7_75t_L
+set split_loads 16                 ;# loads at most on one buffer
+set slew_report $build_dir/reports/eco_slew.rpt
+unset_case_analysis [get_ports {test_mode bist_en}]
+sta::redirect_file_begin $slew_report
+report_check_types -max_slew -violators
+sta::redirect_file_end
+set_case_analysis 0 [get_ports {test_mode bist_en}]
+set slew_nets {}
+set file [open $slew_report]
+foreach line [split [read $file] \n] {
+  if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      error "no pin $name of $slew_report"
+    }
+    dict set slew_nets [get_full_name [get_nets -of_objects $pin]] [get_nets -of_objects $pin]
+  }
+}
+close $file
+if {$slew_misses && ![dict size $slew_nets]} {
+  error "$slew_misses slew misses, but no pin read from $slew_report"
+}
+puts "[dict size $slew_nets] nets over the slew limit"
+
 # REPAIR
 # The timing repair builds its wire models from global routes, and with the detailed wires in
 # place these miss the pins of resized cells (RSZ-0074). The wires are dropped in this session
@@ -64,11 +93,37 @@ foreach net [[block] getNets] {
 }
 set_dont_use $dont_use_cells
 global_route -start_incremental
+set split 0
+dict for {name net} $slew_nets {
+  set loads {}
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    if {!$found} {
+      error "no location for [get_full_name $pin]"
+    }
+    lappend loads [list $x $y $pin]
+  }
+  set loads [lsort -integer -index 1 [lsort -integer -index 0 $loads]]
+  set groups [expr {([llength $loads] + $split_loads - 1) / $split_loads}]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set group [lrange $loads $first [expr {$first + $size - 1}]]
+    set x [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 0 }]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / [llength $group]}]
+    insert_buffer -load_pins [lmap load $group { lindex $load 2 }] -buffer_cell $split_buffer \
+      -location [list [microns $x] [microns $y]] -buffer_name slew_split -net_name slew_split
+    incr split
+  }
+}
+puts "$split buffers share the loads of [dict size $slew_nets] nets"
 unset_case_analysis [get_ports {test_mode bist_en}]
 repair_design -slew_margin $eco_slew_margin
 set_case_analysis 0 [get_ports {test_mode bist_en}]
 repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 10
+# The repair's estimates of its own new wires were up to 7 ps kind to hold against the routed
+# result (runs/route.rst), so hold is repaired to a wider margin than the one it is judged by.
+set eco_route_hold_loss 5          ;# ps
+repair_timing -hold -hold_margin [expr {$eco_hold_margin + $eco_route_hold_loss}] -max_buffer_percent 10
 
 # Timing repair can leave a buffer whose loads it moved elsewhere. The tree's dummy loads have no
 # output net and stay.

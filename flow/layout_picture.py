@@ -6,6 +6,7 @@ import klayout.db as db
 import klayout.lay as lay
 
 gds_file, layer_properties, png_file = sys.argv[1], sys.argv[2], sys.argv[3]
+width = int(sys.argv[4]) if len(sys.argv) > 4 else 1200
 colors = {"M3": 0x30a050, "M4": 0xe08020, "M5": 0x9040b0, "M6": 0xc03030, "M7": 0x404040}
 layer_name = re.compile(r"\b(M[3-7]) drawing")
 
@@ -30,4 +31,4 @@ while not iterator.at_end():
     iterator.next()
 
 view.zoom_fit()
-view.save_image(png_file, 1200, 930)
+view.save_image(png_file, width, round(width * 930 / 1200))
