@@ -69,3 +69,24 @@ detailed placement                                clean after 4 iterations
 Extraction rewrites the wires in memory, and the router then sees faults on nets that nobody touched (``Error: _018_ 1 pin not visited``). The layer adjustment made no difference. A second fault showed once extraction had moved to a session of its own: with the detailed wires still in the database, timing repair stopped on the first resized cell with ``RSZ-0074 Failed to build tree from global routes for pin '_496_/CON'``.
 
 The ECO is now three sessions (``flow/extract.tcl``, ``flow/eco_repair.tcl``, ``flow/eco_route.tcl``). The first writes the SPEF. The second reads the routed database with that SPEF, drops the wires in memory, repairs slew, setup and hold, removes buffers that drive nothing, legalizes with the old cells locked, and writes its changes as commands (new nets and cells, resizes, moves, connections, removals, with the expected cell and net counts). The third applies them to the routed database, drops the wires of every net whose pins changed, and routes incrementally. On the small block with a tightened clock, 17 changes (one resize, one hold buffer, pin swaps) rerouted 26 nets, and the router ended clean after four iterations.
+
+Commit a9968b1
+--------------
+
+Run of ``make route`` from an empty build folder (12 threads), then the ECO. The stages up to detailed routing ran from the files of commits b39bd56 (shift-mode hold) and 754cb5b (global route with a slew margin), which the later commits leave unchanged. Detailed routing took 28 minutes on this machine (22.8 GB at its peak) and ended clean after seven iterations: 20,306 violations after the first, then 1,919, 971, 43, 12, 12 and 0. Routed wire is 514,166 um with 798,677 vias.
+
+The ECO of commit 4dde6d6 was the first run of the three sessions on this design::
+
+    routed: setup 6.0 ps, hold -13.2 ps, 29 slew misses
+    [INFO RSZ-0034] Found 1 slew violations.
+    [INFO RSZ-0046] Found 374 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 465 hold buffers.
+    removed 3 buffers that drive nothing
+    ECO: 2378 changes, 466 cells new, resized or moved, 1353 wires dropped
+
+Its detailed route took 21 minutes and ended clean (489, 74, 62 and 0 violations). An extraction of the result in a scratch session gave setup +4.7 ps and hold -3.7 ps (``u_l1_bank_2.u_macro/wd_in[27]``, two endpoints below zero), and no slew miss in the flow's own count, which had read 29 before. Two faults remained:
+
+- The electrical repair read one slew violation where extraction showed 29 pins, because it judges the nets on its own estimates. All 29 pins are the B inputs of 60 NOR2 gates in a column at the east edge, on one net driven by a BUFx10 (``net14481``, from ``u_mbist.bist_mode``), which reached 372 ps at SS. The repair rebuffered that net on its estimates. The ECO now reads the pins over the limit from the extracted timing and gives each 16 loads or fewer of their nets a buffer of their own beside them, ahead of the electrical repair (4 buffers on this net).
+- The hold buffers came out up to 7 ps worse routed than estimated. Hold is now repaired to 5 ps beyond the 3 ps margin that decides whether the ECO runs.
+
+The three buffers that drove nothing (``wire18772`` to ``wire18774``, behind ``net18764``) were left by the electrical repair of global routing and are the dangling repair buffers that the clock check had flagged.
