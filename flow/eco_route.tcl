@@ -132,12 +132,72 @@ foreach name [dict keys $eco_nets] {
 }
 puts "ECO: [llength $lines] changes, [dict size $eco_cells] cells new, resized or moved, $destroyed wires dropped"
 check_placement -verbose
+
+# NEIGHBORS
+# A new cell can take the access point of a neighbor's pin, and the router then stops on that
+# untouched net (DRT-1231). Nets of the cells beside every new, resized or moved cell, in its
+# row and the rows above and below, are routed again too.
+set neighbor_reach [dbu 1.0]
+set rows {}
+foreach inst [[block] getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set row_height [[lindex [[block] getRows] 0] getSite]
+set row_height [$row_height getHeight]
+set neighbors {}
+foreach name [dict keys $eco_cells] {
+  set box [[eco_find $name] getBBox]
+  foreach y [list [expr {[$box yMin] - $row_height}] [$box yMin] [expr {[$box yMin] + $row_height}]] {
+    if {![dict exists $rows $y]} continue
+    foreach entry [dict get $rows $y] {
+      lassign $entry xmin xmax inst
+      if {$xmax >= [$box xMin] - $neighbor_reach && $xmin <= [$box xMax] + $neighbor_reach} {
+        dict set neighbors [$inst getName] $inst
+      }
+    }
+  }
+}
+set neighbor_wires 0
+dict for {name inst} $neighbors {
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr neighbor_wires
+    }
+  }
+}
+puts "ECO: [dict size $neighbors] neighboring cells, $neighbor_wires more wires dropped"
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_eco.rpt
 global_connect
 
 # ROUTING
-detailed_route -droute_end_iter $route_end_iteration -verbose 1 \
-  -output_drc $build_dir/reports/eco_route_drc.rpt
+# Should the router still find a pin without an access point, that pin's net loses its wire too
+# and the route starts again. The error carries only its code, so the pin is read from the log.
+set attempts 3
+for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
+  if {![catch {detailed_route -droute_end_iter $route_end_iteration -verbose 1 -output_drc $build_dir/reports/eco_route_drc.rpt} message]} {
+    break
+  }
+  set file [open $build_dir/logs/5_3_eco.log]
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
+  close $file
+  if {$attempt == $attempts || ![llength $pins]} {
+    error $message
+  }
+  set pin [lindex $pins end]
+  set inst [[block] findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+  if {$inst eq "NULL"} {
+    error "no cell for pin $pin"
+  }
+  set net [[$inst findITerm [string range $pin [expr {[string last / $pin] + 1}] end]] getNet]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "ECO: route attempt $attempt stopped at $pin, the wire of [$net getName] dropped"
+}
 if {![design_is_routed]} {
   error "unrouted nets remain after the ECO"
 }
