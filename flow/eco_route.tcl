@@ -175,15 +175,17 @@ global_connect
 
 # ROUTING
 # Should the router still find a pin without an access point, that pin's net loses its wire too
-# and the route starts again. The error carries only its code, so the pin is read from the log.
+# and the route starts again. The error carries only its code, so the pin is read from the
+# router's messages.
 set attempts 3
 for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
-  if {![catch {detailed_route -droute_end_iter $route_end_iteration -verbose 1 -output_drc $build_dir/reports/eco_route_drc.rpt} message]} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -droute_end_iter $route_end_iteration -verbose 1 -output_drc $build_dir/reports/eco_route_drc.rpt} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
     break
   }
-  set file [open $build_dir/logs/5_3_eco.log]
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
-  close $file
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
   if {$attempt == $attempts || ![llength $pins]} {
     error $message
   }
