@@ -1,7 +1,7 @@
 source flow/settings.tcl
 source flow/procs.tcl
 source flow/closure.tcl
-load_stage $build_dir/5_3_eco.odb 0
+load_stage $build_dir/5_4_eco_finish.odb 0
 
 # FILL
 # Timing repair used SLVT cells, whose implant needs fillers of its own flavor.

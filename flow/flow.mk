@@ -89,7 +89,8 @@ $(FLOW_BUILD)/5_3_eco_changes.tcl: $(FLOW_STAMPS)/5_3_eco_repair.md5
 	$(call OPENROAD_STAGE,5_3_eco_repair,eco_repair)
 
 $(eval $(call flow_stage,5_3_eco,eco_route,5_2_route.odb,$(FLOW_BUILD)/5_3_eco_changes.tcl $(FLOW_CLOSURE)))
-$(eval $(call flow_stage,6_final,final,5_3_eco.odb,$(FLOW_CLOSURE)))
+$(eval $(call flow_stage,5_4_eco_finish,eco_finish,5_3_eco.odb,$(FLOW_CLOSURE)))
+$(eval $(call flow_stage,6_final,final,5_4_eco_finish.odb,$(FLOW_CLOSURE)))
 
 # GDS
 # The flow's own stream-out merges the cell layouts into the final DEF. The fakeram macros have
