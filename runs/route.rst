@@ -90,3 +90,26 @@ Its detailed route took 21 minutes and ended clean (489, 74, 62 and 0 violations
 - The hold buffers came out up to 7 ps worse routed than estimated. Hold is now repaired to 5 ps beyond the 3 ps margin that decides whether the ECO runs.
 
 The three buffers that drove nothing (``wire18772`` to ``wire18774``, behind ``net18764``) were left by the electrical repair of global routing and are the dangling repair buffers that the clock check had flagged.
+
+Second ECO and the stops at a pin without access point
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The repair of commit a9968b1 gave the 29 slew pins' net four buffers of its own and repaired hold to 8 ps: 692 endpoints below that margin took 1,023 hold buffers, against 465 at 3 ps. Its 5,167 changes rerouted 2,365 nets. The detailed route then stopped three times on the same untouched pin:
+
+======================================  ===========================================  ================================
+Commit of ``flow/eco_route.tcl``        Wires dropped                                Router
+======================================  ===========================================  ================================
+a9968b1                                 2,365 nets with changed pins                 2,197 and 176 violations, then
+                                                                                     ``DRT-1231`` after 19 min
+4065a4d                                 the same, and 4,088 nets of the 5,073 cells  7,653 and 505 violations, then
+                                        beside the changed cells                     the same stop after 19 min
+8f206b3                                 the same, and the stopped pin's net          second call in the same session:
+                                        (``_000948_``) before a second call          505 markers through 64 iterations
+======================================  ===========================================  ================================
+
+::
+
+    [INFO DRT-0195] Start 2nd optimization iteration.
+    [ERROR DRT-1231] Pin u_filter.s6_difference\[2\]\[2\]$_DFF_P_/D does not have access point
+
+Pin access had found an access point for every pin (``#stdCellPinNoAp = 0``), and no ECO cell lies within 4 um of that flop, so the neighbors were not the cause. The second call of the router in the same session did not start again from the database: it kept the 505 markers of the stop (214 rechecks, 118 end-of-line keep-outs, 111 spacing, 36 shorts) through every iteration and wrote them. The route is now finished in a stage of its own, ``5_4_eco_finish``, which reads the ECO's database in a new session, routes it and fails on any marker left.
