@@ -104,3 +104,25 @@ Gate delay trial
 ----------------
 
 With one buffer in front of each clock gate (commit 4d8bc20, run on the placement of 26da1c4 only), the normal unit's branch moved from a median of 378.5 to 402.1 ps against 395.1 ps ungated, and the clock check read the ``clk`` registers 73.3 ps apart at the tree stage instead of 96.1 ps.
+
+Commit 59cbc75
+--------------
+
+The full run of this commit carries the buffer in front of each clock gate (commit 4d8bc20) into every stage. At the tree stage the normal unit's gated branch moved from a median of 378.5 to 402.1 ps against 395.1 ps ungated, and the mbist branch from 384.5 to 408.3 ps. The scan order stitched 8 chains of 1,496 flops with 48 lockup latches at leaf passes (91 in the run of 26da1c4). Clock repair inserted 2,436 hold buffers and left setup at -14.6 ps and hold at -5.6 ps. The shift-mode stage that follows it found 33 endpoints below its margin, the removal of the reset ports among them, and took the worst shift hold from -25.9 to +5.1 ps with 34 buffers. Global routing added 367 hold buffers and the ECO 1,023, so the final layout holds 3,860 in all.
+
+``make clock-check`` on the final database (run inside ``make signoff``):
+
+=============================  ===============  ===============
+Tree                           SS (ps)          FF (ps)
+=============================  ===============  ===============
+``clk``, ungated               321.1 to 370.5   203.1 to 244.7
+``clk``, gated branches        316.6 to 363.9   195.3 to 229.7
+``clk`` registers, together    53.9 spread      49.4 spread
+port registers                 260.0 to 311.7   165.9 to 197.3
+latest port register ahead     28.4             18.6
+``ctl_clk``                    76.3 to 80.1     47.3 to 51.4
+SRAM clock pins                202.0 to 356.6   130.1 to 228.3
+SRAM lead, at least 40 / 25    10 of 19         8 of 19
+=============================  ===============  ===============
+
+The ``clk`` spread is now inside the 60 ps aim at both corners, and the net without parasitics is gone, since the ECO removes the repair buffers that drive nothing. The SRAM lead got worse at the ends of the tall row: ``l0_bank_0`` and ``l0_bank_1`` (-28.7 and -27.8 ps at SS) and ``l1_bank_2`` (-18.1 ps) are clocked after their collars, and seven more macros lead by less than 40 ps. The failing macros are again those at the ends of the row and next to the middle channel, and the paths of their early branches have not been read in this run. Their inputs are held by hold buffers instead, which the ECO sized against the extracted route. All 57 failed verdicts of the check are SRAM leads, 96 passed.
