@@ -246,6 +246,90 @@ Every figure is from the SS corner at 943 ps. Flow figures are the flow's own ti
      - 2,629
      - 96.1
      - clock_tree.rst
+   * - clock tree and repair, gate buffers
+     - 59cbc75
+     - clock repair
+     - -14.6
+     - 
+     - -5.6
+     - 
+     - 
+     - 51,662
+     - 2,436
+     - 
+     - clock_tree.rst
+   * - shift-mode hold
+     - 59cbc75
+     - shift hold
+     - 
+     - 
+     - +5.1 (shift)
+     - 
+     - 
+     - 
+     - 34
+     - 
+     - clock_tree.rst
+   * - global route, slew margin
+     - 59cbc75
+     - global route
+     - -22.2
+     - 
+     - +4.5
+     - 0
+     - 
+     - 51,720
+     - 367
+     - 
+     - route.rst
+   * - detailed route
+     - 59cbc75
+     - detailed route
+     - +6.0 (extracted)
+     - 
+     - -13.2 (extracted)
+     - 
+     - 0
+     - 
+     - 
+     - 
+     - route.rst
+   * - ECO, three sessions, first
+     - 4dde6d6
+     - ECO
+     - +4.7 (extracted)
+     - 0
+     - -3.7 (extracted)
+     - 
+     - 0
+     - 
+     - 465
+     - 
+     - route.rst
+   * - ECO, slew split and 8 ps hold
+     - a9968b1 to 8f206b3
+     - ECO, stopped DRT-1231 twice, 505 markers once
+     - 
+     - 
+     - +8.0 (estimate)
+     - 
+     - 505
+     - 
+     - 1,023
+     - 
+     - route.rst
+   * - ECO finish, final and sign-off
+     - 59cbc75
+     - sign-off
+     - see signoff.rst
+     - 
+     - see signoff.rst
+     - 
+     - 0
+     - 
+     - 
+     - 53.9
+     - signoff.rst
 
 Area is the design area with macros as the flow reports it. Hold buffers are those that the clock repair stage inserted, and the clock spread is that of the ``clk`` registers with placement parasitics (the latest arrival of each register in the first run, the midpoint of early and late arrival from ``make clock-check`` in the last row). The CI run of 9701f1a took 28 minutes on 12 cores: 5 for the function checks, 6 for synthesis, 8 for global placement, 4 for scan stitching and 3 for the early sign-off.
 

@@ -58,3 +58,13 @@ buffer in front of the estimate pipeline only    74,686    48,831.7    11,994
 ===============================================  ========  ==========  =======
 
 The first form also hides every enable and synchronous reset from ``opt_dff`` (all flops map as plain ``$_DFF_P_``) and keeps about 150 more constant flops, the second picks registers by name. Neither has been through ``signoff run --only rtl`` or a full run, so the miss stays listed with this diagnosis.
+
+Final netlist of commit 59cbc75
+-------------------------------
+
+On the final database of the full run of commit 59cbc75 the ``rtl`` check passed all of its items, with the same synthesis as above (the six flops of bit 14 are still tied off in ``1_synth.v``). Its ``points.txt`` lists no register that differs and two that rest on the random runs::
+
+    note: compared only with scan_en = 0
+    note: not a full proof: 2 of 37081 compare points rest on 20000 random cycles (u_pull.entry_bank[2][1], u_pull.entry_bank[2][5])
+
+The rest of ``points.txt`` names the scan lockup latches, which only the final netlist has. The check ran as sign-off 1.6d, and why it no longer counts the 14 registers behind bit 14 has not been read from its report, so the trial fixes above were not taken into the flow.

@@ -171,3 +171,32 @@ Not done in this run
 - The ``rtl`` check pairs the registers of the RTL with those of the final netlist. 432 of 11,421 registers and 360 of 1,203 macro inputs differ in their next state, and 776 RTL registers (``u_normal.scale_part[8]`` among them) and 299 netlist registers with generated names have no partner. The synthesized and final netlists are equivalent, so the difference arises in synthesis. We have not diagnosed it.
 - No ECO was run. The hold misses above are the next work.
 - The run was made without ``--record``, so ``runs/signoff.csv`` does not exist yet.
+
+Run of commit 59cbc75
+---------------------
+
+``make signoff NUM_CORES=12 SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record`` from an empty build folder in the main working tree, on a 15-core machine: the flow from synthesis to GDS with the ECO and its finish stage, then the sign-off command beside the project's own checks. The flow stages ran from the files of the commits named in ``route.rst``, which commit 59cbc75 holds unchanged. The command's checks took 48 minutes. It wrote ``runs/signoff.csv`` and ended::
+
+    SIGNOFF FAIL skiver_dcu (not signed off): 24 passed; failed: rtl, slack, clocks, electrical, record
+
+``rtl``, ``slack``, ``electrical`` and ``record`` passed every item of their own and failed only because their pending rows had nothing left to cover (``fail pending/*: nothing fails under the pending row``). The rows were removed. ``clocks`` failed on the port registers of ``clk``::
+
+    fail port_skew/func/SS/clk: 0.080222 ns (at most 0.04715), u_pixel_in.pin_valid$_SDFF_PP0_/CLK at 0.26, mean 0.3403; 4 of 160 port registers over
+    fail port_skew/func/TT/clk: 0.060717 ns (at most 0.04715), ... 3 of 160 port registers over
+    fail port_skew/func/FF/clk: 0.049979 ns (at most 0.04715), ... 2 of 160 port registers over
+
+The early branches that carry the port registers (``clock_tree.rst``) were aimed at the latest port register, 28.4 ps ahead of the mean, and nothing held the earliest ones, which arrive up to 80 ps ahead. This is the first run in which the check reported, since the run of 26da1c4 had not reached it at landing, and the miss stands in ``signoff/pending``.
+
+============================  ==============  ==============  ==============
+Slack (ps), worst endpoint    SS              TT              FF
+============================  ==============  ==============  ==============
+setup, func and mbist         +5.3            +246.3          +328.9
+hold, func and mbist          +10.0           +10.7           +4.5
+setup, shift                  +4,810.8        +4,865.9        +4,894.9
+hold, shift                   +10.0           +10.7           +4.5
+removal, shift                +21.5           +9.9            +6.8
+============================  ==============  ==============  ==============
+
+Every total negative slack is zero. The worst setup path runs from ``u_push.m1_sum85[2]`` to ``u_push.m2_product[27]``, the worst hold at SS and TT from ``scan_in[3]`` to the scan input of ``u_lc_bank_2_collar.rdata[59]``, and at FF from ``u_l1_bank_1_collar.mem_addr[8]`` to its macro's ``addr_in[8]``. Removal in shift is worst on ``rst_n`` at the core reset synchronizer, the control reset now meeting it after the shift-mode hold stage.
+
+Other figures of the run: slew at most 290.6 ps against 320 ps (``place14684/A``, SS), capacitance at most 18.3 fF against 23.0 fF, clock slew at most 19.1 ps; static IR drop 1.53% on VDD and 1.58% on VSS; power 132.9 mW at TT over the workload, of which 96.3 mW macros (estimates); 0 DRC violations beyond the 18 rules that stock blocks break too (81,090 markers there, 202 of 1,008 windows), 0 routing violations, opens or shorts; 515,021 um of wire and 803,474 vias; LVS, equivalence, gate-level bench (20 of 20), mutants, coverage, crossings and goals passed. The project's own checks on the same final database: scan flush with capture 19 of 19, four-state 9 of 9, floorplan and scan check 13 of 13, clock check 96 passed and 57 failed (every failure an SRAM lead, ``clock_tree.rst``).

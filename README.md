@@ -2,9 +2,9 @@
 
 Skiver-DCU is the time-of-flight depth conditioning unit of the depth-SLAM chip. It filters depth frames of up to 224x172 pixels, builds a five-level pyramid with push and pull hole filling, and sends every level to the tracker as 112-bit vertex and normal words on a fixed schedule. It is one flat block, `skiver_dcu`, in ASAP7 at 943 ps (1.06 GHz) at the SS corner, with 19 SRAM macros, full scan and March C- memory BIST.
 
-![routed layout](runs/routed.png)
+![routed layout](runs/routed_small.png)
 
-Routed layout, M3 to M7 of the final GDS (layout of commit 26da1c4): M3 green, M4 orange, M5 purple, M6 red, M7 grey. The macros are empty in the GDS, since the kit has no layout for them. The placed picture is `runs/placed.png`.
+Routed layout, M3 to M7 of the final GDS (layout of commit 59cbc75, full size in `runs/routed.png`): M3 green, M4 orange, M5 purple, M6 red, M7 grey. The macros are empty in the GDS, since the kit has no layout for them. The placed picture is `runs/placed.png`.
 
 The design is specified in `doc/spec.rst` (function, arithmetic, memories, schedule, clocks and floorplan) and `doc/interface.rst` (ports and registers). `doc/design_review.rst` holds the review table.
 
@@ -25,48 +25,42 @@ The outline is derived in the specification (Floorplan, Size) and frozen: the fl
 
 ## Status
 
-The block is **not signed off**. The flow runs from RTL to GDS with a rebuilt clock tree, scan chains stitched again after the tree and a synthesis that keeps the RTL's registers, and one `make signoff SIGNOFF_FLAGS=--record` ran on its final database. Every miss of the sign-off command stands in `signoff/pending` with its figure and cause. The figures below are from that run, on the layout built from commit 26da1c4 (flow stages) with the configuration of commit f107c04, in `build/signoff/skiver_dcu` (`runs/signoff.rst`), unless a row names another record. The layout's ECO stage was stopped (`runs/route.rst`), so the final database is the detailed route without it.
+The block is **not signed off**. One `make signoff NUM_CORES=12 SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record` ran from an empty build folder on the flow of commit 59cbc75, from synthesis through the ECO to GDS, and wrote `runs/signoff.csv` (`runs/signoff.rst`). Every timing, electrical, physical and functional check of the sign-off command passed its items. Two misses remain, both in `signoff/pending`: the sign-off command's port skew of the `clk` port registers, and the SRAM clock lead of the project's own clock check. The first run's verdict was SIGNOFF FAIL only because four pending rows had nothing left to cover, and those rows were removed. The figures below are from that run, in `build/signoff/skiver_dcu`, unless a row names another record.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Setup, func and mbist | 943 ps at SS, TT, FF | WNS -1.6 ps at SS (1 endpoint), +246.9 ps at TT, +331.0 ps at FF | open |
-| Setup, shift | 10 ns | WNS +4,758.9 ps at SS | met |
-| Hold, func and mbist | 0 | -6.8 ps at SS (`scan_in[2]`), -4.1 ps at TT (10 endpoints), -16.7 ps at FF (215 endpoints, tall SRAM inputs) | open |
-| Hold and removal, shift | 0 | -27.2 ps at SS, removal of `ctl_rst_n` at the control reset synchronizer | open |
-| Port registers, pixel and reset inputs | hold met | met at every corner (the first run missed by 33 to 70 ps) | met |
-| Electrical | Liberty and SDC slew | 29 pins over 0.32 ns at SS, 33 at FF | open |
-| Clock spread, `clk` registers (clock check) | 100 ps, aim 60 ps, SS | 67.4 ps at SS, 56.1 ps at FF, routed | met, aim missed |
-| SRAM clock lead (clock check) | 40 ps at SS, 25 ps at FF | 10 of 19 macros | open |
-| Hold buffers | fewer than 3,000 | 2,629 at clock repair and 171 at global routing (13,129 and more in the first run) | met |
-| DRC | no class beyond a stock block's | passed | met |
+| Setup, func and mbist | 943 ps at SS, TT, FF | WNS +5.3 ps at SS, +246.3 ps at TT, +328.9 ps at FF, TNS 0 | met |
+| Setup, shift | 10 ns | WNS +4,810.8 ps at SS | met |
+| Hold, func and mbist | 0 | +10.0 ps at SS, +10.7 ps at TT, +4.5 ps at FF, TNS 0 | met |
+| Hold and removal, shift | 0 | hold +4.5 ps at FF, removal +6.8 ps at FF (`rst_n`) | met |
+| Port skew, `clk` port registers | 5% of the period (47.2 ps) from the mean | 80.2 ps at SS, 60.7 ps at TT, 50.0 ps at FF (`u_pixel_in.pin_valid`, 4 of 160 registers over at SS) | open |
+| Electrical | 320 ps slew, Liberty capacitance | 0 pins over, worst slew 290.6 ps (SS) | met |
+| Clock spread, `clk` registers (clock check) | 100 ps, aim 60 ps, SS | 53.9 ps at SS, 49.4 ps at FF | met |
+| SRAM clock lead (clock check) | 40 ps at SS, 25 ps at FF | 10 of 19 macros at SS, 8 at FF, worst `l0_bank_0` at -28.7 ps (SS) | open |
+| Hold buffers | fewer than 3,000 at clock repair | 2,436 at clock repair, 34 in shift, 367 at global routing, 1,023 in the ECO (3,860 in all) | met at clock repair |
+| DRC | no class beyond a stock block's | 0 violations | met |
 | LVS | clean | passed (metal traced to the cells' pins, macros as black boxes) | met |
-| Power | | passed | measured |
-| Equivalence, synthesized against final netlist | equal | passed | met |
-| RTL against final netlist | equal | 14 registers differ, macro inputs equal (432 and 360 in the first run) | open |
+| Static IR drop | 2% | 1.53% VDD, 1.58% VSS | met |
+| Power | | 132.9 mW at TT over the workload, 96.3 mW of it macros (estimates) | measured |
+| Equivalence and RTL against the final netlist | equal | both passed (rtl with 2 of 37,081 points on random cycles) | met |
 | Gate-level bench | every run, four starts | 20 of 20 | met |
-| Coverage | 90% of lines and branches | passed | met |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | met |
-| Crossings, structure, placement, grid, parasitics, corners, size, design, bench | | passed | met |
-| Scan flush and capture, final netlist | every chain | 19 of 19 verdicts, 8 chains of 1,496 flops with 92 lockup latches | met |
+| Coverage, mutants, crossings, structure, placement, grid, parasitics, corners, size, design, bench, goals | | passed | met |
+| Scan flush and capture, final netlist | every chain | 19 of 19 verdicts, 8 chains of 1,496 flops with 49 lockup latches | met |
 | Four-state, final netlist | no unknown control output | 9 of 9 verdicts | met |
 | Floorplan and scan check, final database | | 13 of 13, outline frozen | met |
-| Utilization | 54% at freeze | 53.5% at floorplan before taps, 55.6% final | met |
-| Cells, SLVT share | at most 25% SLVT | 83,611 cells, 3.4% SLVT | met |
-| Routing | no marker | 0 violations after seven iterations of the detailed router | met |
-| Record | `runs/signoff.csv` | written by this run if it completes | open |
-
-Checks of the sign-off command still running when this commit was made: clocks, constrained, exceptions, sdc, macros, routing, ir, goals and record. `runs/signoff.csv` is written when the run completes.
+| Utilization | 54% at freeze | 55.6% final | met |
+| Cells, SLVT share | at most 25% SLVT | 84,611 cells, 3.6% SLVT | met |
+| Routing | no marker | 0 violations, 515,021 um | met |
+| Record | `runs/signoff.csv` | written by this run | met |
 
 Still open, with the next step for each:
 
-- Hold and setup at the routed design: the ECO stage on the routed database diverged in the detailed router and was stopped, so the misses that it had repaired in the flow's timer (hold -16.7 ps on the inputs of the tall SRAMs, setup -1.6 ps on one endpoint) reach the final layout. The incremental global route of the ECO ran without the layer adjustment of the global routing stage, which is the first difference to test.
-- SRAM clock lead: the two westmost and two eastmost tall macros, `l0_bank_6` and `line_buf_0` arrive less than 40 ps (SS) ahead of their collars, some after them, so their inputs still take hold buffers (`runs/clock_tree.rst`).
-- Clock spread: 67 ps at SS on the routed design, against an aim of 60 ps; the normal unit's gated branch is about 30 ps early, and one buffer in front of its clock gate took the spread at the tree stage from 96 to 73 ps in a trial that is not in this run.
-- RTL against the netlist: 14 registers behind bit 14 of the Newton estimate pipeline, which synthesis ties to a constant (`runs/rtl.rst`).
-- The clock check counts one repair buffer whose output drives nothing (`wire18772`) as a net without parasitics.
-- Release 1.0 and the views of this run: `make views` was last built and read back on the final database of the first full run (48 of 48 read-backs passed); it has not run on this one.
+- Port skew: the early branches that keep the port registers ahead of the mean for hold were aimed at the latest port register only. Their earliest registers need a delay on their clock, or the branches a tap nearer the mean, while port hold stays met.
+- SRAM clock lead: the macros at the ends of the tall row and in its middle are clocked less than 40 ps ahead of their collars, three of them after (`runs/clock_tree.rst`). Hold at their inputs is met by buffers.
+- The ECO's route stopped twice on a pin without access point and now ends in a finish stage of its own (`runs/route.rst`). A second call of the router in the ECO's session leaves its markers, so the retry inside that session should hand over to the finish stage at once.
+- The release run of the section below.
 
-The CI trial of commit 26da1c4 on a clean clone with an empty HOME passed in 22.6 minutes, beside the global routing of the flow.
+The CI run of the last landing took 18.5 minutes.
 
 ## Tools
 
