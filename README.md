@@ -58,9 +58,16 @@ Still open, with the next step for each:
 - Port skew: the early branches that keep the port registers ahead of the mean for hold were aimed at the latest port register only. Their earliest registers need a delay on their clock, or the branches a tap nearer the mean, while port hold stays met.
 - SRAM clock lead: the macros at the ends of the tall row and in its middle are clocked less than 40 ps ahead of their collars, three of them after (`runs/clock_tree.rst`). Hold at their inputs is met by buffers.
 - The ECO's route stopped twice on a pin without access point and now ends in a finish stage of its own (`runs/route.rst`). A second call of the router in the ECO's session leaves its markers, so the retry inside that session should hand over to the finish stage at once.
-- The release run of the section below.
 
 The CI run of the last landing took 18.5 minutes.
+
+## Release 1.0
+
+Tag `v1.0` marks the commit that adds this section. Its flow, constraints and sign-off configuration are those of the run above (layout of commit 59cbc75, pending list of commit 237f023). The release run was `signoff run signoff/skiver_dcu.toml -j 14 --release --out build/signoff/release`, on the final database and views of that run in the main working tree after `make signoff` and `make views` (48 of 48 read-backs passed). It did not run on a separate clean clone, since a full rebuild takes about four hours. It ended:
+
+    SIGNOFF FAIL skiver_dcu (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Under the release bars an open item fails, so `clocks` fails on the port skew of the `clk` port registers that `signoff/pending` lists, and `record` passed all 19 figures against `runs/signoff.csv`. Release 1.0 is therefore handed over from this routed database as a block that is **not signed off**, with the port skew and the SRAM clock lead as its open items.
 
 ## Tools
 
