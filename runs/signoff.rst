@@ -200,3 +200,5 @@ removal, shift                +21.5           +9.9            +6.8
 Every total negative slack is zero. The worst setup path runs from ``u_push.m1_sum85[2]`` to ``u_push.m2_product[27]``, the worst hold at SS and TT from ``scan_in[3]`` to the scan input of ``u_lc_bank_2_collar.rdata[59]``, and at FF from ``u_l1_bank_1_collar.mem_addr[8]`` to its macro's ``addr_in[8]``. Removal in shift is worst on ``rst_n`` at the core reset synchronizer, the control reset now meeting it after the shift-mode hold stage.
 
 Other figures of the run: slew at most 290.6 ps against 320 ps (``place14684/A``, SS), capacitance at most 18.3 fF against 23.0 fF, clock slew at most 19.1 ps; static IR drop 1.53% on VDD and 1.58% on VSS; power 132.9 mW at TT over the workload, of which 96.3 mW macros (estimates); 0 DRC violations beyond the 18 rules that stock blocks break too (81,090 markers there, 202 of 1,008 windows), 0 routing violations, opens or shorts; 515,021 um of wire and 803,474 vias; LVS, equivalence, gate-level bench (20 of 20), mutants, coverage, crossings and goals passed. The project's own checks on the same final database: scan flush with capture 19 of 19, four-state 9 of 9, floorplan and scan check 13 of 13, clock check 96 passed and 57 failed (every failure an SRAM lead, ``clock_tree.rst``).
+
+The release run (``--release``, 14 cores, same final database, pending list without the four stale rows) took 48 minutes and ended ``SIGNOFF FAIL skiver_dcu (not signed off): 28 passed; failed: clocks``. Every other check passed, ``record`` with all 19 figures equal to ``runs/signoff.csv``.
