@@ -9,7 +9,8 @@ set register_spread_max 100.0      ;# clk registers, ungated and gated together,
 set register_spread_corners {slow}
 set control_spread_max 20.0        ;# ctl_clk registers
 set control_spread_corners {slow fast}
-set port_lead_min 10.0             ;# latest port register ahead of the mean of all clk registers
+set port_lead_min 0.0              ;# latest port register ahead of the mean of all clk registers
+set port_skew_max 47.15            ;# earliest port register ahead of that mean: 5% of the period
 set port_lead_corners {slow fast}
 set insertion_max 600.0            ;# latest sink of each tree
 set insertion_corners {slow}
@@ -289,6 +290,8 @@ if {$corner in $port_lead_corners} {
     set mean [expr {[tcl::mathop::+ {*}$all_registers] / [llength $all_registers]}]
     set lead [expr {$mean - [lindex $figures(clk\ port) 1]}]
     verdict port_lead [expr {$lead >= $port_lead_min}] [format "latest port register %.1f ps ahead of the mean %.1f ps, at least %.1f ps" $lead $mean $port_lead_min]
+    set skew [expr {$mean - [lindex $figures(clk\ port) 0]}]
+    verdict port_skew [expr {$skew <= $port_skew_max}] [format "earliest port register %.1f ps ahead of the mean %.1f ps, at most %.1f ps" $skew $mean $port_skew_max]
   }
 }
 

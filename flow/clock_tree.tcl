@@ -179,7 +179,7 @@ proc new_branch {name reference sinks target window} {
     }
   }
   return [dict create name $name tap $tap end $end sinks $sinks path $path level $level target $target window $window \
-    repeaters {} visited [list $level]]
+    repeaters {} delays {} visited [list $level]]
 }
 
 proc branch_arrival {branch} {
@@ -191,6 +191,38 @@ proc branch_arrival {branch} {
     }
   }
   return $latest
+}
+
+proc branch_earliest {branch} {
+  set earliest ""
+  foreach term [dict get $branch sinks] {
+    set arrival [pin_arrival [$term getInst] [[$term getMTerm] getName]]
+    if {$earliest eq "" || $arrival < $earliest} {
+      set earliest $arrival
+    }
+  }
+  return $earliest
+}
+
+# A clock buffer in front of the branch's end buffer, beside it, to bring a branch that arrives
+# ahead of its floor back inside it.
+proc add_branch_delay {branch} {
+  global clock_buffer
+  set end [dict get $branch end]
+  set name [dict get $branch name]
+  set count [llength [dict get $branch delays]]
+  set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $clock_buffer] clkbuf_${name}_delay_$count]
+  set net [odb::dbNet_create [block] clknet_${name}_delay_$count]
+  $net setSigType CLOCK
+  set input [[$end findITerm A] getNet]
+  [$end findITerm A] disconnect
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  [$end findITerm A] connect $net
+  $buffer setLocation {*}[$end getLocation]
+  $buffer setPlacementStatus PLACED
+  dict lappend branch delays $buffer
+  return $branch
 }
 
 # GATED BRANCHES
@@ -267,7 +299,8 @@ report_leaves "tree"
 set branches {}
 
 # Port registers: the port budgets count from the registers' mean arrival, so the first
-# registers of the pixel, BIST and reset inputs are clocked port_clock_lead ahead of it.
+# registers of the pixel, BIST and reset inputs are clocked port_clock_lead ahead of it, and no
+# earlier than port_skew_floor ahead of it, inside the port skew bar of 5% of the period.
 set sums {}
 set counts {}
 foreach inst [[block] getInsts] {
@@ -295,6 +328,7 @@ dict for {leaf registers} $port_groups {
   set sinks [lmap inst [dict keys $registers] { $inst findITerm CLK }]
   set root [clock_root [lindex $sinks 0]]
   set branch [new_branch port_$index $leaf $sinks $port_target($root) $early_window]
+  dict set branch floor [expr {$mean_arrival($root) - $port_skew_floor}]
   dict set branch repeaters [place_tap $branch]
   lappend branches $branch
   puts "clkbuf_port_$index: [join [lmap inst [dict keys $registers] { $inst getName }] {, }]"
@@ -338,7 +372,9 @@ dict for {inst root} $macro_clocks {
 }
 
 # Taps move until every branch lands in its window, target minus window to target. A branch
-# that would return to a level it has left stays on the earlier of the two.
+# that would return to a level it has left stays on the earlier of the two. A port branch's
+# earliest register must not come before its floor, which the port skew bar sets: that branch
+# moves later whenever it does, and then stays on the later of the two levels.
 for {set pass 0} {$pass < $early_passes} {incr pass} {
   estimate_parasitics -placement
   set moved 0
@@ -347,12 +383,22 @@ for {set pass 0} {$pass < $early_passes} {incr pass} {
     set arrival [branch_arrival $branch]
     set level [dict get $branch level]
     set next $level
-    if {$arrival > [dict get $branch target] && $level < [llength [dict get $branch path]] - 1} {
+    set floored [expr {[dict exists $branch floor] && [branch_earliest $branch] < [dict get $branch floor]}]
+    if {$floored} {
+      if {$level > 1} {
+        set next [expr {$level - 1}]
+      }
+    } elseif {$arrival > [dict get $branch target] && $level < [llength [dict get $branch path]] - 1} {
       set next [expr {$level + 1}]
     } elseif {$arrival < [dict get $branch target] - [dict get $branch window] && $level > 1} {
       set next [expr {$level - 1}]
     }
-    if {$next != $level && ($next ni [dict get $branch visited] || $next > $level)} {
+    if {[dict exists $branch floor]} {
+      set allowed [expr {$floored || $next ni [dict get $branch visited]}]
+    } else {
+      set allowed [expr {$next ni [dict get $branch visited] || $next > $level}]
+    }
+    if {$next != $level && $allowed} {
       dict set branch level $next
       dict lappend branch visited $next
       dict set branch repeaters [place_tap $branch]
@@ -364,6 +410,37 @@ for {set pass 0} {$pass < $early_passes} {incr pass} {
   puts "early branch pass $pass: $moved taps moved"
   if {!$moved} break
 }
+
+# A port branch that the floor sent down to a level where it arrives after its target goes back
+# up to the level that it left, and a port branch still ahead of its floor gets clock buffers in
+# front of its end buffer, one at a time.
+estimate_parasitics -placement
+set updated {}
+foreach branch $branches {
+  set level [dict get $branch level]
+  if {[dict exists $branch floor] && [branch_arrival $branch] > [dict get $branch target] && [expr {$level + 1}] in [dict get $branch visited]} {
+    dict set branch level [expr {$level + 1}]
+    dict set branch repeaters [place_tap $branch]
+    puts "[dict get $branch name]: back on level [expr {$level + 1}], with delay buffers"
+  }
+  lappend updated $branch
+}
+set branches $updated
+for {set pass 0} {$pass < $port_delay_buffers} {incr pass} {
+  estimate_parasitics -placement
+  set added 0
+  set updated {}
+  foreach branch $branches {
+    if {[dict exists $branch floor] && [branch_earliest $branch] < [dict get $branch floor]} {
+      set branch [add_branch_delay $branch]
+      incr added
+    }
+    lappend updated $branch
+  }
+  set branches $updated
+  puts "port delay pass $pass: $added buffers added"
+  if {!$added} break
+}
 detailed_placement
 global_connect
 
@@ -374,6 +451,10 @@ foreach branch $branches {
   set arrival [branch_arrival $branch]
   set line [format "%-12s tap on level %d, %d repeaters, arrival %.1f ps, target %.1f ps" [dict get $branch name] [dict get $branch level] \
     [llength [dict get $branch repeaters]] $arrival [dict get $branch target]]
+  if {[dict exists $branch floor]} {
+    append line [format ", earliest %.1f ps, floor %.1f ps, %d delay buffers" [branch_earliest $branch] [dict get $branch floor] \
+      [llength [dict get $branch delays]]]
+  }
   if {[dict exists $branch collar]} {
     append line [format ", %.1f ps ahead of the earliest collar register" [expr {[dict get $branch collar] - $arrival}]]
   }

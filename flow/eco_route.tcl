@@ -174,33 +174,44 @@ global_route -end_incremental -congestion_report_file $build_dir/reports/congest
 global_connect
 
 # ROUTING
-# Should the router still find a pin without an access point, that pin's net loses its wire too
-# and the route starts again. The error carries only its code, so the pin is read from the
-# router's messages.
-set attempts 3
-for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -droute_end_iter $route_end_iteration -verbose 1 -output_drc $build_dir/reports/eco_route_drc.rpt} message]
-  set output [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
+# Should the router find a pin without an access point (DRT-1231), that pin's net loses its wire
+# and the route is finished in the next stage, in a session of its own: a second call of the
+# router in this session keeps the markers of the stop. The error carries only its code, so the
+# pin is read from the router's messages. The status file tells the next stage what is left.
+set status_file $build_dir/reports/eco_route_status.txt
+file delete $status_file
+set report $build_dir/reports/eco_route_drc.rpt
+utl::teeStringBegin
+set failed [catch {detailed_route -droute_end_iter $route_end_iteration -verbose 1 -output_drc $report} message]
+set output [utl::teeStringEnd]
+if {$failed} {
   set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
-  if {$attempt == $attempts || ![llength $pins]} {
+  if {![llength $pins]} {
     error $message
   }
-  set pin [lindex $pins end]
-  set inst [[block] findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-  if {$inst eq "NULL"} {
-    error "no cell for pin $pin"
+  foreach {match pin} $pins {
+    set inst [[block] findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} {
+      error "no cell for pin $pin"
+    }
+    set net [[$inst findITerm [string range $pin [expr {[string last / $pin] + 1}] end]] getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "ECO: route stopped at $pin, the wire of [$net getName] dropped, the finish stage routes it"
   }
-  set net [[$inst findITerm [string range $pin [expr {[string last / $pin] + 1}] end]] getNet]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  set status "stopped [lsort -unique [lmap {match pin} $pins { set pin }]]"
+} else {
+  set file [open $report]
+  set markers [regexp -all {violation type} [read $file]]
+  close $file
+  if {![design_is_routed]} {
+    error "unrouted nets remain after the ECO's route"
   }
-  puts "ECO: route attempt $attempt stopped at $pin, the wire of [$net getName] dropped"
+  set status "routed $markers"
+  puts "ECO: route ended with $markers markers"
 }
-if {![design_is_routed]} {
-  error "unrouted nets remain after the ECO"
-}
+set file [open $status_file w]
+puts $file $status
+close $file
 write_stage 5_3_eco
