@@ -313,7 +313,7 @@ The registers of ``clk``, the gated branches of the normal unit and the BIST inc
 Two kinds of sinks get a branch of their own, tapped from an ancestor of their leaf with a buffer beside the ancestor's driver, repeaters every 50 um and a last buffer beside the sinks. The tap moves along the ancestors until the branch arrives in its window.
 
 - Port registers. The port budgets count from the mean arrival of the ``clk`` registers, and every minimum input delay is zero. Registers on port paths may lie at most 5% of the period (47.2 ps) from that mean at every corner. The first registers behind ``pix_``, ``bist_en``, ``bist_start`` and ``rst_n`` that the tree clocks later than 15 ps ahead of the mean at SS are therefore moved to a branch that reaches them 15 to 35 ps ahead of it; the 12 ps left to the bar cover the difference between the placement estimate of the tree and its routed wires. A branch whose earliest register would come more than 35 ps ahead gets a later tap, or clock buffers in front of its last buffer. The lead covers part of the data pin's hold time, the 10 ps uncertainty and the derates on a zero-delay port, and of the 33 ps removal time of the reset synchronizer against ``rst_n``, whose path from the pin is about 30 ps; hold repair adds what it lacks on the port's path. The check holds the latest port register no later than the mean and the earliest no more than 47.2 ps ahead of it, at SS and FF.
-- SRAM clock pins. A macro needs 50 ps of setup and hold on every input at every corner. Its inputs are launched by the collar registers, whose clock-to-output delay is about 15 ps at FF, and the wire and buffers up the channel add at least 20 ps more. With 10 ps of uncertainty the macro clock must therefore arrive at least 25 ps before the earliest of its collar registers at FF, which is about 40 ps at SS. The tree aims at 90 ps at SS. The upper bound comes from the collar-to-macro setup path, which has about 700 ps to spare at SS, and from the read path: read data leaves the macro 218 ps after its clock (240 ps with the 10% derate) and is still registered in the collar in the same cycle, which an earlier macro clock only helps. The check allows 25 to 200 ps at both corners.
+- SRAM clock pins. A macro needs 50 ps of setup and hold on every input at every corner. Its inputs are launched by the collar registers, whose clock-to-output delay is about 15 ps at FF, and the wire and buffers up the channel add at least 20 ps more. With 10 ps of uncertainty the macro clock must therefore arrive at least 25 ps before the earliest of its collar registers at FF, which is about 40 ps at SS. The tree aims at 90 ps at SS. The upper bound comes from the collar-to-macro setup path, which has about 700 ps to spare at SS, and from the read path: read data leaves the macro 218 ps after its clock (240 ps with the 10% derate) and is still registered in the collar in the same cycle, which an earlier macro clock only helps. The check allows 25 to 200 ps at both corners. The clock pins of the tall macros at the ends of the row lie about 260 um of wire from the ``clk`` pin, farther than their collars, so an SRAM branch may tap the root buffer's output, one level higher than a port branch, and its repeaters are BUFx24 at most 80 um apart.
 
 DFT
 ---

@@ -93,7 +93,7 @@ proc report_leaves {label} {
 # only one more short load, and a second buffer beside the sinks. The tap then moves up or down
 # the ancestors until the branch arrives inside its window.
 proc place_tap {branch} {
-  global clock_buffer early_repeater_distance
+  global clock_buffer early_repeater_distance sram_repeater_buffer sram_repeater_distance
   set tap [dict get $branch tap]
   set net [lindex [dict get $branch path] [dict get $branch level]]
   [$tap findITerm A] disconnect
@@ -116,12 +116,19 @@ proc place_tap {branch} {
   }
   [$end findITerm A] disconnect
   lassign [$end getLocation] end_x end_y
-  set count [expr {int([microns [expr {abs($end_x - $tap_x) + abs($end_y - $tap_y)}]] / $early_repeater_distance)}]
+  if {[dict exists $branch collar]} {
+    set distance $sram_repeater_distance
+    set repeater_master $sram_repeater_buffer
+  } else {
+    set distance $early_repeater_distance
+    set repeater_master $clock_buffer
+  }
+  set count [expr {int([microns [expr {abs($end_x - $tap_x) + abs($end_y - $tap_y)}]] / $distance)}]
   set previous [[$tap findITerm Y] getNet]
   set repeaters {}
   for {set index 1} {$index <= $count} {incr index} {
     set fraction [expr {double($index) / ($count + 1)}]
-    set repeater [odb::dbInst_create [block] [[ord::get_db] findMaster $clock_buffer] clkbuf_${name}_repeater_$index]
+    set repeater [odb::dbInst_create [block] [[ord::get_db] findMaster $repeater_master] clkbuf_${name}_repeater_$index]
     set output [odb::dbNet_create [block] clknet_${name}_repeater_$index]
     $output setSigType CLOCK
     [$repeater findITerm A] connect $previous
@@ -135,8 +142,11 @@ proc place_tap {branch} {
   return $repeaters
 }
 
-proc new_branch {name reference sinks target window} {
+proc new_branch {name reference sinks target window {top_levels ""}} {
   global clock_buffer early_buffer_delay early_top_levels
+  if {$top_levels eq ""} {
+    set top_levels $early_top_levels
+  }
   set master [[ord::get_db] findMaster $clock_buffer]
   set tap [odb::dbInst_create [block] $master clkbuf_${name}_tap]
   set end [odb::dbInst_create [block] $master clkbuf_$name]
@@ -162,8 +172,8 @@ proc new_branch {name reference sinks target window} {
 
   # First guess: the lowest ancestor whose loads see the clock two buffers ahead of the target.
   # The port net and the first trunk levels carry no taps, since every load there slows the
-  # whole tree.
-  set path [lrange [tree_path $reference] 0 end-$early_top_levels]
+  # whole tree; top_levels says how many, and SRAM branches take one fewer.
+  set path [lrange [tree_path $reference] 0 end-$top_levels]
   set level [expr {[llength $path] - 1}]
   for {set candidate 1} {$candidate < [llength $path]} {incr candidate} {
     set load ""
@@ -340,7 +350,11 @@ foreach root [array names mean_arrival] {
 puts "$port_registers port registers, $index groups moved ahead"
 
 # Macros: sram_clock_lead ahead of the collar's earliest register, so that the collar meets the
-# macro's input hold with the clock.
+# macro's input hold with the clock. The clock pins at the ends of the tall row lie about 260 um
+# of wire from the clk pin, and branches of BUFx12 repeaters every 50 um, tapped no higher than a
+# port branch, reached them after their collars. An SRAM branch may therefore also tap the root
+# buffer's output, and its repeaters are BUFx24 at most 80 um apart: 19 branch taps cost the
+# latest register leaf about 3 ps.
 set index 0
 dict for {inst root} $macro_clocks {
   set prefix [lindex [split [$inst getName] .] 0]_collar.
@@ -359,7 +373,7 @@ dict for {inst root} $macro_clocks {
     error "no collar registers $prefix* for macro [$inst getName]"
   }
   set pin [$inst findITerm clk]
-  set branch [new_branch macro_$index $collar_leaf [list $pin] [expr {$earliest - $sram_clock_lead}] $early_window]
+  set branch [new_branch macro_$index $collar_leaf [list $pin] [expr {$earliest - $sram_clock_lead}] $early_window $sram_top_levels]
   set box [$pin getBBox]
   set macro_box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]

@@ -16,6 +16,9 @@ set early_repeater_distance 50     ;# um between a branch's buffers
 set early_buffer_delay 25          ;# ps, a branch buffer and its wire, for the first guess
 set early_passes 6
 set early_top_levels 3             ;# port net, input buffer and root buffer carry no tap
+set sram_top_levels 2              ;# an SRAM branch may tap the root buffer's output
+set sram_repeater_buffer BUFx24_ASAP7_75t_L
+set sram_repeater_distance 80      ;# um between an SRAM branch's repeaters
 set hold_margin 5                  ;# ps, at both corners
 
 # SCAN ORDER
