@@ -126,3 +126,21 @@ SRAM lead, at least 40 / 25    10 of 19         8 of 19
 =============================  ===============  ===============
 
 The ``clk`` spread is now inside the 60 ps aim at both corners, and the net without parasitics is gone, since the ECO removes the repair buffers that drive nothing. The SRAM lead got worse at the ends of the tall row: ``l0_bank_0`` and ``l0_bank_1`` (-28.7 and -27.8 ps at SS) and ``l1_bank_2`` (-18.1 ps) are clocked after their collars, and seven more macros lead by less than 40 ps. The failing macros are again those at the ends of the row and next to the middle channel, and the paths of their early branches have not been read in this run. Their inputs are held by hold buffers instead, which the ECO sized against the extracted route. All 57 failed verdicts of the check are SRAM leads, 96 passed.
+
+Commit 63a15be
+--------------
+
+Two changes to the branches, both at the tree stage (``4_1_tree``, 12 threads, on the detailed placement of the same flow, mean register arrival 397.2 ps at SS with placement parasitics):
+
+- Port branches. The sign-off command holds every register on a port path within 5% of the period (47.2 ps) of the mean arrival at every corner, and the full run of 59cbc75 failed it at 80.2 ps (``signoff.rst``): its branches were aimed at the latest register of each group, 30 ps ahead with a 40 ps window, and nothing held the earliest. Commit 54c50c5 aims the latest register of a branch at 15 ps ahead of the mean and holds the earliest to at most 35 ps ahead (a floor 12 ps inside the bar, for the difference between the estimate and the routed wires). A branch below its floor takes a later tap, and then clock buffers in front of its last buffer. All 11 groups landed at 370.6 to 381.3 ps, 16 to 27 ps ahead of the mean, without delay buffers. ``u_mbist.start_seen`` first fell from 30 ps ahead of the floor to 30 ps after the mean on the next lower tap, and went back up once the other branches had settled.
+- SRAM branches. Six of the 19 macro clocks came after their collars or less than 5 ps ahead at this stage. Every one of them had its tap on the highest level allowed and three to five BUFx12 repeaters on the way to a clock pin at the north end of the tall row. Commit 63a15be lets an SRAM branch tap the root buffer's output and gives it BUFx24 repeaters at most 80 um apart. A trial of each step on the same placement (3 threads):
+
+==========================================  ===================  ==============================
+Branch settings                             SRAM lead at SS      latest register leaf
+==========================================  ===================  ==============================
+tap below the root buffer, BUFx12 / 50 um   -39.3 to 139.7 ps    456.7 ps
+tap on the root buffer's output             0.1 to 138.7 ps      459.3 ps
+and BUFx24 repeaters / 80 um (committed)    42.9 to 140.4 ps     459.6 ps
+==========================================  ===================  ==============================
+
+With these trees, clock repair (``4_3_cts``) inserted 1,565 hold buffers (2,436 in the run of 59cbc75) and left setup at -14.6 ps and hold at -9.5 ps; the shift stage added 7 (34) and global routing 622 (367).

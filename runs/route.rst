@@ -113,3 +113,15 @@ a9968b1                                 2,365 nets with changed pins            
     [ERROR DRT-1231] Pin u_filter.s6_difference\[2\]\[2\]$_DFF_P_/D does not have access point
 
 Pin access had found an access point for every pin (``#stdCellPinNoAp = 0``), and no ECO cell lies within 4 um of that flop, so the neighbors were not the cause. The second call of the router in the same session did not start again from the database: it kept the 505 markers of the stop (214 rechecks, 118 end-of-line keep-outs, 111 spacing, 36 shorts) through every iteration and wrote them. The route is now finished in a stage of its own, ``5_4_eco_finish``, which reads the ECO's database in a new session, routes it and fails on any marker left.
+
+Run of 63a15be
+~~~~~~~~~~~~~~
+
+``make signoff`` of commit 63a15be, 12 threads, from an empty build folder. Detailed routing took 30 minutes and ended with no marker. The ECO repair read setup +11.8 ps, hold -0.8 ps and 29 slew misses on the extracted route, inserted 274 hold buffers (1,023 in the run of 59cbc75, whose SRAM inputs were still held by buffers) and wrote 1,455 changes. The ECO's route dropped 840 wires of nets with changed pins and 2,569 of the 1,930 cells beside the changed ones, and stopped again in its second optimization iteration on the same pin as before::
+
+    [INFO DRT-0199]   Number of violations = 415.
+    [INFO DRT-0195] Start 2nd optimization iteration.
+    [ERROR DRT-1231] Pin u_filter.s6_difference\[2\]\[2\]$_DFF_P_/D does not have access point
+    ECO: route stopped at u_filter.s6_difference\[2\]\[2\]$_DFF_P_/D, the wire of _000948_ dropped, the finish stage routes it
+
+Since commit 54c50c5 the stage writes its database at once after such a stop (23 minutes in all), and ``5_4_eco_finish`` routed it in a session of its own in 25 minutes: 6,100 violations in its first iteration, as in the ECO's, and none after the fourth stubborn-tiles pass. The stop recurs on the same flop in both runs, while pin access reports an access point for it; its cause has not been found. Since the finish stage starts from the same 6,100 violations, the ECO's own route is about 20 minutes that a stop wastes.
