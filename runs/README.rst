@@ -330,6 +330,30 @@ Every figure is from the SS corner at 943 ps. Flow figures are the flow's own ti
      - 
      - 53.9
      - signoff.rst
+   * - tree: port floor, SRAM taps on the root buffer's output (trials and stage)
+     - 54c50c5, 63a15be
+     - clock tree (``4_1_tree``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - clock_tree.rst
+   * - full sign-off, record
+     - 63a15be
+     - sign-off, FAIL on rtl and removal in shift at FF
+     - +11.5
+     - 0
+     - -4.9 (removal, shift, FF)
+     - 0
+     - 0
+     - 51,694
+     - 1,565
+     - 65.4
+     - signoff.rst
 
 Area is the design area with macros as the flow reports it. Hold buffers are those that the clock repair stage inserted, and the clock spread is that of the ``clk`` registers with placement parasitics (the latest arrival of each register in the first run, the midpoint of early and late arrival from ``make clock-check`` in the last row). The CI run of 9701f1a took 28 minutes on 12 cores: 5 for the function checks, 6 for synthesis, 8 for global placement, 4 for scan stitching and 3 for the early sign-off.
 

@@ -144,3 +144,22 @@ and BUFx24 repeaters / 80 um (committed)    42.9 to 140.4 ps     459.6 ps
 ==========================================  ===================  ==============================
 
 With these trees, clock repair (``4_3_cts``) inserted 1,565 hold buffers (2,436 in the run of 59cbc75) and left setup at -14.6 ps and hold at -9.5 ps; the shift stage added 7 (34) and global routing 622 (367).
+
+``make clock-check`` on the final database of the full run of 63a15be (run inside ``make signoff``):
+
+=============================  ===============  ===============
+Tree                           SS (ps)          FF (ps)
+=============================  ===============  ===============
+``clk``, ungated               327.0 to 381.4   209.0 to 255.1
+``clk``, gated branches        316.0 to 365.7   195.1 to 230.1
+``clk`` registers, together    65.4 spread      60.0 spread
+port registers                 313.3 to 336.4   200.1 to 217.3
+mean of the ``clk`` registers  344.5            220.5
+earliest port register ahead   31.1             20.3
+latest port register ahead     8.0              3.2
+``ctl_clk``                    76.4 to 79.8     47.3 to 51.1
+SRAM clock pins                203.4 to 284.5   132.9 to 191.2
+SRAM lead, at least 40 / 25    19 of 19         18 of 19
+=============================  ===============  ===============
+
+The port registers now lie 8 to 31 ps ahead of the mean at SS, inside the sign-off bar of 47.2 ps, and the sign-off command's port skew passed at every corner. The SRAM clocks lead their collars by 47.0 to 125.1 ps at SS. At FF ``u_l0_bank_0`` leads by 23.6 ps against 25, the only failed verdict of the check (156 passed, 3 failed, one per mode); its collars arrive 214.8 to 224.5 ps and its clock pin 191.2 ps. The ``clk`` spread grew from 53.9 to 65.4 ps at SS, since the latest collars of ``l0_bank_6`` and the ``l1_bank`` macros now reach 381 ps; it stays inside the 100 ps that the specification allows and misses the 60 ps aim by 5.4 ps.

@@ -202,3 +202,57 @@ Every total negative slack is zero. The worst setup path runs from ``u_push.m1_s
 Other figures of the run: slew at most 290.6 ps against 320 ps (``place14684/A``, SS), capacitance at most 18.3 fF against 23.0 fF, clock slew at most 19.1 ps; static IR drop 1.53% on VDD and 1.58% on VSS; power 132.9 mW at TT over the workload, of which 96.3 mW macros (estimates); 0 DRC violations beyond the 18 rules that stock blocks break too (81,090 markers there, 202 of 1,008 windows), 0 routing violations, opens or shorts; 515,021 um of wire and 803,474 vias; LVS, equivalence, gate-level bench (20 of 20), mutants, coverage, crossings and goals passed. The project's own checks on the same final database: scan flush with capture 19 of 19, four-state 9 of 9, floorplan and scan check 13 of 13, clock check 96 passed and 57 failed (every failure an SRAM lead, ``clock_tree.rst``).
 
 The release run (``--release``, 14 cores, same final database, pending list without the four stale rows) took 48 minutes and ended ``SIGNOFF FAIL skiver_dcu (not signed off): 28 passed; failed: clocks``. Every other check passed, ``record`` with all 19 figures equal to ``runs/signoff.csv``.
+
+Run of commit 63a15be
+---------------------
+
+Every stage was built from an empty build folder in the main working tree, on a 15-core machine at 12 threads: ``make place`` first, then the tree stage with the files of commit 63a15be before they were committed, and then ``make signoff NUM_CORES=12 SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record``, which found both up to date by their content and built the rest, from the scan order through the ECO and its finish stage to GDS, and then ran the sign-off command beside the project's own checks. The stages took about two hours in all and the command's checks 70 minutes. It wrote ``runs/signoff.csv`` and ended::
+
+    SIGNOFF FAIL skiver_dcu (not signed off): 25 passed; failed: rtl, slack, clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``clocks`` passed every item of its own, the port skew of ``clk`` included (34.3 ps at SS, 33.0 at TT and 32.2 at FF, against 47.2 ps; 0 of 160 port registers over), and failed only on the pending row of the port skew, which had nothing left to cover and was removed. The other two failures::
+
+    fail registers: 14 of 11974 registers' next states differ from the RTL: u_normal.estimate[1][14], u_normal.g_newton[0].update_high[10], ... and 9 more
+    note: 6 registers of the RTL have no partner: u_normal.g_newton[0].estimate_pipe[6][14], ... [2][14] and 1 more
+    fail removal/shift/FF: -0.00488 ns (at least 0), rst_n to u_core_reset_sync.u_stage_1/RESETN; 2 of 4 endpoints miss, by 0.007903 ns in all
+
+The ``rtl`` failure is the one that ``rtl.rst`` diagnoses: synthesis ties bit 14 of the estimate pipeline to a constant, and the six RTL registers have no partner. The run of 59cbc75 passed that check with the same synthesis. The removal path at FF::
+
+    0.2040   reference clock at u_filter.s6_difference[1][6]$_DFF_P_/CLK (register nearest the mean, early)
+    0.2483 ^ u_core_reset_sync.u_stage_1/RESETN (rst_n, its input buffer and three hold buffers)
+    0.2257 ^ u_core_reset_sync.u_stage_1/CLK (clkbuf_port_0, late)
+    0.2532   data required time (10 ps uncertainty, 17.5 ps removal time)
+   -0.0049   slack (VIOLATED)
+
+The synchronizers' port branch leads the mean by about 27 ps at SS in the tree stage, but at FF its late arrival comes 22 ps after the early reference. The shift stage had left this removal at +5.2 ps with placement parasitics. The ECO repairs only in the functional mode, whose constraints drop hold and removal on the reset ports, so nothing repaired it on the route. The flow's own extraction read the same path at +2.7 ps, 7.5 ps above the sign-off command's fast corner (``route.rst``).
+
+============================  ==============  ==============  ==============
+Slack (ps), worst endpoint    SS              TT              FF
+============================  ==============  ==============  ==============
+setup, func and mbist         +11.5           +255.8          +317.7
+hold, func and mbist          +19.0           +15.3           +7.3
+setup, shift                  +4,823.5        +4,876.7        +4,896.5
+hold, shift                   +19.0           +15.3           +7.3
+removal, shift                +16.1           +0.7            -4.9
+recovery, func                +856.5          +879.5          +894.6
+============================  ==============  ==============  ==============
+
+Every total negative slack is zero except the removal in shift at FF (-7.9 ps over 2 endpoints). The worst setup path at SS runs from ``u_seq.pass[1]`` to ``u_seq.fine_word[6]``, the worst hold at SS from the read data of ``u_l0_bank_5`` into its collar, at TT a scan hop from ``u_l0_bank_2_collar.mem_addr[9]`` to ``u_l0_bank_3_collar.mem_we``, and at FF ``u_normal.tag_pipe[22][0]`` to ``[23][0]``.
+
+===============================================  ======================================================
+Check                                            Result on the final database
+===============================================  ======================================================
+floorplan and scan (``make final-check``)        13 of 13 pass, outline frozen, 8 chains of 1,496 flops
+scan flush (``make scan-flush``)                 19 of 19 verdicts pass, 58 lockup latches, one capture
+four-state (``make four-state``)                 9 of 9 verdicts pass
+clock check (``make clock-check``)               156 pass, 3 fail: the lead of ``u_l0_bank_0`` at FF, 23.6 ps against 25 ps, in each mode
+===============================================  ======================================================
+
+Figures
+~~~~~~~
+
+- Cells 83,213 placed, 2,767 SLVT (3.3%), utilization 55.5% of the 93,079 um^2 core; 2,468 hold buffers (1,565 at clock repair, 7 in shift, 622 at global routing, 274 in the ECO).
+- Signal wire 513,971 um, 797,902 vias, no router marker, DRC 0 beyond the 18 rules that stock blocks break.
+- Static IR drop 1.73% on VDD (12.1 mV, at ``clkbuf_port_10_tap``) and 1.62% on VSS (11.4 mV), fed over the 16 and 17 M9 pin shapes.
+- Workload power 132.7 mW at TT, of which 96.3 mW are macros with the specification's estimates added.
+- Mean ``clk`` register arrival 344.6 ps at SS, 265.3 ps at TT and 220.5 ps at FF; ``ctl_clk`` 78.3, 59.9 and 49.5 ps. Clock slew at the clock pins 26.2 ps at TT.

@@ -4,7 +4,7 @@ Skiver-DCU is the time-of-flight depth conditioning unit of the depth-SLAM chip.
 
 ![routed layout](runs/routed_small.png)
 
-Routed layout, M3 to M7 of the final GDS (layout of commit 59cbc75, full size in `runs/routed.png`): M3 green, M4 orange, M5 purple, M6 red, M7 grey. The macros are empty in the GDS, since the kit has no layout for them. The placed picture is `runs/placed.png`.
+Routed layout, M3 to M7 of the final GDS (layout of commit 63a15be, full size in `runs/routed.png`): M3 green, M4 orange, M5 purple, M6 red, M7 grey. The macros are empty in the GDS, since the kit has no layout for them. The placed picture is `runs/placed.png`.
 
 The design is specified in `doc/spec.rst` (function, arithmetic, memories, schedule, clocks and floorplan) and `doc/interface.rst` (ports and registers). `doc/design_review.rst` holds the review table.
 
@@ -25,49 +25,45 @@ The outline is derived in the specification (Floorplan, Size) and frozen: the fl
 
 ## Status
 
-The block is **not signed off**. One `make signoff NUM_CORES=12 SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record` ran from an empty build folder on the flow of commit 59cbc75, from synthesis through the ECO to GDS, and wrote `runs/signoff.csv` (`runs/signoff.rst`). Every timing, electrical, physical and functional check of the sign-off command passed its items. Two misses remain, both in `signoff/pending`: the sign-off command's port skew of the `clk` port registers, and the SRAM clock lead of the project's own clock check. The first run's verdict was SIGNOFF FAIL only because four pending rows had nothing left to cover, and those rows were removed. The figures below are from that run, in `build/signoff/skiver_dcu`, unless a row names another record.
+The block is **not signed off**. One `make signoff NUM_CORES=12 SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record` ran from an empty build folder on the flow of commit 63a15be, from synthesis through the ECO to GDS, and wrote `runs/signoff.csv` (`runs/signoff.rst`). It ended `SIGNOFF FAIL skiver_dcu (not signed off): 25 passed; failed: rtl, slack, clocks`. `clocks` failed only because the pending row of the port skew, which this run closed, had nothing left to cover, and the row was removed. Three misses remain, all in `signoff/pending`: 14 registers of the RTL check behind a bit that synthesis ties to a constant, the removal of `rst_n` in shift mode at FF, and the SRAM clock lead of one macro at FF in the project's own clock check. The figures below are from that run, in `build/signoff/skiver_dcu`, unless a row names another record.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Setup, func and mbist | 943 ps at SS, TT, FF | WNS +5.3 ps at SS, +246.3 ps at TT, +328.9 ps at FF, TNS 0 | met |
-| Setup, shift | 10 ns | WNS +4,810.8 ps at SS | met |
-| Hold, func and mbist | 0 | +10.0 ps at SS, +10.7 ps at TT, +4.5 ps at FF, TNS 0 | met |
-| Hold and removal, shift | 0 | hold +4.5 ps at FF, removal +6.8 ps at FF (`rst_n`) | met |
-| Port skew, `clk` port registers | 5% of the period (47.2 ps) from the mean | 80.2 ps at SS, 60.7 ps at TT, 50.0 ps at FF (`u_pixel_in.pin_valid`, 4 of 160 registers over at SS) | open |
-| Electrical | 320 ps slew, Liberty capacitance | 0 pins over, worst slew 290.6 ps (SS) | met |
-| Clock spread, `clk` registers (clock check) | 100 ps, aim 60 ps, SS | 53.9 ps at SS, 49.4 ps at FF | met |
-| SRAM clock lead (clock check) | 40 ps at SS, 25 ps at FF | 10 of 19 macros at SS, 8 at FF, worst `l0_bank_0` at -28.7 ps (SS) | open |
-| Hold buffers | fewer than 3,000 at clock repair | 2,436 at clock repair, 34 in shift, 367 at global routing, 1,023 in the ECO (3,860 in all) | met at clock repair |
+| Setup, func and mbist | 943 ps at SS, TT, FF | WNS +11.5 ps at SS, +255.8 ps at TT, +317.7 ps at FF, TNS 0 | met |
+| Setup, shift | 10 ns | WNS +4,823.5 ps at SS | met |
+| Hold, func and mbist | 0 | +19.0 ps at SS, +15.3 ps at TT, +7.3 ps at FF, TNS 0 | met |
+| Hold, shift | 0 | +19.0 ps at SS, +15.3 ps at TT, +7.3 ps at FF | met |
+| Removal, shift | 0 | +16.1 ps at SS, +0.7 ps at TT, **-4.9 ps at FF** (`rst_n` to `u_core_reset_sync`, 2 endpoints, TNS -7.9 ps) | open |
+| Port skew, port registers | 5% of the period (47.2 ps) from the mean | 34.3 ps at SS, 33.0 ps at TT, 32.2 ps at FF (`clk`, 0 of 160 over); `ctl_clk` 1.9 ps | met |
+| Electrical | 320 ps slew, Liberty capacitance | 0 pins over | met |
+| Clock slew at the clock pins | 60 ps at TT | 26.2 ps | met |
+| Clock spread, `clk` registers (clock check) | 100 ps, aim 60 ps, SS | 65.4 ps at SS, 60.0 ps at FF | met, aim missed by 5.4 ps at SS |
+| SRAM clock lead (clock check) | 40 ps at SS, 25 ps at FF | 19 of 19 macros at SS (at least 47.0 ps), 18 of 19 at FF, `l0_bank_0` at 23.6 ps (FF) | open |
+| Hold buffers | fewer than 3,000 | 1,565 at clock repair, 7 in shift, 622 at global routing, 274 in the ECO (2,468 in all) | met |
 | DRC | no class beyond a stock block's | 0 violations | met |
 | LVS | clean | passed (metal traced to the cells' pins, macros as black boxes) | met |
-| Static IR drop | 2% | 1.53% VDD, 1.58% VSS | met |
-| Power | | 132.9 mW at TT over the workload, 96.3 mW of it macros (estimates) | measured |
-| Equivalence and RTL against the final netlist | equal | both passed (rtl with 2 of 37,081 points on random cycles) | met |
+| Static IR drop | 2% | 1.73% VDD, 1.62% VSS | met |
+| Power | | 132.7 mW at TT over the workload, 96.3 mW of it macros (estimates) | measured |
+| Equivalence | equal | passed | met |
+| RTL against the final netlist | equal | **14 of 11,974 registers differ** (bit 14 of the Newton estimate pipeline, `runs/rtl.rst`) | open |
 | Gate-level bench | every run, four starts | 20 of 20 | met |
-| Coverage, mutants, crossings, structure, placement, grid, parasitics, corners, size, design, bench, goals | | passed | met |
-| Scan flush and capture, final netlist | every chain | 19 of 19 verdicts, 8 chains of 1,496 flops with 49 lockup latches | met |
+| Coverage, mutants, crossings, structure, placement, grid, parasitics, corners, size, design, bench, goals, macros, routing | | passed | met |
+| Scan flush and capture, final netlist | every chain | 19 of 19 verdicts, 8 chains of 1,496 flops with 58 lockup latches (57 at leaf passes) | met |
 | Four-state, final netlist | no unknown control output | 9 of 9 verdicts | met |
 | Floorplan and scan check, final database | | 13 of 13, outline frozen | met |
-| Utilization | 54% at freeze | 55.6% final | met |
-| Cells, SLVT share | at most 25% SLVT | 84,611 cells, 3.6% SLVT | met |
-| Routing | no marker | 0 violations, 515,021 um | met |
+| Utilization | 54% at freeze | 55.5% final | met |
+| Cells, SLVT share | at most 25% SLVT | 83,213 cells, 3.3% SLVT | met |
+| Routing | no marker | 0 violations, 513,971 um, 797,902 vias | met |
 | Record | `runs/signoff.csv` | written by this run | met |
 
 Still open, with the next step for each:
 
-- Port skew: the early branches that keep the port registers ahead of the mean for hold were aimed at the latest port register only. Their earliest registers need a delay on their clock, or the branches a tap nearer the mean, while port hold stays met.
-- SRAM clock lead: the macros at the ends of the tall row and in its middle are clocked less than 40 ps ahead of their collars, three of them after (`runs/clock_tree.rst`). Hold at their inputs is met by buffers.
-- The ECO's route stopped twice on a pin without access point and now ends in a finish stage of its own (`runs/route.rst`). A second call of the router in the ECO's session leaves its markers, so the retry inside that session should hand over to the finish stage at once.
+- RTL check: synthesis ties bit 14 of `u_normal.g_newton[0].estimate_pipe[1]` to `[6]` to a constant, since every seed of the reciprocal square root has it set, and the RTL's six registers, which power up free, then have no partner. The run of 59cbc75 passed the check with the same synthesis, and this one did not. A kept buffer in front of those D pins kept the flops in a scratch synthesis; it needs a full run.
+- Removal of `rst_n` in shift at FF: the ECO repairs only in the functional mode, whose constraints drop this check, and the routed port branch of the reset synchronizer lost its lead at FF. The ECO now has a shift-mode check of its own, which delays such pins (`runs/route.rst`); its first run is in that record.
+- SRAM clock lead of `l0_bank_0` at FF, 1.4 ps short: its branch already taps the root buffer's output.
+- The ECO's route stops on the same pin without access point in every run, and the finish stage then routes the design again (`runs/route.rst`).
 
-The CI run of the last landing took 18.5 minutes.
-
-## Release 1.0
-
-Tag `v1.0` marks the commit that adds this section. Its flow, constraints and sign-off configuration are those of the run above (layout of commit 59cbc75, pending list of commit 237f023). The release run was `signoff run signoff/skiver_dcu.toml -j 14 --release --out build/signoff/release`, on the final database and views of that run in the main working tree after `make signoff` and `make views` (48 of 48 read-backs passed). It did not run on a separate clean clone, since a full rebuild takes about four hours. It ended:
-
-    SIGNOFF FAIL skiver_dcu (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults
-
-Under the release bars an open item fails, so `clocks` fails on the port skew of the `clk` port registers that `signoff/pending` lists, and `record` passed all 19 figures against `runs/signoff.csv`. Release 1.0 is therefore handed over from this routed database as a block that is **not signed off**, with the port skew and the SRAM clock lead as its open items.
+The CI run of the last landing took 528 s.
 
 ## Tools
 
