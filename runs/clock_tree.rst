@@ -163,3 +163,5 @@ SRAM lead, at least 40 / 25    19 of 19         18 of 19
 =============================  ===============  ===============
 
 The port registers now lie 8 to 31 ps ahead of the mean at SS, inside the sign-off bar of 47.2 ps, and the sign-off command's port skew passed at every corner. The SRAM clocks lead their collars by 47.0 to 125.1 ps at SS. At FF ``u_l0_bank_0`` leads by 23.6 ps against 25, the only failed verdict of the check (156 passed, 3 failed, one per mode); its collars arrive 214.8 to 224.5 ps and its clock pin 191.2 ps. The ``clk`` spread grew from 53.9 to 65.4 ps at SS, since the latest collars of ``l0_bank_6`` and the ``l1_bank`` macros now reach 381 ps; it stays inside the 100 ps that the specification allows and misses the 60 ps aim by 5.4 ps.
+
+The clock check's new ``port_skew`` verdict holds the earliest register on a port branch to 47.2 ps ahead of the mean, and ``make clock-case-early_port_register`` shows it failing when the last buffer of the first port branch is fed from the net below the root buffer (237.9 ps ahead at SS). The check knows a port register only by the branch net that clocks it, so a register on a port path that stayed on its own leaf is not held by this verdict; a first trial that also took the registers within four levels of the ports missed the reset synchronizer behind its hold buffers, and was dropped. The sign-off command's port skew judges every register on a port path.

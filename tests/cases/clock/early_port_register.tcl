@@ -1,16 +1,9 @@
-# Clock pin of one register on a port branch moved onto the net two buffers below the clk port,
-# which reaches it far ahead of the mean register arrival
+# Last buffer of the first port branch fed from the net two buffers below the clk port, so that
+# its registers see the clock far ahead of the mean register arrival
 set case_target port_skew
-set branch [[block] findNet clknet_port_0]
-if {$branch eq "NULL"} {
-  error "no port branch clknet_port_0"
-}
-set register ""
-foreach term [$branch getITerms] {
-  if {[[$term getMTerm] getName] eq "CLK"} {
-    set register $term
-    break
-  }
+set end [[block] findInst clkbuf_port_0]
+if {$end eq "NULL"} {
+  error "no port branch buffer clkbuf_port_0"
 }
 set net [[block] findNet clk]
 for {set level 0} {$level < 2} {incr level} {
@@ -22,6 +15,7 @@ for {set level 0} {$level < 2} {incr level} {
   }
   set net [[$buffer findITerm Y] getNet]
 }
-puts "[[$register getInst] getName]/CLK moved from clknet_port_0 onto [$net getName]"
-$register disconnect
-$register connect $net
+set input [$end findITerm A]
+puts "clkbuf_port_0/A moved from [[$input getNet] getName] onto [$net getName]"
+$input disconnect
+$input connect $net
