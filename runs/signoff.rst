@@ -256,3 +256,12 @@ Figures
 - Static IR drop 1.73% on VDD (12.1 mV, at ``clkbuf_port_10_tap``) and 1.62% on VSS (11.4 mV), fed over the 16 and 17 M9 pin shapes.
 - Workload power 132.7 mW at TT, of which 96.3 mW are macros with the specification's estimates added.
 - Mean ``clk`` register arrival 344.6 ps at SS, 265.3 ps at TT and 220.5 ps at FF; ``ctl_clk`` 78.3, 59.9 and 49.5 ps. Clock slew at the clock pins 26.2 ps at TT.
+
+Release run of 63a15be
+~~~~~~~~~~~~~~~~~~~~~~
+
+On the same final database, after ``make views`` (48 of 48 read-backs passed) and with ``runs/signoff.csv`` and the pending list of commit 58d953d, ``signoff run signoff/skiver_dcu.toml -j 9 --release --out build/signoff/release`` took 67 minutes beside a trial flow run and ended::
+
+    SIGNOFF FAIL skiver_dcu (not signed off): 27 passed; failed: rtl, slack; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``rtl`` and ``slack`` fail on their open items, the same 14 registers and the same removal of ``rst_n`` at -4.9 ps; ``clocks`` passed with the port skew row gone, and ``record`` passed 19 of 19 figures.

@@ -65,6 +65,14 @@ Still open, with the next step for each:
 
 The CI run of the last landing took 528 s.
 
+## Release 1.0
+
+Tag `v1.0` marks the commit that adds this section. Its flow, constraints and sign-off configuration are those of the run above: the layout of commit 63a15be, built in this working tree from an empty build folder on a new machine, and the pending list of commit 58d953d. After `make signoff` and `make views` (48 of 48 read-backs passed), the release run was `signoff run signoff/skiver_dcu.toml -j 9 --release --out build/signoff/release` on that final database. It ended:
+
+    SIGNOFF FAIL skiver_dcu (not signed off): 27 passed; failed: rtl, slack; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Under the release bars an open item fails, so `rtl` fails on the 14 registers behind bit 14 of the Newton estimate pipeline and `slack` on the removal of `rst_n` in shift at FF (-4.9 ps), both listed in `signoff/pending`. `clocks` passed, the port skew included, and `record` passed all 19 figures against `runs/signoff.csv`. Release 1.0 is therefore handed over from this routed database as a block that is **not signed off**. The project's own clock check keeps one more open item, the SRAM clock lead of `l0_bank_0` at FF (23.6 ps against 25 ps).
+
 ## Tools
 
 The project needs the installed tools of its machine: `signoff` (the project's sign-off command, which judges every check; only its SIGNOFF PASS counts as signed off), OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`), the ASAP7 platform, KLayout (for the GDS and the pictures), Verilator, Icarus Verilog (scan flush and four-state runs) and Python 3 with numpy. CI installs pytest from PyPI.
