@@ -1,6 +1,7 @@
 source flow/settings.tcl
 source flow/procs.tcl
 source flow/closure.tcl
+source flow/eco_settings.tcl
 set ::clock_tree_built 1
 read_libraries
 read_db $build_dir/5_2_route.odb
@@ -26,7 +27,19 @@ unset_case_analysis [get_ports {test_mode bist_en}]
 set slew_misses [sta::max_slew_violation_count]
 set_case_analysis 0 [get_ports {test_mode bist_en}]
 puts [format "routed: setup %.1f ps, hold %.1f ps, %d slew misses" $setup_slack $hold_slack $slew_misses]
-if {$setup_slack >= $eco_setup_margin && $hold_slack >= $eco_hold_margin && $slew_misses == 0} {
+# Shift-mode endpoints below the hold target, from the session of flow/eco_shift_check.tcl.
+set shift_misses {}
+set file [open $build_dir/5_3_shift_misses.tsv]
+foreach line [split [string trim [read $file]] \n] {
+  if {[string match "#*" $line]} continue
+  if {![regexp {^(\S+)\t(-?[0-9.]+)$} $line -> pin slack]} {
+    error "unparsed line of 5_3_shift_misses.tsv: $line"
+  }
+  dict set shift_misses $pin $slack
+}
+close $file
+puts "[dict size $shift_misses] shift-mode endpoints below the hold target"
+if {$setup_slack >= $eco_setup_margin && $hold_slack >= $eco_hold_margin && $slew_misses == 0 && ![dict size $shift_misses]} {
   puts "no ECO needed"
   close [open $changes w]
   return
@@ -116,13 +129,49 @@ dict for {name net} $slew_nets {
   }
 }
 puts "$split buffers share the loads of [dict size $slew_nets] nets"
+# SHIFT-MODE DELAYS
+# The functional constraints that this session reads drop the hold on the reset ports and between
+# the two clocks, so the repair below never sees those pins. A shift-mode miss on such a pin gets
+# its delay here: the pins of one net that miss take a string of delay buffers together, enough
+# for the worst of them to reach the hold target at the fast corner. The flow's extraction has one
+# RC corner and read the removal of rst_n at the core reset synchronizer 7.5 ps above sign-off's
+# fast corner, so the target carries that gap. A pin whose hold the functional mode times is left
+# to the repair below.
+set shift_target [expr {$eco_hold_margin + $eco_route_hold_loss + $shift_extraction_gap}]
+set shift_groups {}
+dict for {name slack} $shift_misses {
+  set pin [get_pins $name]
+  if {$pin eq ""} {
+    error "no pin $name of 5_3_shift_misses.tsv"
+  }
+  if {[llength [find_timing_paths -to $pin -path_delay min -group_path_count 1 -endpoint_path_count 1]]} {
+    puts "shift: $name is timed for hold in the functional mode, left to the repair"
+    continue
+  }
+  set net [get_full_name [get_nets -of_objects $pin]]
+  dict lappend shift_groups $net [list $pin $slack]
+}
+set shift_buffers 0
+dict for {net entries} $shift_groups {
+  set worst [tcl::mathfunc::min {*}[lmap entry $entries { lindex $entry 1 }]]
+  set count [expr {int(ceil(($shift_target - $worst) / double($shift_buffer_delay)))}]
+  set pins [lmap entry $entries { lindex $entry 0 }]
+  lassign [[sta::sta_to_db_pin [lindex $pins 0]] getAvgXY] found x y
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -load_pins $pins -buffer_cell $shift_delay_buffer -location [list [microns $x] [microns $y]] \
+      -buffer_name shift_hold -net_name shift_hold
+    incr shift_buffers
+  }
+  puts [format "shift: %d buffers in front of %s (net %s, worst %.1f ps)" $count [join [lmap pin $pins { get_full_name $pin }] {, }] $net $worst]
+}
+puts "$shift_buffers shift-mode delay buffers"
+
 unset_case_analysis [get_ports {test_mode bist_en}]
 repair_design -slew_margin $eco_slew_margin
 set_case_analysis 0 [get_ports {test_mode bist_en}]
 repair_timing -setup -setup_margin $eco_setup_margin
 # The repair's estimates of its own new wires were up to 7 ps kind to hold against the routed
 # result (runs/route.rst), so hold is repaired to a wider margin than the one it is judged by.
-set eco_route_hold_loss 5          ;# ps
 repair_timing -hold -hold_margin [expr {$eco_hold_margin + $eco_route_hold_loss}] -max_buffer_percent 10
 
 # Timing repair can leave a buffer whose loads it moved elsewhere. The tree's dummy loads have no

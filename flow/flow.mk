@@ -84,7 +84,11 @@ $(eval $(call flow_stamp,5_2_extract,$(FLOW_BUILD)/5_2_route.odb flow/extract.tc
 $(FLOW_BUILD)/5_2_route.spef: $(FLOW_STAMPS)/5_2_extract.md5
 	$(call OPENROAD_STAGE,5_2_extract,extract)
 
-$(eval $(call flow_stamp,5_3_eco_repair,$(FLOW_BUILD)/5_2_route.odb $(FLOW_BUILD)/5_2_route.spef flow/eco_repair.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_CLOSURE)))
+$(eval $(call flow_stamp,5_3_shift_check,$(FLOW_BUILD)/5_2_route.odb $(FLOW_BUILD)/5_2_route.spef flow/eco_shift_check.tcl flow/eco_settings.tcl $(FLOW_COMMON) constraints/skiver_dcu_shift.sdc $(FLOW_CLOSURE)))
+$(FLOW_BUILD)/5_3_shift_misses.tsv: $(FLOW_STAMPS)/5_3_shift_check.md5
+	$(call OPENROAD_STAGE,5_3_shift_check,eco_shift_check)
+
+$(eval $(call flow_stamp,5_3_eco_repair,$(FLOW_BUILD)/5_2_route.odb $(FLOW_BUILD)/5_2_route.spef $(FLOW_BUILD)/5_3_shift_misses.tsv flow/eco_repair.tcl flow/eco_settings.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_CLOSURE)))
 $(FLOW_BUILD)/5_3_eco_changes.tcl: $(FLOW_STAMPS)/5_3_eco_repair.md5
 	$(call OPENROAD_STAGE,5_3_eco_repair,eco_repair)
 

@@ -125,3 +125,21 @@ Run of 63a15be
     ECO: route stopped at u_filter.s6_difference\[2\]\[2\]$_DFF_P_/D, the wire of _000948_ dropped, the finish stage routes it
 
 Since commit 54c50c5 the stage writes its database at once after such a stop (23 minutes in all), and ``5_4_eco_finish`` routed it in a session of its own in 25 minutes: 6,100 violations in its first iteration, as in the ECO's, and none after the fourth stubborn-tiles pass. The stop recurs on the same flop in both runs, while pin access reports an access point for it; its cause has not been found. Since the finish stage starts from the same 6,100 violations, the ECO's own route is about 20 minutes that a stop wastes.
+
+Shift-mode check in the ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The removal of ``rst_n`` at the core reset synchronizer missed by 4.9 ps in shift at FF in the run of 63a15be (``signoff.rst``), since the ECO's repair reads only the functional constraints, which drop hold and removal on the reset ports and between the two clocks. A session of its own, ``5_3_shift_check`` (``flow/eco_shift_check.tcl``), now reads the extracted route with the shift constraints at both corners and lists every hold or removal endpoint below the ECO's hold target of 8 ps (161 on this route). The repair session skips those whose hold the functional mode times, since its own repair covers them, and puts a string of BUFx2 delay buffers in front of the rest, grouped by net, enough to bring the worst of each group 8 ps beyond the target: the flow's single RC corner read this removal at +2.7 ps, 7.5 ps above the sign-off command's fast corner. OpenSTA's modes were tried first to time both modes in the repair session, and stopped on the shift constraints' input delays with a reference pin.
+
+A trial of this stage ran in a separate working tree from the routed database and extraction of the run of 63a15be, at 6 threads beside the release run: the repair put 2 buffers in front of ``u_core_reset_sync.u_stage_1/RESETN`` and ``u_stage_2/SETN`` (worst +2.7 ps in the flow's extraction) and otherwise made the same changes as before (274 hold buffers, 1,465 changes). This time the ECO's route ended with no marker and no stop on a pin without access point (6,241, 391, 208, 7, 1 and 0 violations, 52 minutes at 6 threads), so the finish stage only checked it (4 seconds). ``signoff run --only slack,rtl,clocks,electrical`` on its final database:
+
+==========================  ===============  ===============  ===============
+Slack (ps)                  SS               TT               FF
+==========================  ===============  ===============  ===============
+setup, func and mbist       +11.4            +255.8           +368.0
+hold, func and mbist        +18.6            +15.3            +7.1
+hold, shift                 +18.6            +15.3            +7.1
+removal, shift              +25.4            +13.7            +8.9
+==========================  ===============  ===============  ===============
+
+``slack`` passed 66 of 66 items and ``electrical`` 19 of 19; the worst removal in shift is now ``ctl_rst_n`` at its own synchronizer, and ``rst_n`` at the core synchronizer came to +15.9 ps at FF. ``clocks`` passed every item of its own (port skew 34.4 ps at SS) and failed only on the port skew row that the working tree's older pending list still held, and ``rtl`` failed on the same 14 registers. This trial is not the released layout, and the full sign-off of the flow with this stage is still to be run.
