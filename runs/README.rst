@@ -354,6 +354,18 @@ Every figure is from the SS corner at 943 ps. Flow figures are the flow's own ti
      - 1,565
      - 65.4
      - signoff.rst
+   * - ECO with the shift-mode check, trial on the route of 63a15be
+     - 121c5ac
+     - final, ``signoff run --only slack,rtl,clocks,electrical``
+     - +11.4
+     - 0
+     - +7.1 (hold, FF); removal in shift +8.9
+     - 
+     - 0 markers
+     - 
+     - 274 in the ECO
+     - 
+     - route.rst
 
 Area is the design area with macros as the flow reports it. Hold buffers are those that the clock repair stage inserted, and the clock spread is that of the ``clk`` registers with placement parasitics (the latest arrival of each register in the first run, the midpoint of early and late arrival from ``make clock-check`` in the last row). The CI run of 9701f1a took 28 minutes on 12 cores: 5 for the function checks, 6 for synthesis, 8 for global placement, 4 for scan stitching and 3 for the early sign-off.
 

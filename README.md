@@ -59,7 +59,7 @@ The block is **not signed off**. One `make signoff NUM_CORES=12 SIGNOFF_CORES=12
 Still open, with the next step for each:
 
 - RTL check: synthesis ties bit 14 of `u_normal.g_newton[0].estimate_pipe[1]` to `[6]` to a constant, since every seed of the reciprocal square root has it set, and the RTL's six registers, which power up free, then have no partner. The run of 59cbc75 passed the check with the same synthesis, and this one did not. A kept buffer in front of those D pins kept the flops in a scratch synthesis; it needs a full run.
-- Removal of `rst_n` in shift at FF: the ECO repaired only in the functional mode, whose constraints drop this check, and the routed port branch of the reset synchronizer lost its lead at FF. Since commit v1.0 the ECO has a shift-mode check of its own, which delays such pins. A trial of it on the same route closed every item of `slack` (removal in shift +8.9 ps at FF, setup +11.4 ps at SS, hold +7.1 ps at FF, `runs/route.rst`); the full sign-off of the flow with this stage has not run yet.
+- Removal of `rst_n` in shift at FF: the ECO repaired only in the functional mode, whose constraints drop this check, and the routed port branch of the reset synchronizer lost its lead at FF. Since tag `v1.0` the ECO has a shift-mode check of its own, which delays such pins. A trial of it on the same route closed every item of `slack` (removal in shift +8.9 ps at FF, setup +11.4 ps at SS, hold +7.1 ps at FF, `runs/route.rst`); the full sign-off of the flow with this stage has not run yet.
 - SRAM clock lead of `l0_bank_0` at FF, 1.4 ps short: its branch already taps the root buffer's output.
 - The ECO's route stops on the same pin without access point in every run, and the finish stage then routes the design again (`runs/route.rst`).
 
