@@ -35,7 +35,10 @@ FORCE_FLOW_STAMP:
 # The platform overwrites DONT_USE_CELLS, so the list goes on the command line. DFFHQx4 and
 # DFFLQx4 have no scan twin with Q, and RVT is read only for the wrappers' named kit cells.
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_R
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+# The platform's makefile reaches its synthesis script through two targets, which under make -j
+# run it twice at once and race on its memory report (a CI run stopped on a half-written
+# mem.json), so it runs one job at a time.
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
   FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(SYNTH_DONT_USE)'
 ORFS_RESULTS := $(FLOW_BUILD)/orfs/results/asap7/skiver_dcu/base
 
