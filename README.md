@@ -63,7 +63,7 @@ Still open, with the next step for each:
 - SRAM clock lead of `l0_bank_0` at FF, 1.4 ps short: its branch already taps the root buffer's output.
 - The ECO's route stops on the same pin without access point in every run, and the finish stage then routes the design again (`runs/route.rst`).
 
-The CI run of the last landing took 528 s.
+The CI run of the last landing took 528 s. A trial of `.ci/run` on a clean clone of commit 94e78ea with an empty HOME passed in 11.3 minutes on 15 cores.
 
 ## Release 1.0
 
