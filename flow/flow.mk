@@ -49,7 +49,7 @@ $(FLOW_STAMPS)/synth_command.txt: FORCE_FLOW_STAMP
 	@echo 'DONT_USE_CELLS=$(SYNTH_DONT_USE)' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(eval $(call flow_stamp,synth,$(sort $(wildcard rtl/*.sv)) flow/config.mk flow/synth_canonicalize.tcl $(FLOW_STAMPS)/synth_command.txt $(FLOW_SDC)))
+$(eval $(call flow_stamp,synth,$(sort $(wildcard rtl/*.sv)) flow/config.mk flow/synth_canonicalize.tcl flow/synth_keep_d.v $(FLOW_STAMPS)/synth_command.txt $(FLOW_SDC)))
 $(FLOW_BUILD)/1_synth.v: $(FLOW_STAMPS)/synth.md5
 	$(ORFS) clean_synth
 	$(ORFS) synth
