@@ -68,3 +68,23 @@ On the final database of the full run of commit 59cbc75 the ``rtl`` check passed
     note: not a full proof: 2 of 37081 compare points rest on 20000 random cycles (u_pull.entry_bank[2][1], u_pull.entry_bank[2][5])
 
 The rest of ``points.txt`` names the scan lockup latches, which only the final netlist has. The check ran as sign-off 1.6d, and why it no longer counts the 14 registers behind bit 14 has not been read from its report, so the trial fixes above were not taken into the flow.
+
+The fix in the flow
+-------------------
+
+The full run of commit 63a15be failed the check again on the same 14 registers. Since commit 2863bdf the canonicalizing hook maps the six registers of ``u_normal.g_newton[0].estimate_pipe`` through ``flow/synth_keep_d.v``, which puts a kept buffer in front of each D bit, so that the fine step can no longer see the folded seed at the flop. The selection names the pipeline: a buffer in front of every flop would cost about 2,000 cells and hide every enable from ``opt_dff``.
+
+``signoff run signoff/skiver_dcu.toml -D layout=2_1_scan --only rtl -j 3`` on the scan netlist of the flow of commit 2863bdf (74,686 synthesized cells, 48,831.7 um^2, 11,994 flops, the six of bit 14 among them as ``estimate_pipe[k][14]``)::
+
+    FAIL  rtl          7 of 8 items passed, 229 s
+            fail pending/registers: nothing fails under the pending row skiver_dcu:rtl:registers: remove the row
+            note: not a full proof: 2 of 36813 compare points rest on 20000 random cycles (u_pull.entry_bank[2][1], u_pull.entry_bank[2][5])
+
+Every register now matches, and the only failure was the pending row itself, which was then removed.
+
+================================================  ==========  =============  ============  ============
+Synthesis                                         differ      macro inputs   RTL unpaired  netlist unp.
+================================================  ==========  =============  ============  ============
+flops kept, final netlist of commit 63a15be       14          0              6             0
+bit 14 kept as well, scan netlist of 2863bdf      0           0              0             0
+================================================  ==========  =============  ============  ============
