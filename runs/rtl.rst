@@ -80,7 +80,7 @@ The full run of commit 63a15be failed the check again on the same 14 registers. 
             fail pending/registers: nothing fails under the pending row skiver_dcu:rtl:registers: remove the row
             note: not a full proof: 2 of 36813 compare points rest on 20000 random cycles (u_pull.entry_bank[2][1], u_pull.entry_bank[2][5])
 
-Every register now matches, and the only failure was the pending row itself, which was then removed.
+The report's items: 11,890 of 11,892 registers' next states proved equal, 1,203 of 1,203 macro inputs, 166 of 166 outputs, no difference in 64 random runs of 20,000 cycles, and no note of an unpaired register. The only failure was the pending row itself, which was then removed.
 
 ================================================  ==========  =============  ============  ============
 Synthesis                                         differ      macro inputs   RTL unpaired  netlist unp.
