@@ -165,3 +165,27 @@ SRAM lead, at least 40 / 25    19 of 19         18 of 19
 The port registers now lie 8 to 31 ps ahead of the mean at SS, inside the sign-off bar of 47.2 ps, and the sign-off command's port skew passed at every corner. The SRAM clocks lead their collars by 47.0 to 125.1 ps at SS. At FF ``u_l0_bank_0`` leads by 23.6 ps against 25, the only failed verdict of the check (156 passed, 3 failed, one per mode); its collars arrive 214.8 to 224.5 ps and its clock pin 191.2 ps. The ``clk`` spread grew from 53.9 to 65.4 ps at SS, since the latest collars of ``l0_bank_6`` and the ``l1_bank`` macros now reach 381 ps; it stays inside the 100 ps that the specification allows and misses the 60 ps aim by 5.4 ps.
 
 The clock check's new ``port_skew`` verdict holds the earliest register on a port branch to 47.2 ps ahead of the mean, and ``make clock-case-early_port_register`` shows it failing when the last buffer of the first port branch is fed from the net below the root buffer (237.9 ps ahead at SS). The check knows a port register only by the branch net that clocks it, so a register on a port path that stayed on its own leaf is not held by this verdict; a first trial that also took the registers within four levels of the ports missed the reset synchronizer behind its hold buffers, and was dropped. The sign-off command's port skew judges every register on a port path.
+
+Commit 2863bdf
+--------------
+
+The tree settings are those of 63a15be; synthesis keeps six more registers (``runs/rtl.rst``), so placement and the tree differ in detail. Clock repair inserted 1,525 hold buffers, the shift stage 8, global routing 153 and the ECO 276.
+
+``make clock-check`` on the final database of the full run of 2863bdf (run inside ``make signoff``):
+
+=============================  ===============  ===============
+Tree                           SS (ps)          FF (ps)
+=============================  ===============  ===============
+``clk``, ungated               314.3 to 372.5   200.9 to 244.0
+``clk``, gated branches        315.2 to 342.6   193.0 to 215.7
+``clk`` registers, together    58.2 spread      51.0 spread
+port registers                 300.9 to 318.0   192.6 to 203.2
+mean of the ``clk`` registers  334.0            211.4
+earliest port register ahead   33.1             18.8
+latest port register ahead     16.0             8.3
+``ctl_clk``                    75.3 to 79.5     46.4 to 50.9
+SRAM clock pins                199.5 to 274.3   129.5 to 184.4
+SRAM lead, at least 40 / 25    19 of 19         17 of 19
+=============================  ===============  ===============
+
+The ``clk`` registers now spread 58.2 ps at SS, inside the aim of 60 ps. The check passed 153 verdicts and failed 6, one per mode for each of the two westmost level-0 macros at FF: ``u_l0_bank_0`` leads its collars (203.3 to 217.1 ps) by 21.0 ps with its clock pin at 182.3 ps, ``u_l0_bank_1`` by 18.9 ps at 184.4 ps. At SS they lead by 45.8 and 43.8 ps. Their branches already tap the root buffer's output, and the fifth tree in a row has left the macros at the west end of the tall row short at FF, so the item stays open.
