@@ -3,16 +3,16 @@ skiver_dcu,bench_coarse_cycles,3803
 skiver_dcu,bench_drain_cycles,55051
 skiver_dcu,bench_frame_cycles,93578
 skiver_dcu,bench_mbist_cycles,20485
-skiver_dcu,cell_area_um2,11760.1
+skiver_dcu,cell_area_um2,11730.4
 skiver_dcu,core_area_um2,93079
 skiver_dcu,die_area_um2,95756.4
 skiver_dcu,excepted_endpoints,400
 skiver_dcu,exceptions,24
-skiver_dcu,hold_slack_ns,-0.00488
+skiver_dcu,hold_slack_ns,0.003518
 skiver_dcu,max_delays_ns,5.943
 skiver_dcu,period_ns,0.943
-skiver_dcu,power_mw,132.704
-skiver_dcu,setup_slack_ns,0.01145
-skiver_dcu,synth_cells,74758
-skiver_dcu,timed_endpoints,76041
-skiver_dcu,wire_length_um,513971
+skiver_dcu,power_mw,132.42
+skiver_dcu,setup_slack_ns,0.012383
+skiver_dcu,synth_cells,74667
+skiver_dcu,timed_endpoints,76200
+skiver_dcu,wire_length_um,508232
