@@ -1,6 +1,89 @@
 Sign-off
 ========
 
+Run of commit 2863bdf (closing run)
+-----------------------------------
+
+``make signoff NUM_CORES=12 SIGNOFF_CORES=12 "SIGNOFF_FLAGS=--record --release"`` ran from an empty build folder in a clean working tree of commit 2863bdf, on a 15-core machine: every flow stage from synthesis to GDS (129 minutes of stage time, detailed routing 36 minutes, the ECO route 24 and its finish stage 26, since the ECO's route stopped on a pin without access point and the finish stage routed the design again). The project's own checks then passed on the final database, and the sign-off command refused the flags together::
+
+    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+The record was then written by ``signoff run signoff/skiver_dcu.toml -j 14 --record`` on the same final database (56 minutes), with the pending list of commit 63a76a2, which no longer holds the rows of the RTL check and of the removal in shift::
+
+    SIGNOFF PASS skiver_dcu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+==============  ============  ==============================================================
+Check           Items         Result
+==============  ============  ==============================================================
+lock            2 of 2        pass
+size            2 of 2        pass, 69,886 logic cells, 74,667 synthesized
+structure       7 of 7        pass, 68 listed latches (the lockup latches)
+design          14 of 14      pass
+bench           14 of 14      pass
+coverage        3 of 3        pass
+equiv           6 of 6        pass
+mutants         2 of 2        pass, survivors 94 and 109 as listed in ``mutants.rst``
+gatesim         20 of 20      pass
+lvs             7 of 7        pass, macros as black boxes, metal traced to the cells' pins
+crossings       8 of 8        pass
+rtl             7 of 7        pass, 2 of 37,127 compare points on the random runs
+drc             3 of 3        pass, 0 violations beyond the 18 rules that stock blocks break
+placement       4 of 4        pass, die area within the frozen outline
+parasitics      3 of 3        pass
+electrical      19 of 19      pass, worst slew 286.7 ps at SS against 320
+slack           66 of 66      pass
+corners         14 of 14      pass
+grid            7 of 7        pass
+power           4 of 4        pass, 132.4 mW at TT over the workload
+constrained     26 of 26      pass
+clocks          24 of 24      pass, port skew 36.3 ps at SS against 47.2
+exceptions      3 of 3        pass
+sdc             30 of 30      pass
+ir              2 of 2        pass
+routing         5 of 5        pass
+macros          23 of 23      pass
+goals           5 of 5        pass
+antenna         n/a           the kit has no antenna rules
+record          n/a           17 figures written to ``runs/signoff.csv``
+==============  ============  ==============================================================
+
+============================  ==============  ==============  ==============
+Slack (ps), worst endpoint    SS              TT              FF
+============================  ==============  ==============  ==============
+setup, func and mbist         +12.4           +257.8          +331.4
+hold, func and mbist          +10.0           +9.8            +6.3
+setup, shift                  +4,802.1        +4,856.4        +4,884.7
+hold, shift                   +10.0           +9.8            +6.3
+removal, shift                +23.8           +8.1            +3.5
+recovery, func                +856.1          +879.2          +894.3
+============================  ==============  ==============  ==============
+
+Every total negative slack is zero. The FF setup column is the output setup of ``map_data[106]``; the worst register path there leaves 356.1 ps. Worst paths, from the report's items:
+
+- setup, func and mbist at SS: ``u_seq.pass[1]`` to ``u_seq.port_b_addr[9]``.
+- hold, func and mbist at SS and TT: ``scan_in[3]`` to the scan input of ``u_push.upper_word[3]``; at FF, ``u_prev_row_collar.mem_wdata[118]`` to the scan input of ``u_normal.square_low_9[2][9]``.
+- setup, shift at SS: ``scan_lockup_hop_11`` to the scan input of ``u_pull.upper_stage[58]``.
+- removal, shift at FF: ``rst_n`` to ``u_core_reset_sync.u_stage_1/RESETN``, +3.5 ps (-4.9 ps in the run of 63a15be). The ECO's shift-mode check found no reset synchronizer below its 8 ps gap in the flow's own extraction and added no shift delay buffer.
+
+===============================================  ======================================================
+Check                                            Result on the final database
+===============================================  ======================================================
+floorplan and scan (``make final-check``)        13 of 13 pass, outline frozen, 8 chains of 1,498 to 1,499 flops
+scan flush (``make scan-flush``)                 19 of 19 verdicts pass, 68 lockup latches, one capture
+four-state (``make four-state``)                 9 of 9 verdicts pass
+clock check (``make clock-check``)               153 pass, 6 fail: the lead of ``u_l0_bank_0`` (21.0 ps) and ``u_l0_bank_1`` (18.9 ps) at FF against 25 ps, in each mode
+===============================================  ======================================================
+
+Figures
+~~~~~~~
+
+- Cells 82,712 placed, 3,120 SLVT (3.8%), utilization 55.5% of the 93,079 um^2 core; 1,962 hold buffers (1,525 at clock repair, 8 in shift, 153 at global routing, 276 in the ECO).
+- Signal wire 508,232 um, 793,290 vias, no router marker, DRC 0 beyond the 18 rules that stock blocks break.
+- Static IR drop 1.61% on VDD (11.3 mV, at ``clkbuf_3_1_0_clk_regs``) and 1.66% on VSS (11.6 mV, at ``clkbuf_port_3_tap``).
+- Workload power 132.4 mW at TT, of which 96.3 mW are macros with the specification's estimates added; leakage 2.6 mW, clock 13.9 mW.
+- Mean ``clk`` register arrival 334.1 ps at SS, 255.8 ps at TT and 211.5 ps at FF; ``ctl_clk`` 77.6, 59.2 and 48.9 ps. Clock slew at the clock pins 24.5 ps at TT.
+- ``clk`` registers in the clock check: 58.2 ps spread at SS, 51.0 ps at FF (``clock_tree.rst``).
+
 Second full run
 ---------------
 
