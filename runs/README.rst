@@ -366,7 +366,19 @@ Every figure is from the SS corner at 943 ps. Flow figures are the flow's own ti
      - 274 in the ECO
      - 
      - route.rst
+   * - full sign-off from an empty build folder, then the record
+     - 2863bdf
+     - sign-off, PASS (28 checks); clock check open on two SRAM leads at FF
+     - +12.4
+     - 0
+     - +6.3 (hold, FF); removal in shift +3.5 (FF)
+     - 0
+     - 0
+     - 51,664
+     - 1,525
+     - 58.2
+     - signoff.rst
 
-Area is the design area with macros as the flow reports it. Hold buffers are those that the clock repair stage inserted, and the clock spread is that of the ``clk`` registers with placement parasitics (the latest arrival of each register in the first run, the midpoint of early and late arrival from ``make clock-check`` in the last row). The CI run of 9701f1a took 28 minutes on 12 cores: 5 for the function checks, 6 for synthesis, 8 for global placement, 4 for scan stitching and 3 for the early sign-off.
+Area is the design area with macros as the flow reports it. Hold buffers are those that the clock repair stage inserted, and the clock spread is that of the ``clk`` registers with placement parasitics (the latest arrival of each register in the first run, the midpoint of early and late arrival from ``make clock-check`` on the final database in the rows of 63a15be and 2863bdf). The CI run of 9701f1a took 28 minutes on 12 cores: 5 for the function checks, 6 for synthesis, 8 for global placement, 4 for scan stitching and 3 for the early sign-off.
 
 The CI trial of 3a19ded ran on a clean clone with an empty HOME beside the detailed routing, niced, and passed in 35 minutes. The working tree of the later rows differs from its commit only in records, the routed picture and the fill stage's SLVT fillers.
