@@ -143,3 +143,8 @@ removal, shift              +25.4            +13.7            +8.9
 ==========================  ===============  ===============  ===============
 
 ``slack`` passed 66 of 66 items and ``electrical`` 19 of 19; the worst removal in shift is now ``ctl_rst_n`` at its own synchronizer, and ``rst_n`` at the core synchronizer came to +15.9 ps at FF. ``clocks`` passed every item of its own (port skew 34.4 ps at SS) and failed only on the port skew row that the working tree's older pending list still held, and ``rtl`` failed on the same 14 registers. This trial is not the released layout, and the full sign-off of the flow with this stage is still to be run.
+
+ECO of the run of 2863bdf
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the closing run the detailed route ended with 0 violations after 36 minutes. The ECO's shift-mode check (``5_3_shift_check``) found 188 endpoints below its 8 ps gap in shift, every one of them also timed for hold in the functional mode and so left to the repair; no reset synchronizer was among them and no shift delay buffer was inserted. The repair inserted 276 hold buffers and ended at +12.16 ps setup and +8.02 ps hold in the flow's own timer. Its route stopped again on a pin without access point, this time the scan input of ``u_pixel_in.row[0]``, after 24 minutes; the stage dropped that net's wire and wrote its database, and ``5_4_eco_finish`` routed the design again in 26 minutes. The sign-off command then read +12.4 ps setup at SS, +6.3 ps hold at FF and +3.5 ps removal of ``rst_n`` in shift at FF (``signoff.rst``).
