@@ -84,6 +84,15 @@ Figures
 - Mean ``clk`` register arrival 334.1 ps at SS, 255.8 ps at TT and 211.5 ps at FF; ``ctl_clk`` 77.6, 59.2 and 48.9 ps. Clock slew at the clock pins 24.5 ps at TT.
 - ``clk`` registers in the clock check: 58.2 ps spread at SS, 51.0 ps at FF (``clock_tree.rst``).
 
+Release run of 2863bdf
+~~~~~~~~~~~~~~~~~~~~~~
+
+On the same final database, after ``make views`` (48 of 48 read-backs passed) and with ``runs/signoff.csv`` of commit 71ab287, ``signoff run signoff/skiver_dcu.toml -j 14 --release --out build/signoff/release`` (55 minutes) ended::
+
+    SIGNOFF PASS skiver_dcu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``record`` passed 19 of 19 figures against the record, and every other check gave the figures above.
+
 Second full run
 ---------------
 

@@ -62,7 +62,15 @@ Still open, outside the sign-off command:
 - The ECO's route stops on a pin without access point in every run (in this one at the scan input of `u_pixel_in.row[0]`), and the finish stage then routes the design again, which costs about 26 minutes (`runs/route.rst`).
 - The removal of `rst_n` in shift at FF passes by 3.5 ps. The ECO's shift-mode check judges it with the flow's own extraction, which reads minimum paths about 7.5 ps slower than the sign-off command's fast corner, and keeps an 8 ps gap for that.
 
-The CI run of the last landing took 646 s. A trial of `.ci/run` on a clean clone of commit 94e78ea with an empty HOME passed in 11.3 minutes on 15 cores.
+The CI run of the last landing took 646 s. A trial of `.ci/run` on a clean clone of commit 3e72212 with an empty HOME passed in 13.8 minutes on 15 cores, at the lowest priority beside the release run.
+
+## Release 1.1
+
+Tag `v1.1` marks the commit that adds this section, and is the signed-off release. Its flow, constraints and sign-off configuration are those of the closing run above: the layout of commit 2863bdf, built from an empty build folder in a clean working tree, with the pending list of commit 63a76a2 and the record of commit 71ab287. After `make signoff` and `make views` (48 of 48 read-backs passed on its final database), the release run was `signoff run signoff/skiver_dcu.toml -j 14 --release --out build/signoff/release` on that database. It ended:
+
+    SIGNOFF PASS skiver_dcu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+`record` passed 19 of 19 figures against `runs/signoff.csv`. The figures of the Status section are those of the record run on the same database; the release run read the same figures (worst setup +12.4 ps, worst hold or removal +3.5 ps, 132.4 mW). The project's own clock check keeps one open item, the SRAM clock lead of `l0_bank_0` and `l0_bank_1` at FF, which `signoff/pending` lists.
 
 ## Release 1.0
 
