@@ -25,7 +25,7 @@ The outline is derived in the specification (Floorplan, Size) and frozen: the fl
 
 ## Status
 
-The block is **signed off**. One `make signoff NUM_CORES=12 SIGNOFF_CORES=12` ran from an empty build folder in a clean working tree of commit 2863bdf, from synthesis through the ECO to GDS, with the project's own checks on the final database; `signoff run signoff/skiver_dcu.toml -j 14 --record` then wrote `runs/signoff.csv` on the same database (the command refuses `--record` and `--release` in one run, `runs/signoff.rst`). It ended `SIGNOFF PASS skiver_dcu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`. The figures below are from that run, in `build/signoff/skiver_dcu`, unless a row names another record.
+The block is **signed off**. One `make signoff NUM_CORES=12 SIGNOFF_CORES=12 "SIGNOFF_FLAGS=--record --release"` ran from an empty build folder in a clean working tree of commit 2863bdf, from synthesis through the ECO to GDS, and the project's own checks on the final database. Its sign-off step stopped at once, since the command refuses `--record` and `--release` in one run, so `signoff run signoff/skiver_dcu.toml -j 14 --record` then wrote `runs/signoff.csv` on the same database (`runs/signoff.rst`). It ended `SIGNOFF PASS skiver_dcu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`. The figures below are from that run, in `build/signoff/skiver_dcu`, unless a row names another record.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
@@ -74,7 +74,7 @@ Tag `v1.1` marks the commit that adds this section, and is the signed-off releas
 
 ## Release 1.0
 
-Tag `v1.0` marks the commit that adds this section. Its flow, constraints and sign-off configuration are those of the run above: the layout of commit 63a15be, built in this working tree from an empty build folder on a new machine, and the pending list of commit 58d953d. After `make signoff` and `make views` (48 of 48 read-backs passed), the release run was `signoff run signoff/skiver_dcu.toml -j 9 --release --out build/signoff/release` on that final database. It ended:
+Tag `v1.0` marks the commit that added this section. Its flow, constraints and sign-off configuration are those of the full run of commit 63a15be (`runs/signoff.rst`): the layout of commit 63a15be, built in this working tree from an empty build folder on a new machine, and the pending list of commit 58d953d. After `make signoff` and `make views` (48 of 48 read-backs passed), the release run was `signoff run signoff/skiver_dcu.toml -j 9 --release --out build/signoff/release` on that final database. It ended:
 
     SIGNOFF FAIL skiver_dcu (not signed off): 27 passed; failed: rtl, slack; not applicable: frozen, antenna, rebuilt, levels, faults
 
