@@ -66,7 +66,7 @@ The CI run of the last landing took 646 s. A trial of `.ci/run` on a clean clone
 
 ## Release 1.1
 
-Tag `v1.1` marks the release commit, the signed-off release; its flow, RTL and constraints are those of commit 2863bdf, and the later commits of the release change records, pictures and the pending list only. Its flow, constraints and sign-off configuration are those of the closing run above: the layout of commit 2863bdf, built from an empty build folder in a clean working tree, with the pending list of commit 63a76a2 and the record of commit 71ab287. After `make signoff` and `make views` (48 of 48 read-backs passed on its final database), the release run was `signoff run signoff/skiver_dcu.toml -j 14 --release --out build/signoff/release` on that database. It ended:
+Tag `v1.1` marks the release commit, the signed-off release; the commits after 2863bdf change records, pictures and the pending list only. Its flow, constraints and sign-off configuration are those of the closing run above: the layout of commit 2863bdf, built from an empty build folder in a clean working tree, with the pending list of commit 63a76a2 and the record of commit 71ab287. After `make signoff` and `make views` (48 of 48 read-backs passed on its final database), the release run was `signoff run signoff/skiver_dcu.toml -j 14 --release --out build/signoff/release` on that database. It ended:
 
     SIGNOFF PASS skiver_dcu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
