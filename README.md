@@ -4,7 +4,7 @@ Skiver-DCU is the time-of-flight depth conditioning unit of the depth-SLAM chip.
 
 ![routed layout](runs/routed_small.png)
 
-Routed layout, M3 to M7 of the final GDS (layout of commit 2863bdf, full size in `runs/routed.png`): M3 green, M4 orange, M5 purple, M6 red, M7 grey. The macros are empty in the GDS, since the kit has no layout for them. The placed picture is `runs/placed.png`.
+Routed layout of commit 2863bdf, drawn from its final GDS by `flow/layout_picture.py` (full size in `runs/routed.png`). The 19 macros are grey, the standard cells tan (fill and tap cells left out), and the signal wires of M3 to M7 green, orange, purple, red and blue. The supply straps are left out here and drawn faintly in the full picture. The macros are empty in the GDS, since the kit has no layout for them, so their outlines come from their LEF files. The placed picture is `runs/placed.png`.
 
 The design is specified in `doc/spec.rst` (function, arithmetic, memories, schedule, clocks and floorplan) and `doc/interface.rst` (ports and registers). `doc/design_review.rst` holds the review table.
 
@@ -21,7 +21,7 @@ The RTL is frozen at commit 307e6cd. Later RTL changes cite a report, a review f
 | Core at 54%, 1.3:1 | 347.87 x 267.57 um, 93,079 um^2 |
 | Die | 352.19 x 271.89 um, 95,756 um^2 |
 
-The outline is derived in the specification (Floorplan, Size) and frozen: the floorplan stage takes it as given, and the floorplan check fails if the outline differs. Since commit 26da1c4 synthesis keeps every register of the RTL, which the RTL check needs, and since commit 2863bdf also the six registers behind bit 14 of the Newton estimate pipeline, which the fine step of synthesis tied to a constant before (74,686 cells, 48,831.7 um^2, `runs/rtl.rst`).
+The outline is derived in the specification (Floorplan, Size) and frozen: the floorplan stage takes it as given, and the floorplan check fails if the outline differs. Since commit 26da1c4 synthesis keeps every register of the RTL, which the RTL check needs, and since commit 2863bdf also the six registers behind bit 14 of the Newton estimate pipeline, which the fine step of synthesis tied to a constant before (74,686 cells and 48,831.7 um^2, `runs/rtl.rst`). The synthesis statistics of Yosys give that count, with the 19 SRAM macros counted as cells. The sign-off command counts the standard cells of the same `1_synth.v` only, 74,667 as `synth_cells`, and 69,886 as `logic_cells` once the 4,779 buffers and 2 tie cells are left out as well.
 
 ## Status
 
@@ -34,6 +34,11 @@ The block is **signed off**. One `make signoff NUM_CORES=12 SIGNOFF_CORES=12 "SI
 | Hold, func and mbist | 0 | +10.0 ps at SS, +9.8 ps at TT, +6.3 ps at FF, TNS 0 | met |
 | Hold, shift | 0 | +10.0 ps at SS, +9.8 ps at TT, +6.3 ps at FF | met |
 | Removal, shift | 0 | +23.8 ps at SS, +8.1 ps at TT, +3.5 ps at FF (`rst_n` to `u_core_reset_sync`) | met |
+| Port budget, `pix_` inputs, func and mbist | 380 ps input delay | setup +265.0 ps at SS (`pix_sof`), hold +9.3 ps at FF | met |
+| Port budget, `map_` outputs, func and mbist | 470 ps output delay | setup +238.1 ps at SS (`map_data[28]`), hold +65.3 ps at FF | met |
+| Port budget, BIST control, func and mbist | 425 ps input and output delay | setup +303.9 ps at SS on `bist_start` and +348.1 ps on `bist_fail`, hold +15.0 ps at FF | met |
+| Port budget, register port, func and mbist | 2.25 ns input and output delay (`ctl_clk`) | setup +2,596.4 ps at SS on the inputs and +2,589.0 ps on `reg_rdata`, hold +8.0 ps at FF | met |
+| Port budget, scan pins, shift | 4 ns input and output delay | setup +5,586.4 ps at SS on `scan_in` and +5,647.2 ps on `scan_out`, hold +9.8 ps at TT | met |
 | Port skew, port registers | 5% of the period (47.2 ps) from the mean | 36.3 ps at SS, 31.8 ps at TT, 29.2 ps at FF (`clk`, 0 of 160 over); `ctl_clk` 2.5 ps | met |
 | Electrical | 320 ps slew, Liberty capacitance | 0 pins over, worst slew 286.7 ps at SS | met |
 | Clock slew at the clock pins | 60 ps at TT | 24.5 ps | met |
@@ -47,14 +52,21 @@ The block is **signed off**. One `make signoff NUM_CORES=12 SIGNOFF_CORES=12 "SI
 | Equivalence | equal | passed | met |
 | RTL against the final netlist | equal | passed, 2 of 37,127 compare points on the random runs (`runs/rtl.rst`) | met |
 | Gate-level bench | every run, four starts | 20 of 20 | met |
+| Frame, first pixel to last word | 105,000 cycles | 93,578 cycles (bench on RTL) | met |
+| Last pixel to last level-4 word | 14,000 cycles | 3,803 cycles (bench on RTL) | met |
+| Last pixel to last word | 66,000 cycles | 55,051 cycles (bench on RTL) | met |
+| MBIST, March C- on all 19 macros | 25,000 cycles | 20,485 cycles from `bist_start` to `bist_done`, a fault in each macro flagged on its own bit (bench on RTL) | met |
 | Coverage, mutants, crossings, structure, placement, grid, parasitics, corners, size, design, bench, goals, macros, routing, sdc, constrained, exceptions | | passed | met |
-| Scan flush and capture, final netlist | every chain | 19 of 19 verdicts, 8 chains of 1,498 to 1,499 flops with 68 lockup latches | met |
+| Scan flush and capture, final netlist | every chain | 19 of 19 verdicts, 11,990 scan flops and 68 lockup latches (`make scan-flush` in the closing `make signoff`) | met |
+| Scan chain lengths | 8 chains within 10% of each other | 1,498 to 1,499 flops, 0.07% apart (same run) | met |
 | Four-state, final netlist | no unknown control output | 9 of 9 verdicts | met |
 | Floorplan and scan check, final database | | 13 of 13, outline frozen | met |
 | Utilization | 54% at freeze | 55.5% final | met |
 | Cells, SLVT share | at most 25% SLVT | 82,712 cells, 3.8% SLVT | met |
 | Routing | no marker | 0 violations, 508,232 um, 793,290 vias | met |
 | Record | `runs/signoff.csv` | written by this run | met |
+
+The port budget rows give the worst slack of the paths from or to each group of ports in the timing tables of the record run (`build/signoff/skiver_dcu/timing`, file `sta.tsv` of each mode and corner). Every input port drives a single register or gate, and the table lists the port as the worst start at that endpoint, so each input figure is the port's own path. The scan pins carry the same budget in func and mbist, where `scan_out` is held low, so their row shows the shift mode. The command's `sdc` check found each budget set in the constraints of all three modes. The frame and MBIST rows are the bench's `FIGURE` lines in the record run, which runs the testbench on RTL (tests `workload`, `mbist` and `mbist_b`, in `build/signoff/skiver_dcu/bench`). Its gate-level runs printed the same counts on the synthesized and the final netlist, from all four starts.
 
 Still open, outside the sign-off command:
 
@@ -66,7 +78,7 @@ The CI run of the last landing took 646 s. A trial of `.ci/run` on a clean clone
 
 ## Release 1.1
 
-Tag `v1.1` marks the release commit, the signed-off release; the commits after 2863bdf change records, pictures and the pending list only. Its flow, constraints and sign-off configuration are those of the closing run above: the layout of commit 2863bdf, built from an empty build folder in a clean working tree, with the pending list of commit 63a76a2 and the record of commit 71ab287. After `make signoff` and `make views` (48 of 48 read-backs passed on its final database), the release run was `signoff run signoff/skiver_dcu.toml -j 14 --release --out build/signoff/release` on that database. It ended:
+Tag `v1.1` marks commit da1ba66 (`da1ba66e7a0916687696c5799b90bf23a1d07334`), the release commit and the signed-off release. The commits after 2863bdf change records, integration notes, pictures and the pending list only. Its flow, constraints and sign-off configuration are those of the closing run above: the layout of commit 2863bdf, built from an empty build folder in a clean working tree, with the pending list of commit 63a76a2 and the record of commit 71ab287. After `make signoff` and `make views` (48 of 48 read-backs passed on its final database), the release run was `signoff run signoff/skiver_dcu.toml -j 14 --release --out build/signoff/release` on that database. It ended:
 
     SIGNOFF PASS skiver_dcu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
@@ -74,7 +86,7 @@ Tag `v1.1` marks the release commit, the signed-off release; the commits after 2
 
 ## Release 1.0
 
-Tag `v1.0` marks the commit that added this section. Its flow, constraints and sign-off configuration are those of the full run of commit 63a15be (`runs/signoff.rst`): the layout of commit 63a15be, built in this working tree from an empty build folder on a new machine, and the pending list of commit 58d953d. After `make signoff` and `make views` (48 of 48 read-backs passed), the release run was `signoff run signoff/skiver_dcu.toml -j 9 --release --out build/signoff/release` on that final database. It ended:
+Tag `v1.0` marks commit 266d36b (`266d36b8ebdf087b8eb2a436d4bcd35d7c6ffc27`), the commit that added this section. Its flow, constraints and sign-off configuration are those of the full run of commit 63a15be (`runs/signoff.rst`): the layout of commit 63a15be, built in this working tree from an empty build folder on a new machine, and the pending list of commit 58d953d. After `make signoff` and `make views` (48 of 48 read-backs passed), the release run was `signoff run signoff/skiver_dcu.toml -j 9 --release --out build/signoff/release` on that final database. It ended:
 
     SIGNOFF FAIL skiver_dcu (not signed off): 27 passed; failed: rtl, slack; not applicable: frozen, antenna, rebuilt, levels, faults
 
@@ -97,7 +109,7 @@ The project needs the installed tools of its machine: `signoff` (the project's s
 | `make scan-flush`, `make four-state` | the scan shift and capture simulation through all eight chains and the four-state run, on the netlist of `NETLIST_ODB` (the final database by default); `make scan-flush-cases` and `make four-state-cases` show each failing on its bad inputs |
 | `make views` | the hand-off views of the final database into `build/views` (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF at SS and FF, SDC of each mode), each read back once; `make views-cases` shows the read-back failing on spoiled views |
 | `make pin-order` | writes `doc/pin_order.csv` from the final database |
-| `make picture`, `make routed-picture`, `make unit-picture` | `runs/placed.png`, `runs/routed.png` and `runs/placed_units.png` (cells colored by unit) |
+| `make picture`, `make routed-picture`, `make unit-picture` | `runs/placed.png`, `runs/routed.png` with `runs/routed_small.png` (from `ROUTED_GDS`, the final GDS by default) and `runs/placed_units.png` (cells colored by unit) |
 
 ## Layout of the repository
 
