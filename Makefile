@@ -32,16 +32,24 @@ function:
 include flow/flow.mk
 include flow/clock.mk
 include flow/views.mk
+include flow/eco.mk
 
 # The layout picture of runs/ from a placed database
 picture: $(PLACED_ODB)
 	PICTURE_ODB=$(PLACED_ODB) PICTURE_BOXES=build/flow/picture_boxes.txt openroad -exit -no_init flow/picture_boxes.tcl
 	$(PYTHON_EXE) flow/picture.py build/flow/picture_boxes.txt runs/placed.png
 
-# The routed layout picture of runs/ from the final GDS, routing layers only
-routed-picture: $(FLOW_BUILD)/6_final.gds
-	$(PYTHON_EXE) flow/layout_picture.py $(FLOW_BUILD)/6_final.gds $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp runs/routed.png
-	$(PYTHON_EXE) flow/layout_picture.py $(FLOW_BUILD)/6_final.gds $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp runs/routed_small.png 600
+# The routed layout pictures of runs/ from a GDS: macros, cells and signal wires, with the supply
+# straps drawn faintly in the full picture only
+ROUTED_GDS ?= $(FLOW_BUILD)/6_final.gds
+ROUTED_PICTURE ?= runs/routed.png
+ROUTED_PICTURE_SMALL ?= runs/routed_small.png
+MACRO_LEFS ?= $(wildcard $(FLOW_HOME)/platforms/asap7/lef/fakeram*.lef)
+LAYER_PROPERTIES := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
+
+routed-picture: $(ROUTED_GDS)
+	$(PYTHON_EXE) flow/layout_picture.py $(ROUTED_GDS) $(LAYER_PROPERTIES) $(ROUTED_PICTURE) --straps --lef $(MACRO_LEFS)
+	$(PYTHON_EXE) flow/layout_picture.py $(ROUTED_GDS) $(LAYER_PROPERTIES) $(ROUTED_PICTURE_SMALL) --width 600 --lef $(MACRO_LEFS)
 
 early: $(PLACED_ODB)
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $(PLACED_ODB) --out build/signoff/early
@@ -110,10 +118,14 @@ final-check: $(FLOW_BUILD)/6_final.odb
 	CHECK_ODB=$(FLOW_BUILD)/6_final.odb openroad -exit -no_init -threads $(NUM_CORES) flow/check_floorplan.tcl
 
 # Every check runs, the project's own beside the sign-off command, and the target fails at the end
-# if any of them failed. SIGNOFF_FLAGS passes --record or --release.
+# if any of them failed. SIGNOFF_FLAGS passes --record or --release. The frozen design's checks
+# run beside the ECO's layout stages, and the ECO's checks follow on its final database.
 SIGNOFF_FLAGS ?=
-.PHONY: signoff-run
+.PHONY: signoff-run signoff-frozen
 signoff: final
+	$(MAKE) -k -j 2 signoff-frozen eco-signoff
+
+signoff-frozen: final
 	$(MAKE) -k -j 6 signoff-run final-check scan-flush four-state clock-check NETLIST_ODB=$(FLOW_BUILD)/6_final.odb
 
 signoff-run:

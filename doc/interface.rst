@@ -96,7 +96,8 @@ Unused bits read as zero. Any other address reads zero and ignores writes, and i
 
 - A write to FRAME_SIZE stores W clamped to 8 to 224 and H clamped to 8 to 172, and reads back the clamped values.
 - fly_support = 0 switches the flying test off, and any value above 8 leaves only its near and far conditions. mp_near above 8 switches the multipath test off.
-- A write of any value to FRAMES_DONE, FRAMES_DROPPED or FRAMES_TRUNCATED clears it. If an event occurs at the edge that clears the counter, the clear wins and the event is lost. The counters wrap at 65,536.
+- A write of any value to FRAMES_DONE, FRAMES_DROPPED or FRAMES_TRUNCATED clears it at the edge at which the write takes effect, the same edge at which a write to FRAME_SIZE takes effect. A drop or truncation reaches its counter at the edge after the one that samples its ``pix_sof``. If it reaches the counter at the clearing edge, the clear wins and the event is lost, so a ``pix_sof`` sampled at the clearing edge itself is counted after the clear. ``rst_n`` clears all three.
+- FRAMES_DONE wraps from 0xFFFF to 0, since the host uses it as a frame sequence number. In release 1.1, FRAMES_DROPPED and FRAMES_TRUNCATED wrap in the same way. From release 1.2 they hold at 0xFFFF once they reach it, and a further event leaves them at 0xFFFF until they are cleared, so a long burst of lost frames never reads as few.
 - FRAME_SIZE, FILTER and AMPLITUDE are sampled when a frame starts. A write that takes effect at that same edge applies to the next frame.
 
 Ray tables

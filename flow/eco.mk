@@ -1,0 +1,133 @@
+# ECO 1
+# The frozen design's sources, flow and database stay as they are, so that the targets above
+# still rebuild it. The ECO's RTL and testbench are a copy of the frozen ones with the patches
+# of eco/ applied, and its stages start from the frozen design's final database.
+ECO_BUILD := build/eco
+ECO_SRC := $(ECO_BUILD)/src
+ECO_FLOW := $(ECO_BUILD)/flow
+ECO_STAMPS := $(ECO_FLOW)/stamps
+ECO_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch)
+ECO_CONFIG := signoff/skiver_dcu_eco.toml
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(sort $(wildcard rtl/*.sv)))
+ECO_TB := $(addprefix $(ECO_SRC)/,$(sort $(wildcard tb/*.sv)))
+
+.PHONY: eco-src eco-synth
+
+define eco_stamp
+$(ECO_STAMPS)/$(1).md5: $(2) FORCE_FLOW_STAMP
+	@mkdir -p $$(@D) $(ECO_FLOW)/logs
+	@md5sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# PATCHED SOURCES
+# A hunk that does not apply exactly stops the copy.
+$(eval $(call eco_stamp,src,$(sort $(wildcard rtl/*.sv tb/*.sv)) $(ECO_PATCHES)))
+$(ECO_SRC)/patched: $(ECO_STAMPS)/src.md5
+	rm -rf $(ECO_SRC).new
+	mkdir -p $(ECO_SRC).new
+	cp -r rtl tb $(ECO_SRC).new/
+	for patch in $(ECO_PATCHES); do patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC).new < $$patch || exit 1; done
+	rm -rf $(ECO_SRC)
+	mv $(ECO_SRC).new $(ECO_SRC)
+	touch $@
+
+$(ECO_RTL) $(ECO_TB): $(ECO_SRC)/patched
+
+eco-src: $(ECO_SRC)/patched
+
+# SYNTHESIS
+# The same settings as the frozen design's synthesis, on the patched copy.
+ECO_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/eco_config.mk \
+  FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(SYNTH_DONT_USE)'
+ECO_ORFS_RESULTS := $(ECO_BUILD)/orfs/results/asap7/skiver_dcu/base
+
+$(eval $(call eco_stamp,synth,$(ECO_RTL) flow/config.mk flow/eco_config.mk flow/synth_canonicalize.tcl flow/synth_keep_d.v $(FLOW_STAMPS)/synth_command.txt $(FLOW_SDC)))
+$(ECO_FLOW)/1_synth.v: $(ECO_STAMPS)/synth.md5
+	$(ECO_ORFS) clean_synth
+	$(ECO_ORFS) synth
+	cp $(ECO_ORFS_RESULTS)/1_2_yosys.v $@
+
+eco-synth: $(ECO_FLOW)/1_synth.v
+
+# STAGES
+# Each stage is an openroad session of its own, since extraction rewrites the wires in memory
+# and a second detailed route in one session keeps the markers of the first.
+ECO_COMMON := flow/settings.tcl flow/procs.tcl flow/closure.tcl flow/eco1_settings.tcl
+ECO_STAGE = /usr/bin/time -f '$(1): %e s, %M kB' openroad -exit -no_init -threads $(NUM_CORES) \
+  -log $(ECO_FLOW)/logs/$(1).log flow/$(2).tcl
+
+.PHONY: eco eco-layout
+
+$(eval $(call eco_stamp,7_0_extract,$(FLOW_BUILD)/6_final.odb flow/eco1_extract.tcl $(FLOW_COMMON)))
+$(ECO_FLOW)/6_final.spef: $(ECO_STAMPS)/7_0_extract.md5
+	EXTRACT_ODB=$(FLOW_BUILD)/6_final.odb EXTRACT_SPEF=$@ $(call ECO_STAGE,7_0_extract,eco1_extract)
+
+$(eval $(call eco_stamp,7_0_cone,$(ECO_FLOW)/1_synth.v flow/eco1_cone.tcl $(ECO_COMMON)))
+$(ECO_FLOW)/7_0_cone.tcl: $(ECO_STAMPS)/7_0_cone.md5
+	$(call ECO_STAGE,7_0_cone,eco1_cone)
+
+$(eval $(call eco_stamp,7_1_netlist,$(FLOW_BUILD)/6_final.odb $(ECO_FLOW)/6_final.spef $(ECO_FLOW)/7_0_cone.tcl flow/eco1_netlist.tcl $(ECO_COMMON) $(FLOW_SDC)))
+$(ECO_FLOW)/7_1_netlist.odb: $(ECO_STAMPS)/7_1_netlist.md5
+	@mkdir -p $(ECO_FLOW)/reports
+	$(call ECO_STAGE,7_1_netlist,eco1_netlist)
+
+$(eval $(call eco_stamp,7_2_route,$(ECO_FLOW)/7_1_netlist.odb flow/eco1_route.tcl $(ECO_COMMON)))
+$(ECO_FLOW)/7_2_route.odb: $(ECO_STAMPS)/7_2_route.md5
+	ROUTE_IN=$(ECO_FLOW)/7_1_netlist.odb ROUTE_OUT=$@ ROUTE_STAGE=7_2_route $(call ECO_STAGE,7_2_route,eco1_route)
+
+$(eval $(call eco_stamp,7_2_extract,$(ECO_FLOW)/7_2_route.odb flow/eco1_extract.tcl $(FLOW_COMMON)))
+$(ECO_FLOW)/7_2_route.spef: $(ECO_STAMPS)/7_2_extract.md5
+	EXTRACT_ODB=$(ECO_FLOW)/7_2_route.odb EXTRACT_SPEF=$@ $(call ECO_STAGE,7_2_extract,eco1_extract)
+
+$(eval $(call eco_stamp,7_3_repair,$(ECO_FLOW)/7_2_route.odb $(ECO_FLOW)/7_2_route.spef flow/eco1_repair.tcl flow/eco_settings.tcl $(ECO_COMMON) $(FLOW_SDC)))
+$(ECO_FLOW)/7_3_changes.tcl: $(ECO_STAMPS)/7_3_repair.md5
+	$(call ECO_STAGE,7_3_repair,eco1_repair)
+
+$(eval $(call eco_stamp,7_4_route,$(ECO_FLOW)/7_2_route.odb $(ECO_FLOW)/7_3_changes.tcl flow/eco1_route.tcl $(ECO_COMMON)))
+$(ECO_FLOW)/7_4_route.odb: $(ECO_STAMPS)/7_4_route.md5
+	ROUTE_IN=$(ECO_FLOW)/7_2_route.odb ROUTE_CHANGES=$(ECO_FLOW)/7_3_changes.tcl ROUTE_OUT=$@ ROUTE_STAGE=7_4_route \
+	  $(call ECO_STAGE,7_4_route,eco1_route)
+
+$(eval $(call eco_stamp,7_final,$(ECO_FLOW)/7_4_route.odb flow/eco1_final.tcl $(ECO_COMMON)))
+$(ECO_FLOW)/7_final.odb: $(ECO_STAMPS)/7_final.md5
+	$(call ECO_STAGE,7_final,eco1_final)
+
+# GDS
+# The frozen design's stream-out, in the ECO's own platform folder
+$(ECO_FLOW)/7_final.gds: $(ECO_FLOW)/7_final.odb
+	mkdir -p $(ECO_ORFS_RESULTS)
+	cp $(ECO_FLOW)/7_final.def $(ECO_ORFS_RESULTS)/6_final.def
+	$(ECO_ORFS) do-gds GDS_ALLOW_EMPTY='fakeram.*' ADDITIONAL_GDS='$(GDS_CELLS)'
+	cp $(ECO_ORFS_RESULTS)/6_final.gds $@
+
+eco-layout: $(ECO_FLOW)/7_final.gds
+eco: eco-layout
+
+# SIGN-OFF
+# The ECO's configuration and the project's own checks, on the ECO's final database, each with a
+# build folder of its own
+ECO_ODB := $(ECO_FLOW)/7_final.odb
+.PHONY: eco-signoff eco-signoff-run eco-final-check eco-scan-flush eco-four-state eco-clock-check eco-bench
+
+eco-signoff: eco-layout
+	$(MAKE) -k -j 6 eco-signoff-run eco-final-check eco-scan-flush eco-four-state eco-clock-check
+
+eco-signoff-run: eco-src
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+eco-final-check:
+	CHECK_ODB=$(ECO_ODB) openroad -exit -no_init -threads $(NUM_CORES) flow/check_floorplan.tcl
+
+eco-scan-flush:
+	tb/netlist_sim.sh scan-flush $(ECO_ODB) $(ECO_BUILD)/dft/scan_flush
+
+eco-four-state:
+	tb/netlist_sim.sh four-state $(ECO_ODB) $(ECO_BUILD)/dft/four_state
+
+eco-clock-check:
+	$(MAKE) --no-print-directory -j 6 clock-check CLOCK_ODB=$(ECO_ODB) CLOCK_BUILD=$(ECO_BUILD)/clock_check
+
+# The ECO's testbench on its patched RTL, as CI runs it beside the frozen design's
+eco-bench: eco-src
+	signoff run $(ECO_CONFIG) --only lock,design,bench
