@@ -371,3 +371,15 @@ Placement
 - Each collar sits in the channel beside its macro's pins. The read-data pins are in the lower 68 um of each tall macro, close to the band. Address and write data are registered at the channel mouth and cross the channel in the next cycle.
 - ``pix_`` pins are on the west edge and ``map_`` pins on the east edge, within the band's height, on M4 and M6. ``reg_``, ``bist_``, scan, clocks and resets are on the south edge on M5 and M7, ``clk`` near the middle, ``ctl_clk`` and ``reg_`` on the western half.
 - Power uses M1 and M2 rails, M5 and M6 straps with a macro grid that meets the macros' M4 pins, and M8 and M9 straps whose block pins on M9 feed the block. Signals use M2 to M7. The static drop at the typical corner must stay within 2% per rail with the macros at 3.0 (2048x39), 2.0 (256x128), 1.2 (256x64), 0.8 (128x64) and 0.6 mW (256x32). These macro powers are estimates, since the models carry no power.
+
+Release 1.2
+-----------
+
+Release 1.2 is an ECO on the routed database of release 1.1. Its RTL is the frozen RTL with one patch, and its layout is the final database of release 1.1 with the changed logic and one clock change worked in. Nothing else of the design moves.
+
+What changes:
+
+- FRAMES_DROPPED and FRAMES_TRUNCATED hold at 0xFFFF once they reach it, so a long burst of lost frames can no longer wrap to a small count. A write of any value still clears them, the clear still wins over an event that reaches the counter at the same edge, and ``rst_n`` still clears them. The read path is unchanged. FRAMES_DONE still wraps, since the host takes it as a frame sequence number.
+- The collar registers of ``u_l0_bank_0`` and ``u_l0_bank_1`` that led their macro's clock by less than 25 ps at FF take their clock from a buffer of their own behind their leaf. Each macro's clock pin then leads all of its collar registers by at least 25 ps at FF, as the clock tree section requires.
+
+What stays as it is: every other register and its logic, the ports, pins and pin order, the outline, the placement of every cell of release 1.1, the clock tree apart from the new buffers, the scan chains and their order, the power grid, the macros and the timing constraints. The gates that computed the old counters' next state are removed where nothing else reads them, and the ECO's new cells are placed beside the registers that they feed.

@@ -8,6 +8,7 @@ ECO_FLOW := $(ECO_BUILD)/flow
 ECO_STAMPS := $(ECO_FLOW)/stamps
 ECO_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch)
 ECO_CONFIG := signoff/skiver_dcu_eco.toml
+ECO_PREFIX := eco1_
 ECO_RTL := $(addprefix $(ECO_SRC)/,$(sort $(wildcard rtl/*.sv)))
 ECO_TB := $(addprefix $(ECO_SRC)/,$(sort $(wildcard tb/*.sv)))
 
@@ -85,9 +86,14 @@ $(ECO_FLOW)/7_3_changes.tcl: $(ECO_STAMPS)/7_3_repair.md5
 	$(call ECO_STAGE,7_3_repair,eco1_repair)
 
 $(eval $(call eco_stamp,7_4_route,$(ECO_FLOW)/7_2_route.odb $(ECO_FLOW)/7_3_changes.tcl flow/eco1_route.tcl $(ECO_COMMON)))
+# With no change from the repair, the routed database goes on as it is.
 $(ECO_FLOW)/7_4_route.odb: $(ECO_STAMPS)/7_4_route.md5
-	ROUTE_IN=$(ECO_FLOW)/7_2_route.odb ROUTE_CHANGES=$(ECO_FLOW)/7_3_changes.tcl ROUTE_OUT=$@ ROUTE_STAGE=7_4_route \
-	  $(call ECO_STAGE,7_4_route,eco1_route)
+	if [ -s $(ECO_FLOW)/7_3_changes.tcl ]; then \
+	  ROUTE_IN=$(ECO_FLOW)/7_2_route.odb ROUTE_CHANGES=$(ECO_FLOW)/7_3_changes.tcl ROUTE_OUT=$@ ROUTE_STAGE=7_4_route \
+	    $(call ECO_STAGE,7_4_route,eco1_route); \
+	else \
+	  cp $(ECO_FLOW)/7_2_route.odb $@; \
+	fi
 
 $(eval $(call eco_stamp,7_final,$(ECO_FLOW)/7_4_route.odb flow/eco1_final.tcl $(ECO_COMMON)))
 $(ECO_FLOW)/7_final.odb: $(ECO_STAMPS)/7_final.md5
@@ -131,3 +137,22 @@ eco-clock-check:
 # The ECO's testbench on its patched RTL, as CI runs it beside the frozen design's
 eco-bench: eco-src
 	signoff run $(ECO_CONFIG) --only lock,design,bench
+
+# FROZEN COMPARISON
+# The changes that the ECO's sign-off configuration allows, written from the netlist stage's
+# record: its own cells, the re-clocked collar registers and the removed gates of the old logic.
+# The record is no prerequisite, so the target never starts a stage.
+ECO_EXCEPT := signoff/skiver_dcu_eco_except.toml
+.PHONY: eco-except
+
+eco-except:
+	@test -f $(ECO_FLOW)/7_1_changes.txt || { echo "no $(ECO_FLOW)/7_1_changes.txt, run make eco first"; exit 1; }
+	@{ echo "# Written by make eco-except from $(ECO_FLOW)/7_1_changes.txt"; \
+	  echo "[frozen]"; \
+	  echo "except = ["; \
+	  echo '  "$(ECO_PREFIX)*",'; \
+	  echo '  "u_l0_bank_0_collar.*",'; \
+	  echo '  "u_l0_bank_1_collar.*",'; \
+	  awk '$$1 == "removed" { printf "  \x27%s\x27,\n", $$2 }' $(ECO_FLOW)/7_1_changes.txt; \
+	  echo "]"; } > $(ECO_EXCEPT)
+	@echo "$(ECO_EXCEPT): $$(grep -c "^  [\"']" $(ECO_EXCEPT)) names"

@@ -96,11 +96,6 @@ foreach net [[block] getNets] {
 set_dont_use $dont_use_cells
 global_route -start_incremental
 
-# FROZEN CELLS
-# The cells of the frozen design keep their sizes and places. The repair may put buffers on
-# their nets, and may size and buffer the ECO's own cells.
-set_dont_touch [get_cells *]
-unset_dont_touch [get_cells ${eco_prefix}*]
 set split 0
 dict for {name net} $slew_nets {
   set loads {}
@@ -124,10 +119,18 @@ dict for {name net} $slew_nets {
   }
 }
 puts "$split buffers share the loads of [dict size $slew_nets] nets"
+# FROZEN CELLS
+# The cells of the frozen design keep their sizes and places, so the electrical and setup repair
+# may size and buffer only the ECO's own cells. Hold repair inserts buffers in front of loads and
+# sizes nothing, and the loads it buffers include frozen registers, so it runs without the
+# restriction. The change list below is checked for any frozen cell that changed.
+set_dont_touch [get_cells *]
+unset_dont_touch [get_cells ${eco_prefix}*]
 unset_case_analysis [get_ports {test_mode bist_en}]
 repair_design -slew_margin $eco_slew_margin
 set_case_analysis 0 [get_ports {test_mode bist_en}]
 repair_timing -setup -setup_margin $eco_setup_margin
+unset_dont_touch [get_cells *]
 # The repair's estimates of its own new wires were up to 7 ps kind to hold against the routed
 # result (runs/route.rst), so hold is repaired to a wider margin than the one it is judged by.
 repair_timing -hold -hold_margin [expr {$eco_hold_margin + $eco_route_hold_loss}] -max_buffer_percent 10
@@ -247,6 +250,11 @@ foreach name [dict keys $before] {
 foreach name [dict keys $nets_before] {
   if {![dict exists $after $name]} {
     lappend lines [list eco_drop_net $name]
+  }
+}
+foreach line $lines {
+  if {[lindex $line 0] in {eco_remove eco_resize eco_move} && ![string match ${eco_prefix}* [lindex $line 1]]} {
+    error "the repair changed the frozen cell [lindex $line 1]: $line"
   }
 }
 lappend lines [list eco_expect [llength [[block] getInsts]] [llength [[block] getNets]]]
