@@ -98,15 +98,15 @@ four-state-case-%:
 
 # CONTINUOUS INTEGRATION
 # CI takes the flow through global placement and scan stitching, and judges that database. The
-# function checks need only the sources, so they run beside the flow stages, and so does the ECO's
-# testbench on its patched RTL. The checks of the
-# placed database then run beside each other. Thread counts add up to the 12 to 15 cores of the
-# runner in each step.
+# function checks need only the sources, so they run beside the flow stages, and so do the ECO's
+# testbench on its patched RTL and its counters test on the frozen RTL, where it must fail. The
+# checks of the placed database then run beside each other. Thread counts add up to the 12 to 15
+# cores of the runner in each step.
 ci: CI_FLOW_CORES := 10
 ci: CI_SIGNOFF_CORES := 4
 ci: CI_EARLY_CORES := 6
 ci:
-	$(MAKE) -j 5 --output-sync=target model-test cases-check function eco-bench $(GLOBAL_PLACED_ODB) \
+	$(MAKE) -j 6 --output-sync=target model-test cases-check function eco-bench eco-counters-frozen-rtl $(GLOBAL_PLACED_ODB) \
 	  NUM_CORES=$(CI_FLOW_CORES) SIGNOFF_CORES=$(CI_SIGNOFF_CORES)
 	$(MAKE) -j 5 --output-sync=target floorplan-check floorplan-check-cases early four-state four-state-cases \
 	  PLACED_ODB=$(GLOBAL_PLACED_ODB) NETLIST_ODB=$(GLOBAL_PLACED_ODB) NUM_CORES=2 SIGNOFF_CORES=$(CI_EARLY_CORES)

@@ -73,9 +73,18 @@ $(ECO_FLOW)/7_1_netlist.odb: $(ECO_STAMPS)/7_1_netlist.md5
 	@mkdir -p $(ECO_FLOW)/reports
 	$(call ECO_STAGE,7_1_netlist,eco1_netlist)
 
-$(eval $(call eco_stamp,7_2_route,$(ECO_FLOW)/7_1_netlist.odb flow/eco1_route.tcl $(ECO_COMMON)))
+# A first repair before routing, on the frozen design's extracted wires, where the new nets have
+# no wires yet. It catches the hold of the registers that the clock change delays, so that the
+# repair after routing seldom needs a second route.
+$(eval $(call eco_stamp,7_1_repair,$(ECO_FLOW)/7_1_netlist.odb $(ECO_FLOW)/6_final.spef flow/eco1_repair.tcl flow/eco_settings.tcl $(ECO_COMMON) $(FLOW_SDC)))
+$(ECO_FLOW)/7_1_repair.tcl: $(ECO_STAMPS)/7_1_repair.md5
+	REPAIR_ODB=$(ECO_FLOW)/7_1_netlist.odb REPAIR_SPEF=$(ECO_FLOW)/6_final.spef REPAIR_CHANGES=$@ REPAIR_STAGE=7_1_repair \
+	  $(call ECO_STAGE,7_1_repair,eco1_repair)
+
+$(eval $(call eco_stamp,7_2_route,$(ECO_FLOW)/7_1_netlist.odb $(ECO_FLOW)/7_1_repair.tcl flow/eco1_route.tcl $(ECO_COMMON)))
 $(ECO_FLOW)/7_2_route.odb: $(ECO_STAMPS)/7_2_route.md5
-	ROUTE_IN=$(ECO_FLOW)/7_1_netlist.odb ROUTE_OUT=$@ ROUTE_STAGE=7_2_route $(call ECO_STAGE,7_2_route,eco1_route)
+	ROUTE_IN=$(ECO_FLOW)/7_1_netlist.odb ROUTE_CHANGES=$(ECO_FLOW)/7_1_repair.tcl ROUTE_OUT=$@ ROUTE_STAGE=7_2_route \
+	  $(call ECO_STAGE,7_2_route,eco1_route)
 
 $(eval $(call eco_stamp,7_2_extract,$(ECO_FLOW)/7_2_route.odb flow/eco1_extract.tcl $(FLOW_COMMON)))
 $(ECO_FLOW)/7_2_route.spef: $(ECO_STAMPS)/7_2_extract.md5
@@ -83,7 +92,8 @@ $(ECO_FLOW)/7_2_route.spef: $(ECO_STAMPS)/7_2_extract.md5
 
 $(eval $(call eco_stamp,7_3_repair,$(ECO_FLOW)/7_2_route.odb $(ECO_FLOW)/7_2_route.spef flow/eco1_repair.tcl flow/eco_settings.tcl $(ECO_COMMON) $(FLOW_SDC)))
 $(ECO_FLOW)/7_3_changes.tcl: $(ECO_STAMPS)/7_3_repair.md5
-	$(call ECO_STAGE,7_3_repair,eco1_repair)
+	REPAIR_ODB=$(ECO_FLOW)/7_2_route.odb REPAIR_SPEF=$(ECO_FLOW)/7_2_route.spef REPAIR_CHANGES=$@ REPAIR_STAGE=7_3_repair \
+	  $(call ECO_STAGE,7_3_repair,eco1_repair)
 
 $(eval $(call eco_stamp,7_4_route,$(ECO_FLOW)/7_2_route.odb $(ECO_FLOW)/7_3_changes.tcl flow/eco1_route.tcl $(ECO_COMMON)))
 # With no change from the repair, the routed database goes on as it is.
@@ -156,3 +166,22 @@ eco-except:
 	  awk '$$1 == "removed" { printf "  \x27%s\x27,\n", $$2 }' $(ECO_FLOW)/7_1_changes.txt; \
 	  echo "]"; } > $(ECO_EXCEPT)
 	@echo "$(ECO_EXCEPT): $$(grep -c "^  [\"']" $(ECO_EXCEPT)) names"
+
+# The ECO's counters test on the frozen RTL, where the counters wrap. The bench must fail there by
+# its own verdict, and the target fails if it passes or stops before its verdict.
+ECO_FROZEN_RTL := $(ECO_BUILD)/frozen_rtl
+.PHONY: eco-counters-frozen-rtl
+
+eco-counters-frozen-rtl: eco-src
+	@mkdir -p $(ECO_FROZEN_RTL)
+	$(PYTHON) -c "import json; d = json.load(open('eco/design.json')); \
+	  d['files'] = [f.replace('$(ECO_SRC)/', '') for f in d['files']]; d['bench']['plusargs'] = ['+test=counters']; \
+	  json.dump(d, open('$(ECO_FROZEN_RTL)/design.json', 'w'), indent=2)"
+	sed -e 's|^design = .*|name = "skiver_dcu_frozen_rtl"\ndesign = "$(ECO_FROZEN_RTL)/design.json"|' $(ECO_CONFIG) > $(ECO_FROZEN_RTL)/config.toml
+	@if signoff run $(ECO_FROZEN_RTL)/config.toml --only design,bench --out build/signoff/eco_frozen_rtl > $(ECO_FROZEN_RTL)/signoff.log 2>&1; then \
+	  echo "the counters test passed on the frozen RTL, see $(ECO_FROZEN_RTL)/signoff.log"; exit 1; \
+	elif grep -q 'BENCH FAIL counters' build/signoff/eco_frozen_rtl/bench/run.test=counters.log 2>/dev/null; then \
+	  echo "the counters test fails on the frozen RTL as it must:"; grep -E '^(ERROR|BENCH)' build/signoff/eco_frozen_rtl/bench/run.test=counters.log | sed 's/^/  /'; \
+	else \
+	  echo "the counters test stopped before its verdict, see $(ECO_FROZEN_RTL)/signoff.log"; exit 1; \
+	fi

@@ -5,13 +5,14 @@ source flow/eco_settings.tcl
 source flow/eco1_settings.tcl
 set ::clock_tree_built 1
 read_libraries
-read_db $eco_dir/7_2_route.odb
+set stage $::env(REPAIR_STAGE)
+read_db $::env(REPAIR_ODB)
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_adjustment
 foreach corner $corners {
-  read_spef -corner $corner $eco_dir/7_2_route.spef
+  read_spef -corner $corner $::env(REPAIR_SPEF)
 }
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
@@ -21,7 +22,7 @@ report_timing_figures
 # The repair runs only where the routed ECO misses its margins.
 set eco_setup_margin 2             ;# ps, against the flow's own extraction
 set eco_slew_margin 5              ;# percent of the library limit
-set changes $eco_dir/7_3_changes.tcl
+set changes $::env(REPAIR_CHANGES)
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 unset_case_analysis [get_ports {test_mode bist_en}]
@@ -61,7 +62,7 @@ set ports_before [lmap port [[block] getBTerms] { list [$port getName] [[$port g
 # loads of their nets are shared among buffers placed beside them.
 set split_buffer BUFx6f_ASAP7_75t_L
 set split_loads 16                 ;# loads at most on one buffer
-set slew_report $eco_dir/reports/7_3_slew.rpt
+set slew_report $eco_dir/reports/${stage}_slew.rpt
 unset_case_analysis [get_ports {test_mode bist_en}]
 sta::redirect_file_begin $slew_report
 report_check_types -max_slew -violators
