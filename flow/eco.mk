@@ -185,3 +185,37 @@ eco-counters-frozen-rtl: eco-src
 	else \
 	  echo "the counters test stopped before its verdict, see $(ECO_FROZEN_RTL)/signoff.log"; exit 1; \
 	fi
+
+# VIEWS
+# The hand-off views of the ECO's final database, in a folder of their own, and its pin order,
+# which must equal the frozen design's doc/pin_order.csv line for line below the header.
+ECO_VIEWS := $(ECO_BUILD)/views
+PIN_ORDER_EXPECTED ?= doc/pin_order.csv
+.PHONY: eco-views eco-pin-order-check eco-pin-order-cases
+
+eco-views:
+	$(MAKE) --no-print-directory -j$(VIEWS_JOBS) views-files VIEWS_ODB=$(ECO_ODB) VIEWS_GDS=$(ECO_FLOW)/7_final.gds VIEWS_BUILD=$(ECO_VIEWS)
+	VIEWS_LIBERTY=$(ECO_VIEWS)/liberty flow/views/check.sh $(ECO_VIEWS)
+	$(MAKE) --no-print-directory eco-pin-order-check
+
+eco-pin-order-check:
+	@test -f $(ECO_ODB) || { echo "no file $(ECO_ODB)"; exit 1; }
+	@mkdir -p $(ECO_BUILD)
+	VIEWS_ODB=$(ECO_ODB) PIN_ORDER=$(ECO_BUILD)/pin_order.csv openroad -exit -no_init -no_splash -threads 1 flow/views/pin_order.tcl
+	@if diff <(grep -v '^#' $(PIN_ORDER_EXPECTED)) <(grep -v '^#' $(ECO_BUILD)/pin_order.csv) > $(ECO_BUILD)/pin_order.diff; then \
+	  echo "PASS pin order of $(ECO_ODB) equals $(PIN_ORDER_EXPECTED), $$(grep -vc '^#' $(PIN_ORDER_EXPECTED)) lines"; \
+	else \
+	  echo "FAIL pin order of $(ECO_ODB) differs from $(PIN_ORDER_EXPECTED), see $(ECO_BUILD)/pin_order.diff"; exit 1; \
+	fi
+
+# Each case is a spoiled copy of the expected pin order, and the check must fail on it.
+eco-pin-order-cases:
+	@for case in tests/cases/pin_order/*.csv; do \
+	  if $(MAKE) --no-print-directory eco-pin-order-check PIN_ORDER_EXPECTED=$$case > $(ECO_BUILD)/pin_order_case.log 2>&1; then \
+	    echo "$$case: check passed, see $(ECO_BUILD)/pin_order_case.log"; exit 1; \
+	  elif grep -q '^FAIL pin order' $(ECO_BUILD)/pin_order_case.log; then \
+	    echo "$$case: check fails as it must"; \
+	  else \
+	    echo "$$case: check stopped before its verdict, see $(ECO_BUILD)/pin_order_case.log"; exit 1; \
+	  fi; \
+	done

@@ -104,11 +104,15 @@ The project needs the installed tools of its machine: `signoff` (the project's s
 | `make bench` | the testbench through `signoff run --only lock,design,bench` |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make synth`, `make floorplan`, `make global-place`, `make place`, `make clock-tree`, `make global-route`, `make route`, `make layout` | flow stages into `build/flow`, each redone only when the content of its inputs changes; `make layout` ends with `6_final.odb` and `6_final.gds` |
-| `make signoff` | the full sign-off: the layout from the sources, then `signoff run signoff/skiver_dcu.toml` beside the floorplan and scan check on the final database, the scan flush with its capture pulse, the four-state run and the clock check; fails if any of them fails. `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
+| `make signoff` | the full sign-off of both layouts: the frozen design from the sources, then `signoff run signoff/skiver_dcu.toml` beside the floorplan and scan check on its final database, the scan flush with its capture pulse, the four-state run and the clock check, and beside these the ECO, then `signoff run signoff/skiver_dcu_eco.toml` and the same checks on the ECO's final database (`build/eco`); fails if any of them fails. `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
 | `make clock-check` | insertion delay and spread of every tree and the SRAM clock lead, in every mode at SS and FF, against the specification (Clock tree); `make clock-check-cases` shows it failing on its bad inputs |
 | `make scan-flush`, `make four-state` | the scan shift and capture simulation through all eight chains and the four-state run, on the netlist of `NETLIST_ODB` (the final database by default); `make scan-flush-cases` and `make four-state-cases` show each failing on its bad inputs |
-| `make views` | the hand-off views of the final database into `build/views` (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF at SS and FF, SDC of each mode), each read back once; `make views-cases` shows the read-back failing on spoiled views |
+| `make views` | the hand-off views of the final database into `build/views` and of the ECO's final database into `build/eco/views` (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF at SS and FF, SDC of each mode), each read back once, then the ECO's pin order check; `make views-cases` shows the read-back failing on spoiled views |
 | `make pin-order` | writes `doc/pin_order.csv` from the final database |
+| `make eco` | ECO 1 of release 1.2 from the frozen design's final database into `build/eco/flow`: the patched RTL and testbench (`eco/`) in `build/eco/src`, their synthesis, the fan-in cone of the changed registers, the SRAM clock lead, repair, route, fill and GDS; each stage is redone only when the content of its inputs changes |
+| `make eco-bench`, `make eco-counters-frozen-rtl` | the ECO's testbench on its patched RTL, and its counters test on the frozen RTL, where it must fail |
+| `make eco-except` | writes `signoff/skiver_dcu_eco_except.toml`, the changes that the ECO's frozen comparison allows, from the ECO's netlist stage |
+| `make eco-pin-order-check`, `make eco-pin-order-cases` | the ECO database's pin order against `doc/pin_order.csv`, and the check failing on a spoiled copy |
 | `make picture`, `make routed-picture`, `make unit-picture` | `runs/placed.png`, `runs/routed.png` with `runs/routed_small.png` (from `ROUTED_GDS`, the final GDS by default) and `runs/placed_units.png` (cells colored by unit) |
 
 ## Layout of the repository
