@@ -60,6 +60,13 @@ ECO_STAGE = /usr/bin/time -f '$(1): %e s, %M kB' openroad -exit -no_init -thread
 
 .PHONY: eco eco-layout
 
+# stage, database, change list. A route that stopped on a pin without access point left its
+# database beside the output, and one more session routes that.
+ECO_ROUTE = rm -f $@.stopped.odb; \
+  ROUTE_IN=$(2) ROUTE_CHANGES=$(3) ROUTE_OUT=$@ ROUTE_STAGE=$(1) $(call ECO_STAGE,$(1),eco1_route) || \
+  { test -f $@.stopped.odb && ROUTE_IN=$@.stopped.odb ROUTE_CHANGES= ROUTE_OUT=$@ ROUTE_STAGE=$(1)_again \
+    $(call ECO_STAGE,$(1)_again,eco1_route); }
+
 $(eval $(call eco_stamp,7_0_extract,$(FLOW_BUILD)/6_final.odb flow/eco1_extract.tcl $(FLOW_COMMON)))
 $(ECO_FLOW)/6_final.spef: $(ECO_STAMPS)/7_0_extract.md5
 	EXTRACT_ODB=$(FLOW_BUILD)/6_final.odb EXTRACT_SPEF=$@ $(call ECO_STAGE,7_0_extract,eco1_extract)
@@ -83,8 +90,7 @@ $(ECO_FLOW)/7_1_repair.tcl: $(ECO_STAMPS)/7_1_repair.md5
 
 $(eval $(call eco_stamp,7_2_route,$(ECO_FLOW)/7_1_netlist.odb $(ECO_FLOW)/7_1_repair.tcl flow/eco1_route.tcl $(ECO_COMMON)))
 $(ECO_FLOW)/7_2_route.odb: $(ECO_STAMPS)/7_2_route.md5
-	ROUTE_IN=$(ECO_FLOW)/7_1_netlist.odb ROUTE_CHANGES=$(ECO_FLOW)/7_1_repair.tcl ROUTE_OUT=$@ ROUTE_STAGE=7_2_route \
-	  $(call ECO_STAGE,7_2_route,eco1_route)
+	$(call ECO_ROUTE,7_2_route,$(ECO_FLOW)/7_1_netlist.odb,$(ECO_FLOW)/7_1_repair.tcl)
 
 $(eval $(call eco_stamp,7_2_extract,$(ECO_FLOW)/7_2_route.odb flow/eco1_extract.tcl $(FLOW_COMMON)))
 $(ECO_FLOW)/7_2_route.spef: $(ECO_STAMPS)/7_2_extract.md5
@@ -99,8 +105,7 @@ $(eval $(call eco_stamp,7_4_route,$(ECO_FLOW)/7_2_route.odb $(ECO_FLOW)/7_3_chan
 # With no change from the repair, the routed database goes on as it is.
 $(ECO_FLOW)/7_4_route.odb: $(ECO_STAMPS)/7_4_route.md5
 	if [ -s $(ECO_FLOW)/7_3_changes.tcl ]; then \
-	  ROUTE_IN=$(ECO_FLOW)/7_2_route.odb ROUTE_CHANGES=$(ECO_FLOW)/7_3_changes.tcl ROUTE_OUT=$@ ROUTE_STAGE=7_4_route \
-	    $(call ECO_STAGE,7_4_route,eco1_route); \
+	  $(call ECO_ROUTE,7_4_route,$(ECO_FLOW)/7_2_route.odb,$(ECO_FLOW)/7_3_changes.tcl); \
 	else \
 	  cp $(ECO_FLOW)/7_2_route.odb $@; \
 	fi
