@@ -117,7 +117,7 @@ $(ECO_FLOW)/7_final.odb: $(ECO_STAMPS)/7_final.md5
 # GDS
 # The frozen design's stream-out, in the ECO's own platform folder
 $(ECO_FLOW)/7_final.gds: $(ECO_FLOW)/7_final.odb
-	mkdir -p $(ECO_ORFS_RESULTS)
+	mkdir -p $(ECO_ORFS_RESULTS) $(subst results,logs,$(ECO_ORFS_RESULTS))
 	cp $(ECO_FLOW)/7_final.def $(ECO_ORFS_RESULTS)/6_final.def
 	$(ECO_ORFS) do-gds GDS_ALLOW_EMPTY='fakeram.*' ADDITIONAL_GDS='$(GDS_CELLS)'
 	cp $(ECO_ORFS_RESULTS)/6_final.gds $@
