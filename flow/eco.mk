@@ -224,3 +224,16 @@ eco-pin-order-cases:
 	    echo "$$case: check stopped before its verdict, see $(ECO_BUILD)/pin_order_case.log"; exit 1; \
 	  fi; \
 	done
+
+# The setup and hold of the paths that the re-clocked collar registers launch and capture, on the
+# ECO's final database and then on the frozen one, at SS and FF
+.PHONY: eco-collar-paths
+eco-collar-paths:
+	@for corner in slow fast; do \
+	  for side in eco frozen; do \
+	    if [ $$side = eco ]; then odb=$(ECO_ODB); spef=$(ECO_FLOW)/7_final.spef; else odb=$(FLOW_BUILD)/6_final.odb; spef=$(ECO_FLOW)/6_final.spef; fi; \
+	    test -f $$spef || EXTRACT_ODB=$$odb EXTRACT_SPEF=$$spef openroad -exit -no_init -threads $(NUM_CORES) flow/eco1_extract.tcl > $(ECO_FLOW)/logs/extract_$$side.log 2>&1 || exit 1; \
+	    PATHS_CORNER=$$corner PATHS_ODB=$$odb PATHS_SPEF=$$spef openroad -exit -no_init -threads $(NUM_CORES) flow/eco1_collar_paths.tcl 2>&1 \
+	      | grep -E '^(slow|fast) |Error' | sed "s/^/$$side /"; \
+	  done; \
+	done
