@@ -32,7 +32,7 @@ puts [format "routed: setup %.1f ps, hold %.1f ps, %d slew misses" $setup_slack 
 if {$setup_slack >= $eco_setup_margin && $hold_slack >= $eco_hold_margin && $slew_misses == 0} {
   puts "no ECO needed"
   close [open $changes w]
-  return
+  exit 0
 }
 
 # SNAPSHOT
