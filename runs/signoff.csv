@@ -16,3 +16,20 @@ skiver_dcu,setup_slack_ns,0.012383
 skiver_dcu,synth_cells,74667
 skiver_dcu,timed_endpoints,76200
 skiver_dcu,wire_length_um,508232
+skiver_dcu_eco,bench_coarse_cycles,3803
+skiver_dcu_eco,bench_drain_cycles,55051
+skiver_dcu_eco,bench_frame_cycles,93578
+skiver_dcu_eco,bench_mbist_cycles,20485
+skiver_dcu_eco,cell_area_um2,11736.9
+skiver_dcu_eco,core_area_um2,93079
+skiver_dcu_eco,die_area_um2,95756.4
+skiver_dcu_eco,excepted_endpoints,400
+skiver_dcu_eco,exceptions,24
+skiver_dcu_eco,hold_slack_ns,0.004173
+skiver_dcu_eco,max_delays_ns,5.943
+skiver_dcu_eco,period_ns,0.943
+skiver_dcu_eco,power_mw,132.506
+skiver_dcu_eco,setup_slack_ns,0.012384
+skiver_dcu_eco,synth_cells,74211
+skiver_dcu_eco,timed_endpoints,76200
+skiver_dcu_eco,wire_length_um,508527
