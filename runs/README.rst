@@ -378,6 +378,30 @@ Every figure is from the SS corner at 943 ps. Flow figures are the flow's own ti
      - 1,525
      - 58.2
      - signoff.rst
+   * - ECO 1 of release 1.2, trial without the first repair
+     - 07fb9b7
+     - route, repair, fill; ``--only`` checks on a copy
+     - +12.4
+     - 0
+     - -2.4 (hold, FF, flow timer)
+     - 
+     - 0 markers
+     - 
+     - 35 after the route
+     - 
+     - eco.rst
+   * - ECO 1 of release 1.2 in ``make signoff``, then the record
+     - e718b94
+     - sign-off, PASS (29 checks); clock check passes
+     - +12.4
+     - 0
+     - +5.7 (hold, FF); removal in shift +4.2 (FF)
+     - 0
+     - 0
+     - 51,671
+     - 33 in the ECO
+     - 58.4
+     - eco.rst
 
 Area is the design area with macros as the flow reports it. Hold buffers are those that the clock repair stage inserted, and the clock spread is that of the ``clk`` registers with placement parasitics (the latest arrival of each register in the first run, the midpoint of early and late arrival from ``make clock-check`` on the final database in the rows of 63a15be and 2863bdf). The CI run of 9701f1a took 28 minutes on 12 cores: 5 for the function checks, 6 for synthesis, 8 for global placement, 4 for scan stitching and 3 for the early sign-off.
 

@@ -1,0 +1,168 @@
+ECO 1: saturating counters and the SRAM clock lead
+==================================================
+
+Release 1.2 is one ECO on the final database of release 1.1 (``build/flow/6_final.odb``, the layout of commit 2863bdf). The frozen RTL, flow and ``make signoff`` of the base are unchanged, so make still rebuilds that database from its own files, and the ECO starts from it.
+
+The patch
+---------
+
+``eco/rtl.patch`` changes two conditions in ``rtl/dcu_regs.sv``: FRAMES_DROPPED and FRAMES_TRUNCATED count an event only while they are below 0xFFFF. Clear, reset and read path stay as they are, and FRAMES_DONE still wraps. ``eco/tb.patch`` adds the testbench's ``counters`` test (specified in the interface specification, Register port). ``make eco-src`` applies both patches to a copy of ``rtl/`` and ``tb/`` in ``build/eco/src``, and ``eco/design.json`` names that copy.
+
+The patched copy is synthesized with the frozen design's settings (``flow/eco_config.mk`` includes ``flow/config.mk`` and changes only the source list and the work folder). Yosys gives 74,230 cells and 48,769.6 um^2, against 74,686 cells and 48,831.7 um^2 for the frozen RTL (both counts include the 19 macros). ABC maps the whole flat design at once, so the small change moves the mapping of unrelated logic as well, and only the cone of the changed registers is taken from this netlist. The whole netlist is the ECO configuration's ``files.synth``, against which the sign-off command proves the final netlist register by register.
+
+The ECO's stages
+----------------
+
+=====================  ====================================  ==========================================================
+Stage                  Script                                Work
+=====================  ====================================  ==========================================================
+``7_0_extract``        ``flow/eco1_extract.tcl``             extracts the frozen final database for the stages below
+``7_0_cone``           ``flow/eco1_cone.tcl``                fan-in cone of the 32 counter registers in the ECO's netlist
+``7_1_netlist``        ``flow/eco1_netlist.tcl``             SRAM clock lead, new logic in, dead logic out, placement
+``7_1_repair``         ``flow/eco1_repair.tcl``              hold and setup repair on the frozen design's extraction
+``7_2_route``          ``flow/eco1_route.tcl``               the repair's changes, global and detailed route
+``7_2_extract``        ``flow/eco1_extract.tcl``             extraction of the routed ECO
+``7_3_repair``         ``flow/eco1_repair.tcl``              repair on the ECO's own extraction
+``7_4_route``          ``flow/eco1_route.tcl``               route of that repair, skipped when it changed nothing
+``7_final``            ``flow/eco1_final.tcl``               fillers, power connections
+``7_final.gds``        the platform's stream-out             GDS of the ECO
+=====================  ====================================  ==========================================================
+
+No placement, tree or scan stage runs again. Every cell of release 1.1 is locked while the ECO's cells are legalized, the electrical and setup repair may size only the ECO's own cells, and the repair's change list is refused if it names a frozen cell.
+
+Counter logic
+~~~~~~~~~~~~~
+
+The cone stage walks back from the D pins of the 32 registers through the resynthesized netlist to registers, macros and ports, which keep their names in both databases. It found 130 gates, 13 of them buffers. The netlist stage then takes the gates in order from the registers towards the D pins. A gate of release 1.1 that computes the same function of the same signals, seen through buffer trees, stands in for a cone gate, and buffers are left out, since the repair buffers the new wires itself. That left 105 new gates and 12 that release 1.1 already had. Once the D pins are moved, every gate that drives nothing is removed, back along the old cone: 92 of the 118 gates of the old cone, while the rest still feed the read path or other registers. The new gates tap each signal on the branch of its buffer tree nearest the counters, so that no long wire loads the tree's root. No flop is added, so the scan chains and their lengths are unchanged.
+
+SRAM clock lead
+~~~~~~~~~~~~~~~
+
+At FF, the clock pins of ``u_l0_bank_0`` and ``u_l0_bank_1`` arrive at 182.3 and 184.4 ps, and their earliest collar registers at 203.3 ps, while the specification asks for a lead of 25 ps. The five tree attempts of release 1.1 (``clock_tree.rst``) all moved the macro clocks earlier. The ECO takes the other side and delays the early collar registers instead. Every collar register of the two banks that arrives before the clock pin plus 27 ps (the 25 ps and 2 ps for the new wires) moves from its leaf to a clock buffer of its own, driven by the same leaf and placed beside the registers. The script tries the buffer sizes from the strongest and keeps the first that is late enough. A weaker leaf driver was tried first and gave less than a picosecond on these leaves of five to nine registers, since the leaf's own delay is small there.
+
+Route and DRT-1231
+~~~~~~~~~~~~~~~~~~
+
+The flow's own ECO route (``5_3_eco``) stops in its second repair pass with ``DRT-1231`` in every run, each time on a pin of a net that the ECO did not touch, and the finish stage then routes again. The wires of the run of 2863bdf were compared net by net, by their merged segments, vias and patches, between ``5_2_route``, ``5_3_eco`` and ``5_4_eco_finish``:
+
+=================================================  ======================  ==================================
+Nets                                               ``5_3_eco``             ``5_4_eco_finish``
+=================================================  ======================  ==================================
+with changed pins (834 kept, 276 new, 3 removed)   834 without a wire      600 changed, 234 as before
+beside the changed cells (2,313)                   2,313 without a wire    1,685 changed, 628 as before
+all others (about 79,260)                          as before               38 changed
+=================================================  ======================  ==================================
+
+So neither stage reroutes the whole design. The stop throws away the ECO stage's route, which is about 23 minutes, and the finish stage repeats it. The router's first two passes visit every box of the die whatever the size of the change, which is most of the time of a small ECO (about 10 minutes each at 12 threads).
+
+The cause is where the router's boxes cut the wires. The pin of the last stop, SI of ``u_pixel_in.row[0]$_SDFFE_PP0P_``, has one access point, at x = 116.757 um on M2, and its access data is the same before and after the ECO. Its net's wire runs along the pin shape (x = 116.729 to 116.852 um) and ends at x = 116.850 um, which is gcell line 205. With boxes of seven gcells at an offset of -5, the second repair pass cuts its boxes on exactly that line, so the box east of it holds a cut end of the wire lying on the pin while the only access point lies in the box to the west. The box gathers the pin from the wire's end, finds no access point inside, and the router stops. A rerun from the prepared database stopped on the same pin, after the same counts of violations (5,507, then 397), and its remaining violations lay in the box east of the line. A scan of the routed database for pins whose own wire runs along the pin shape across a gcell line, away from every access point, lists 284 pins on 258 nets in the run of 2863bdf, among them this SI pin, and in the run of 63a15be the D pin of ``u_filter.s6_difference[2][2]$_DFF_P_`` of the stop before. Both lie on lines at offset -5. That the repair passes gather a box's pins from its wire ends, while the first passes do not, fits every stop seen, but has not been confirmed from the router itself. New cells, changed access points and the dropped wires of neighboring cells were ruled out, since the stopped pins are untouched and their access data is unchanged.
+
+The ECO's route (``flow/eco1_route.tcl``) therefore scans the cells within 12 um (three boxes) of every net it routes, since the repair passes work only near those, and drops the wires of such pins' nets before routing, so that they are routed from the pins. It drops no neighbors' wires otherwise. On the flow's ECO the same scan over the whole die dropped 203 wires, and its route ended with 0 violations and no stop (6,167, 467, 243, 10 and 0 violations, one run at 6 threads). The router can build the same pattern again while it routes, so a route that still stops writes its database with the stopped net unrouted, and make finishes it in one more session.
+Repair
+~~~~~~
+
+The first repair (``7_1_repair``) reads the frozen design's extraction, in which the ECO's new nets have no wires yet. It read setup +12.4 ps and hold -2.2 ps in the flow's own timer, on the scan inputs of re-clocked collar registers whose chain neighbor stayed on the earlier leaf (``u_l0_bank_1_collar.mem_wdata[32]/SI`` the worst), and put 33 hold buffers in front of 28 endpoints, which brought hold to +8.0 ps. The repair after the route (``7_3_repair``) read the ECO's own extraction: setup +12.4 ps, hold +5.7 ps and no slew miss, all within its margins, so it changed nothing and ``7_4_route`` took the routed database as it was. An earlier version without the first repair found the same misses only after its route (hold -2.4 ps, 35 buffers) and needed a second route of 36 minutes for them.
+
+The route (``7_2_route``, 10 threads) dropped the wires of 73 nets with a pin across a gcell line within 12 um of the 284 nets to route, and went from 873 to 173, 124 and 0 violations in four passes, with no stop. The stage took 38 minutes, 31 of them in the detailed router, and the first two passes, which visit the whole die, took 29.
+
+What changed
+------------
+
+The frozen comparison of the sign-off command (``frozen``, against ``build/flow/6_final.odb``) in the run below:
+
+=====================  ======  ======  ===================================================================
+Figure                 Goal    ECO     What
+=====================  ======  ======  ===================================================================
+``cells_added``        407     150     105 gates of the new logic, 12 clock buffers, 33 hold buffers
+``cells_removed``      118     92      gates of the old counter logic that drove nothing after the change
+``cells_resized``      0       0
+``cells_moved``        0       0
+``nets_rerouted``      4,200   435     nets whose wires differ from the start in any layer
+=====================  ======  ======  ===================================================================
+
+The goals were set from the size of the patch before the ECO's first layout run (``signoff/skiver_dcu_eco.toml``, ECO goals). ``frozen`` passed its 7 items (ports, pins, pin order, outline, placement, clock tree, and the listed changes), with 92 placement changes and 63 clock tree changes allowed by ``signoff/skiver_dcu_eco_except.toml``: the removed gates, the 51 re-clocked collar registers and the 12 clock buffers. Of the 435 rerouted nets, 284 had changed pins and 73 lost their wires to the scan for pins across gcell lines, and the router moved the rest beside them while it cleared its violations. A trial route before the first repair, with neither the hold buffers nor the scan, rerouted 304 nets for 170 with changed pins. 319 fillers were placed where the ECO freed sites, and 511 fillers of release 1.1 that the new cells cover were left out.
+
+Timing
+------
+
+Worst slack in the sign-off command's runs on the final databases, in ps (release 1.1: record run of the layout of commit 2863bdf; release 1.2: record run of this ECO in ``make signoff``, ``build/signoff/skiver_dcu_eco``):
+
+===============================  ============  ============  ============  ============  ============  ============
+Check                            1.1 SS        1.2 SS        1.1 TT        1.2 TT        1.1 FF        1.2 FF
+===============================  ============  ============  ============  ============  ============  ============
+setup, func and mbist            +12.4         +12.4         +257.8        +257.8        +331.4        +330.6
+setup, shift                     +4,802.1      +4,802.2      +4,856.4      +4,856.5      +4,884.7      +4,884.8
+hold, func and mbist             +10.0         +10.2         +9.8          +11.3         +6.3          +5.7
+hold, shift                      +10.0         +10.2         +9.8          +11.3         +6.3          +5.7
+removal, shift                   +23.8         +24.1         +8.1          +9.5          +3.5          +4.2
+===============================  ============  ============  ============  ============  ============  ============
+
+TNS is 0 everywhere in both. The worst setup path is the same in both releases at every corner (at SS ``u_seq.pass[1]`` to ``u_seq.port_b_addr[9]``). The worst hold at FF moved to ``u_l0_bank_0_collar.mem_wdata[32]`` into the macro pin ``wd_in[32]`` (+5.7 ps, +6.3 ps in release 1.1 at ``u_prev_row_collar.mem_wdata[118]`` into ``u_normal.square_low_9[2][9]/SI``). That register stayed on its leaf, whose other registers moved to a new buffer, so the lighter leaf now clocks it a little earlier. The worst removal is still ``rst_n`` at ``u_core_reset_sync``, now +4.2 ps at FF in shift.
+
+Paths that the 51 re-clocked collar registers launch and capture (``make eco-collar-paths``, one corner a session on each database's own extraction, in ps):
+
+=====================  =========================================  =========  =========  =========  =========
+Paths                  Worst in release 1.2                       1.1 SS     1.2 SS     1.1 FF     1.2 FF
+=====================  =========================================  =========  =========  =========  =========
+launched, setup        ``mem_wdata`` into the macro's ``wd_in``   +625.0     +601.3     +738.8     +725.4
+launched, hold         scan input of the next collar register     +39.7      +39.0      +7.9       +11.7
+captured, setup        ``u_mbist.bist_mode`` to ``mem_wdata[22]``  +173.1     +193.8     +473.6     +486.8
+captured, hold         scan input from the neighbor               +34.7      +32.3      +11.8      +9.2
+=====================  =========================================  =========  =========  =========  =========
+
+The later clock costs the launched setup 24 ps at SS, against more than 600 ps of room, and gives the captured setup 21 ps. Captured hold at FF went down to -2.4 ps before the first repair's hold buffers, and ends at +9.2 ps.
+
+SRAM clock lead
+---------------
+
+From the project's clock check on each final database, which passes all 159 verdicts on the ECO's database and fails 6 of 159 on release 1.1 (the two banks at FF in each mode):
+
+=====================  ===================  ===================  ===================  ===================
+Macro                  1.1 SS (ps)          1.2 SS (ps)          1.1 FF (ps)          1.2 FF (ps)
+=====================  ===================  ===================  ===================  ===================
+``u_l0_bank_0``        45.8                 49.2                 21.0                 26.6
+``u_l0_bank_1``        43.8                 52.8                 18.9                 28.7
+=====================  ===================  ===================  ===================  ===================
+
+The limits are 40 ps at SS and 25 ps at FF, and 200 ps at most. The earliest collar register of ``u_l0_bank_0`` is now one that stayed on its leaf (209.1 ps at FF, clock pin 182.5 ps). The other 17 macros lead as before (at least 32.0 ps at FF). The ``clk`` registers spread by 58.4 ps at SS (58.2 ps in release 1.1) and 51.0 ps at FF, within the 100 ps that the specification allows.
+
+Tests
+-----
+
+The ``counters`` test of ``eco/tb.patch`` drives each counter past 65,535 events (a ``pix_sof`` in every cycle while table-update is set gives one drop a cycle, and ``pix_sof`` in every cycle during capture one truncation a cycle), reads 0xFFFE after 65,534 events and 0xFFFF after one more and during a further burst, clears a saturated counter at the edge at which its last event arrives and expects 0, counts three events after the clear, and asserts ``rst_n`` alone in the middle of a burst. It runs about 143,000 core cycles. The clear is aligned to an event through the fixed phase of the two clocks, which repeats every 943 ``ctl_clk`` and 5,000 ``clk`` cycles. In the ECO's record run the bench passed all 11 runs on the patched RTL (``bench``, 15 of 15 items), and ``gatesim`` passed 22 of 22 on the ECO's synthesized netlist and its final netlist from four starts each. Coverage passed and mutants passed on the patched RTL in the same run.
+
+On the frozen RTL the test fails, as ``make eco-counters-frozen-rtl`` shows, in CI too::
+
+    ERROR counters cycle 67337: drops beyond 65535: FRAMES_DROPPED reads 0000006c, expected 0000ffff
+    ERROR counters cycle 137146: truncations beyond 65535: FRAMES_TRUNCATED reads 0000006c, expected 0000ffff
+    BENCH FAIL counters: drops beyond 65535: FRAMES_DROPPED reads 0000006c, expected 0000ffff (2 errors)
+
+Stage times
+-----------
+
+The stages ran in the working build folder on 15 cores, beside other runs, at 10 threads unless noted:
+
+====================================  ==========
+Stage                                 Time
+====================================  ==========
+synthesis of the patched RTL          3 min (4 threads)
+``7_0_extract``                       2.5 min (4 threads)
+``7_0_cone``                          10 s
+``7_1_netlist``                       85 s
+``7_1_repair``                        3 min
+``7_2_route``                         38 min
+``7_2_extract``                       41 s
+``7_3_repair``                        97 s, no change
+``7_4_route``                         copy
+``7_final``                           4 min
+GDS                                   21 s
+====================================  ==========
+
+Open and unchecked
+------------------
+
+- The frozen design was not rebuilt from an empty build folder in this ECO's release run. Its database is that of the empty-build run of commit 2863bdf, whose inputs have not changed since (the content stamps matched, so ``make signoff`` started no stage of it).
+- The counters test does not drive FRAMES_DONE past 0xFFFF (65,536 frames), does not assert ``rst_n`` while a counter is saturated, and does not act on the counters with ``ctl_rst_n``. Its alignment of a clear with an event relies on the exact ratio of the two clock periods, which holds in RTL and in zero-delay gate simulation.
+- The interface specification does not say whether a ``pix_sof`` during capture that arrives as table-update is set counts once or twice, and the test leaves that case out.
+- The cause of ``DRT-1231`` rests on the stops seen and on the scan. That the router's repair passes gather a box's pins from its wire ends has not been confirmed from the router itself, and a route can still build such a pin while it routes, which the one more session covers.
+- The detailed router's first two passes visit the whole die, so a route of this ECO takes about 30 minutes however few nets it routes.
