@@ -2,9 +2,9 @@
 
 Skiver-DCU is the time-of-flight depth conditioning unit of the depth-SLAM chip. It filters depth frames of up to 224x172 pixels, builds a five-level pyramid with push and pull hole filling, and sends every level to the tracker as 112-bit vertex and normal words on a fixed schedule. It is one flat block, `skiver_dcu`, in ASAP7 at 943 ps (1.06 GHz) at the SS corner, with 19 SRAM macros, full scan and March C- memory BIST.
 
-![routed layout](runs/routed_small.png)
+![routed layout](runs/routed_eco_small.png)
 
-Routed layout of commit 2863bdf, drawn from its final GDS by `flow/layout_picture.py` (full size in `runs/routed.png`). The 19 macros are grey, the standard cells tan (fill and tap cells left out), and the signal wires of M3 to M7 green, orange, purple, red and blue. The supply straps are left out here and drawn faintly in the full picture. The macros are empty in the GDS, since the kit has no layout for them, so their outlines come from their LEF files. The placed picture is `runs/placed.png`.
+Routed layout of release 1.2, ECO 1 on the layout of commit 2863bdf, drawn from its final GDS by `flow/layout_picture.py` (full size in `runs/routed_eco.png`, release 1.1 in `runs/routed.png` and `runs/routed_small.png`). The 19 macros are grey, the standard cells tan (fill and tap cells left out), and the signal wires of M3 to M7 green, orange, purple, red and blue. The supply straps are left out here and drawn faintly in the full picture. The macros are empty in the GDS, since the kit has no layout for them, so their outlines come from their LEF files. The placed picture is `runs/placed.png`.
 
 The design is specified in `doc/spec.rst` (function, arithmetic, memories, schedule, clocks and floorplan) and `doc/interface.rst` (ports and registers). `doc/design_review.rst` holds the review table.
 
@@ -25,64 +25,78 @@ The outline is derived in the specification (Floorplan, Size) and frozen: the fl
 
 ## Status
 
-The block is **signed off**. One `make signoff NUM_CORES=12 SIGNOFF_CORES=12 "SIGNOFF_FLAGS=--record --release"` ran from an empty build folder in a clean working tree of commit 2863bdf, from synthesis through the ECO to GDS, and the project's own checks on the final database. Its sign-off step stopped at once, since the command refuses `--record` and `--release` in one run, so `signoff run signoff/skiver_dcu.toml -j 14 --record` then wrote `runs/signoff.csv` on the same database (`runs/signoff.rst`). It ended `SIGNOFF PASS skiver_dcu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`. The figures below are from that run, in `build/signoff/skiver_dcu`, unless a row names another record.
+Release 1.2 is **signed off**, and release 1.1 is not. A release is signed off when the sign-off command passes and the project's own scripts pass in the same run.
 
-| Target | Limit | Measured | Status |
-|---|---|---|---|
-| Setup, func and mbist | 943 ps at SS, TT, FF | WNS +12.4 ps at SS, +257.8 ps at TT, +331.4 ps at FF, TNS 0 | met |
-| Setup, shift | 10 ns | WNS +4,802.1 ps at SS | met |
-| Hold, func and mbist | 0 | +10.0 ps at SS, +9.8 ps at TT, +6.3 ps at FF, TNS 0 | met |
-| Hold, shift | 0 | +10.0 ps at SS, +9.8 ps at TT, +6.3 ps at FF | met |
-| Removal, shift | 0 | +23.8 ps at SS, +8.1 ps at TT, +3.5 ps at FF (`rst_n` to `u_core_reset_sync`) | met |
-| Port budget, `pix_` inputs, func and mbist | 380 ps input delay | setup +265.0 ps at SS (`pix_sof`), hold +9.3 ps at FF | met |
-| Port budget, `map_` outputs, func and mbist | 470 ps output delay | setup +238.1 ps at SS (`map_data[28]`), hold +65.3 ps at FF | met |
-| Port budget, BIST control, func and mbist | 425 ps input and output delay | setup +303.9 ps at SS on `bist_start` and +348.1 ps on `bist_fail`, hold +15.0 ps at FF | met |
-| Port budget, register port, func and mbist | 2.25 ns input and output delay (`ctl_clk`) | setup +2,596.4 ps at SS on the inputs and +2,589.0 ps on `reg_rdata`, hold +8.0 ps at FF | met |
-| Port budget, scan pins, shift | 4 ns input and output delay | setup +5,586.4 ps at SS on `scan_in` and +5,647.2 ps on `scan_out`, hold +9.8 ps at TT | met |
-| Port skew, port registers | 5% of the period (47.2 ps) from the mean | 36.3 ps at SS, 31.8 ps at TT, 29.2 ps at FF (`clk`, 0 of 160 over); `ctl_clk` 2.5 ps | met |
-| Electrical | 320 ps slew, Liberty capacitance | 0 pins over, worst slew 286.7 ps at SS | met |
-| Clock slew at the clock pins | 60 ps at TT | 24.5 ps | met |
-| Clock spread, `clk` registers (clock check) | 100 ps, aim 60 ps, SS | 58.2 ps at SS, 51.0 ps at FF | met |
-| SRAM clock lead (clock check) | 40 ps at SS, 25 ps at FF | 19 of 19 macros at SS (at least 43.8 ps), 17 of 19 at FF: `l0_bank_0` 21.0 ps, `l0_bank_1` 18.9 ps | open |
-| Hold buffers | fewer than 3,000 | 1,525 at clock repair, 8 in shift, 153 at global routing, 276 in the ECO (1,962 in all) | met |
-| DRC | no class beyond a stock block's | 0 violations | met |
-| LVS | clean | passed (metal traced to the cells' pins, macros as black boxes) | met |
-| Static IR drop | 2% | 1.61% VDD, 1.66% VSS | met |
-| Power | | 132.4 mW at TT over the workload, 96.3 mW of it macros (estimates) | measured |
-| Equivalence | equal | passed | met |
-| RTL against the final netlist | equal | passed, 2 of 37,127 compare points on the random runs (`runs/rtl.rst`) | met |
-| Gate-level bench | every run, four starts | 20 of 20 | met |
-| Frame, first pixel to last word | 105,000 cycles | 93,578 cycles (bench on RTL) | met |
-| Last pixel to last level-4 word | 14,000 cycles | 3,803 cycles (bench on RTL) | met |
-| Last pixel to last word | 66,000 cycles | 55,051 cycles (bench on RTL) | met |
-| MBIST, March C- on all 19 macros | 25,000 cycles | 20,485 cycles from `bist_start` to `bist_done`, a fault in each macro flagged on its own bit (bench on RTL) | met |
-| Coverage, mutants, crossings, structure, placement, grid, parasitics, corners, size, design, bench, goals, macros, routing, sdc, constrained, exceptions | | passed | met |
-| Scan flush and capture, final netlist | every chain | 19 of 19 verdicts, 11,990 scan flops and 68 lockup latches (`make scan-flush` in the closing `make signoff`) | met |
-| Scan chain lengths | 8 chains within 10% of each other | 1,498 to 1,499 flops, 0.07% apart (same run) | met |
-| Four-state, final netlist | no unknown control output | 9 of 9 verdicts | met |
-| Floorplan and scan check, final database | | 13 of 13, outline frozen | met |
-| Utilization | 54% at freeze | 55.5% final | met |
-| Cells, SLVT share | at most 25% SLVT | 82,712 cells, 3.8% SLVT | met |
-| Routing | no marker | 0 violations, 508,232 um, 793,290 vias | met |
-| Record | `runs/signoff.csv` | written by this run | met |
+| Release | Final database | Sign-off command | Project's own scripts | `make signoff` |
+|---|---|---|---|---|
+| 1.2 | `build/eco/flow/7_final.odb`, ECO 1 on the database of release 1.1 | `SIGNOFF PASS skiver_dcu_eco: 29 passed` (record run); release run in the Release 1.2 section | floorplan and scan check 13 of 13, scan flush 19 of 19, four-state 9 of 9, clock check 159 passed and 0 failed | every step on this database passed |
+| 1.1 | `build/flow/6_final.odb`, the layout of commit 2863bdf | `SIGNOFF PASS skiver_dcu: 28 passed` (record run); release run 29 passed | floorplan and scan check 13 of 13, scan flush 19 of 19, four-state 9 of 9, clock check 153 passed and 6 failed | the clock check failed |
 
-The port budget rows give the worst slack of the paths from or to each group of ports in the timing tables of the record run (`build/signoff/skiver_dcu/timing`, file `sta.tsv` of each mode and corner). Every input port drives a single register or gate, and the table lists the port as the worst start at that endpoint, so each input figure is the port's own path. The scan pins carry the same budget in func and mbist, where `scan_out` is held low, so their row shows the shift mode. The command's `sdc` check found each budget set in the constraints of all three modes. The frame and MBIST rows are the bench's `FIGURE` lines in the record run, which runs the testbench on RTL (tests `workload`, `mbist` and `mbist_b`, in `build/signoff/skiver_dcu/bench`). Its gate-level runs printed the same counts on the synthesized and the final netlist, from all four starts.
+Both rows come from one `make signoff NUM_CORES=10 SIGNOFF_CORES=7 SIGNOFF_FLAGS=--record` in a working tree of commit e718b94, which ran the sign-off command and the project's scripts on both final databases. It exited with status 2, since the clock check of the release 1.1 database failed its six SRAM lead verdicts (`l0_bank_0` and `l0_bank_1` at FF in each mode), which `signoff/pending` lists for that database. Every step on the release 1.2 database passed. The build folder held the release 1.1 database of the empty-build run of commit 2863bdf, whose inputs have not changed, so that `make signoff` started none of its stages. The release 1.1 figures of the sign-off command are those of its record run (`runs/signoff.rst`), and the same `make signoff` read them again.
 
-Still open, outside the sign-off command:
+| Target | Limit | Release 1.1 | Release 1.2 | Status |
+|---|---|---|---|---|
+| Setup, func and mbist | 943 ps at SS, TT, FF | WNS +12.4 ps at SS, +257.8 ps at TT, +331.4 ps at FF, TNS 0 | WNS +12.4 ps at SS, +257.8 ps at TT, +330.6 ps at FF, TNS 0 | met |
+| Setup, shift | 10 ns | WNS +4,802.1 ps at SS | WNS +4,802.2 ps at SS | met |
+| Hold, func and mbist | 0 | +10.0 ps at SS, +9.8 ps at TT, +6.3 ps at FF, TNS 0 | +10.2 ps at SS, +11.3 ps at TT, +5.7 ps at FF, TNS 0 | met |
+| Hold, shift | 0 | +10.0 ps at SS, +9.8 ps at TT, +6.3 ps at FF | +10.2 ps at SS, +11.3 ps at TT, +5.7 ps at FF | met |
+| Removal, shift | 0 | +23.8 ps at SS, +8.1 ps at TT, +3.5 ps at FF (`rst_n` to `u_core_reset_sync`) | +24.1 ps at SS, +9.5 ps at TT, +4.2 ps at FF (`rst_n` to `u_core_reset_sync`) | met |
+| Port budget, `pix_` inputs, func and mbist | 380 ps input delay | setup +265.0 ps at SS (`pix_sof`), hold +9.3 ps at FF | setup +265.6 ps at SS (`pix_sof`), hold +10.4 ps at FF | met |
+| Port budget, `map_` outputs, func and mbist | 470 ps output delay | setup +238.1 ps at SS (`map_data[28]`), hold +65.3 ps at FF | setup +237.7 ps at SS (`map_data[28]`), hold +64.8 ps at FF | met |
+| Port budget, BIST control, func and mbist | 425 ps input and output delay | setup +303.9 ps at SS on `bist_start` and +348.1 ps on `bist_fail`, hold +15.0 ps at FF | setup +304.2 ps at SS on `bist_start` and +347.7 ps on `bist_fail`, hold +15.7 ps at FF | met |
+| Port budget, register port, func and mbist | 2.25 ns input and output delay (`ctl_clk`) | setup +2,596.4 ps at SS on the inputs and +2,589.0 ps on `reg_rdata`, hold +8.0 ps at FF | setup +2,596.4 ps at SS on the inputs and +2,589.0 ps on `reg_rdata`, hold +8.1 ps at FF | met |
+| Port budget, scan pins, shift | 4 ns input and output delay | setup +5,586.4 ps at SS on `scan_in` and +5,647.2 ps on `scan_out`, hold +9.8 ps at TT | setup +5,586.4 ps at SS on `scan_in` and +5,646.7 ps on `scan_out`, hold +10.2 ps at SS | met |
+| Port skew, port registers | 5% of the period (47.2 ps) from the mean | 36.3 ps at SS, 31.8 ps at TT, 29.2 ps at FF (`clk`, 0 of 160 over); `ctl_clk` 2.5 ps | 36.4 ps at SS, 31.9 ps at TT, 29.3 ps at FF (`clk`, 0 of 160 over), 2.5 ps on `ctl_clk` | met |
+| Electrical | 320 ps slew, Liberty capacitance | 0 pins over, worst slew 286.7 ps at SS | 0 pins over, worst slew 286.7 ps at SS | met |
+| Clock slew at the clock pins | 60 ps at TT | 24.5 ps | 24.5 ps | met |
+| Clock spread, `clk` registers (clock check) | 100 ps, aim 60 ps, SS | 58.2 ps at SS, 51.0 ps at FF | 58.4 ps at SS, 51.0 ps at FF | met |
+| SRAM clock lead (clock check) | 40 ps at SS, 25 ps at FF | 19 of 19 macros at SS (at least 43.8 ps), 17 of 19 at FF: `l0_bank_0` 21.0 ps, `l0_bank_1` 18.9 ps | 19 of 19 macros at SS and 19 of 19 at FF, `l0_bank_0` 49.2 ps at SS and 26.6 ps at FF, `l0_bank_1` 52.8 ps at SS and 28.7 ps at FF | met |
+| Hold buffers | fewer than 3,000 | 1,525 at clock repair, 8 in shift, 153 at global routing, 276 in the ECO (1,962 in all) | 1,962 of release 1.1 and 33 in the ECO's first repair (1,995 in all) | met |
+| DRC | no class beyond a stock block's | 0 violations | 0 violations | met |
+| LVS | clean | passed (metal traced to the cells' pins, macros as black boxes) | passed (metal traced to the cells' pins, macros as black boxes) | met |
+| Static IR drop | 2% | 1.61% VDD, 1.66% VSS | 1.62% VDD, 1.63% VSS | met |
+| Power | | 132.4 mW at TT over the workload, 96.3 mW of it macros (estimates) | 132.5 mW at TT over the workload, 96.3 mW of it macros (estimates) | measured |
+| Equivalence | equal | passed | passed | met |
+| RTL against the final netlist | equal | passed, 2 of 37,127 compare points on the random runs (`runs/rtl.rst`) | passed, 2 of 37,127 compare points on the random runs | met |
+| Gate-level bench | every run, four starts | 20 of 20 | 22 of 22 | met |
+| Frame, first pixel to last word | 105,000 cycles | 93,578 cycles (bench on RTL) | 93,578 cycles (bench on RTL) | met |
+| Last pixel to last level-4 word | 14,000 cycles | 3,803 cycles (bench on RTL) | 3,803 cycles (bench on RTL) | met |
+| Last pixel to last word | 66,000 cycles | 55,051 cycles (bench on RTL) | 55,051 cycles (bench on RTL) | met |
+| MBIST, March C- on all 19 macros | 25,000 cycles | 20,485 cycles from `bist_start` to `bist_done`, a fault in each macro flagged on its own bit (bench on RTL) | 20,485 cycles from `bist_start` to `bist_done`, a fault in each macro flagged on its own bit (bench on RTL) | met |
+| Coverage, mutants, crossings, structure, placement, grid, parasitics, corners, size, design, bench, goals, macros, routing, sdc, constrained, exceptions | | passed | passed | met |
+| Scan flush and capture, final netlist | every chain | 19 of 19 verdicts, 11,990 scan flops and 68 lockup latches (`make scan-flush` in the closing `make signoff`) | 19 of 19 verdicts, 11,990 scan flops and 68 lockup latches (`make eco-scan-flush` in the `make signoff` of release 1.2) | met |
+| Scan chain lengths | 8 chains within 10% of each other | 1,498 to 1,499 flops, 0.07% apart (same run) | 1,498 to 1,499 flops, 0.07% apart (same run) | met |
+| Four-state, final netlist | no unknown control output | 9 of 9 verdicts | 9 of 9 verdicts | met |
+| Floorplan and scan check, final database | | 13 of 13, outline frozen | 13 of 13, outline frozen | met |
+| Utilization | 54% at freeze | 55.5% final | 55.5% final | met |
+| Cells, SLVT share | at most 25% SLVT | 82,712 cells, 3.8% SLVT | 82,770 cells, 3.8% SLVT | met |
+| Routing | no marker | 0 violations, 508,232 um, 793,290 vias | 0 violations, 508,527 um, 793,867 vias | met |
+| ECO changes (frozen comparison) | the ECO's goals | not applicable | 150 cells added, 92 removed, 0 resized, 0 moved and 435 nets rerouted (at most 407, 118, 0, 0 and 4,200) | met |
+| Record | `runs/signoff.csv` | written by this run | written by this run | met |
 
-- SRAM clock lead of `l0_bank_0` and `l0_bank_1` at FF, 4.0 and 6.1 ps short of the specification's 25 ps in the project's clock check (`runs/clock_tree.rst`, five tree attempts). Their branches already tap the root buffer's output. The collar-to-macro hold that the lead is meant to give is met at every corner by hold buffers: the sign-off command's hold passes with +6.3 ps at FF.
-- The ECO's route stops on a pin without access point in every run (in this one at the scan input of `u_pixel_in.row[0]`), and the finish stage then routes the design again, which costs about 26 minutes (`runs/route.rst`).
-- The removal of `rst_n` in shift at FF passes by 3.5 ps. The ECO's shift-mode check judges it with the flow's own extraction, which reads minimum paths about 7.5 ps slower than the sign-off command's fast corner, and keeps an 8 ps gap for that.
+The Release 1.1 column keeps the figures of the record run of the layout of commit 2863bdf (`build/signoff/skiver_dcu`) and of the project's own checks in the same `make signoff` (the clock check in `build/clock_check`, the scan flush and four-state runs in `build/dft`, and the floorplan and scan check). The `make signoff` of release 1.2 ran these again into the same folders and read the same figures.
 
-The CI run of the last landing took 646 s. A trial of `.ci/run` on a clean clone of commit 3e72212 with an empty HOME passed in 13.8 minutes on 15 cores, at the lowest priority beside the release run.
+The Release 1.2 column and the Status column come from that `make signoff`. Its record run on the ECO's final database (`signoff run signoff/skiver_dcu_eco.toml --record`, in `build/signoff/skiver_dcu_eco`) ended `SIGNOFF PASS skiver_dcu_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record`. The same `make signoff` checked that database (`build/eco/flow/7_final.odb`) with the project's own scripts: the clock check in `build/eco/clock_check` (159 passed, 0 failed), the scan flush in `build/eco/dft/scan_flush`, the four-state run in `build/eco/dft/four_state`, and the floorplan and scan check. The hold buffer row adds the 33 buffers of the ECO's first repair (`build/eco/flow/logs/7_1_repair.log`) to the count of release 1.1, since the repair after the ECO's route changed nothing. The ECO changes row gives the `goals` figures of the ECO's record run, which count its changes against the final database of release 1.1, with the goals' maximums in parentheses. Its `frozen` check found no change of ports, pins, pin order, outline, placement or clock tree outside the ECO's list of allowed changes.
+
+The port budget rows give the worst slack of the paths from or to each group of ports in the timing tables of each record run (file `sta.tsv` of each mode and corner, in `build/signoff/skiver_dcu/timing` and `build/signoff/skiver_dcu_eco/timing`). Every input port drives a single register or gate, and the table lists the port as the worst start at that endpoint, so each input figure is the port's own path. The scan pins carry the same budget in func and mbist, where `scan_out` is held low, so their row shows the shift mode. The command's `sdc` check found each budget set in the constraints of all three modes in both runs. The frame and MBIST rows are the bench's `FIGURE` lines in each record run, which runs the testbench on RTL (tests `workload`, `mbist` and `mbist_b`, in `build/signoff/skiver_dcu/bench` and `build/signoff/skiver_dcu_eco/bench`). For release 1.2 that is the patched RTL, whose testbench has the `counters` test as an eleventh test, so its gate-level bench has 22 runs. The gate-level runs of both releases printed the same counts on the synthesized and the final netlist, from all four starts.
+
+Still open:
+
+- The frozen design was not rebuilt from an empty build folder for release 1.2. A rebuild in a clean clone was started three times beside the ECO's runs and stopped each time in its detailed route when memory ran out, so the release 1.1 database is that of the empty-build run of commit 2863bdf.
+- Release 1.1 keeps its SRAM clock lead of `l0_bank_0` and `l0_bank_1` at FF, 21.0 and 18.9 ps against 25 ps (`runs/clock_tree.rst`, five tree attempts). Release 1.2 meets it with at least 26.6 ps (`runs/eco.rst`).
+- The frozen flow's own ECO route stops on a pin without access point in every run, and its finish stage then routes the ECO's nets again (`runs/route.rst`). The cause has been found (`runs/eco.rst`, Route and DRT-1231): a wire that runs along its pin across a gcell line, away from the pin's access point, meets a router box beyond that line in a repair pass. The route of ECO 1 drops such wires near the nets it routes and did not stop. The frozen flow keeps its stage as it is.
+- The removal of `rst_n` in shift at FF passes by 4.2 ps in release 1.2 and 3.5 ps in release 1.1.
+- The detailed router's first two passes visit the whole die, so the ECO's route takes about 30 minutes however few nets it routes.
+
+The CI trial of commit d688189 on a clean clone with an empty HOME passed in 16.9 minutes on 15 cores, niced, beside the ECO's layout stages.
 
 ## Release 1.1
 
-Tag `v1.1` marks commit da1ba66 (`da1ba66e7a0916687696c5799b90bf23a1d07334`), the release commit and the signed-off release. The commits after 2863bdf change records, integration notes, pictures and the pending list only. Its flow, constraints and sign-off configuration are those of the closing run above: the layout of commit 2863bdf, built from an empty build folder in a clean working tree, with the pending list of commit 63a76a2 and the record of commit 71ab287. After `make signoff` and `make views` (48 of 48 read-backs passed on its final database), the release run was `signoff run signoff/skiver_dcu.toml -j 14 --release --out build/signoff/release` on that database. It ended:
+Tag `v1.1` marks commit da1ba66 (`da1ba66e7a0916687696c5799b90bf23a1d07334`), the release commit. The commits after 2863bdf change records, integration notes, pictures and the pending list only. Its flow, constraints and sign-off configuration are those of the closing run of commit 2863bdf: the layout built from an empty build folder in a clean working tree, with the pending list of commit 63a76a2 and the record of commit 71ab287. Release 1.1 is **not signed off**, since the project's clock check fails on its database (below). After `make signoff` and `make views` (48 of 48 read-backs passed on its final database), the release run was `signoff run signoff/skiver_dcu.toml -j 14 --release --out build/signoff/release` on that database. It ended:
 
     SIGNOFF PASS skiver_dcu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-`record` passed 19 of 19 figures against `runs/signoff.csv`. The figures of the Status section are those of the record run on the same database; the release run read the same figures (worst setup +12.4 ps, worst hold or removal +3.5 ps, 132.4 mW). The project's own clock check keeps one open item, the SRAM clock lead of `l0_bank_0` and `l0_bank_1` at FF, which `signoff/pending` lists.
+`record` passed 19 of 19 figures against `runs/signoff.csv`, and the release run read the figures of the record run (worst setup +12.4 ps, worst hold or removal +3.5 ps, 132.4 mW). The closing `make signoff` of commit 2863bdf exited with status 2: its sign-off step stopped at once on `--record` with `--release`, which the command refuses in one run, and the project's clock check failed its six SRAM lead verdicts (`l0_bank_0` at 21.0 ps and `l0_bank_1` at 18.9 ps at FF, against 25 ps, in each mode). The floorplan and scan check (13 of 13), the scan flush (19 of 19) and the four-state run (9 of 9) passed.
 
 ## Release 1.0
 
