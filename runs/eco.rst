@@ -8,7 +8,7 @@ The patch
 
 ``eco/rtl.patch`` changes two conditions in ``rtl/dcu_regs.sv``: FRAMES_DROPPED and FRAMES_TRUNCATED count an event only while they are below 0xFFFF. Clear, reset and read path stay as they are, and FRAMES_DONE still wraps. ``eco/tb.patch`` adds the testbench's ``counters`` test (specified in the interface specification, Register port). ``make eco-src`` applies both patches to a copy of ``rtl/`` and ``tb/`` in ``build/eco/src``, and ``eco/design.json`` names that copy.
 
-The patched copy is synthesized with the frozen design's settings (``flow/eco_config.mk`` includes ``flow/config.mk`` and changes only the source list and the work folder). Yosys gives 74,230 cells and 48,769.6 um^2, against 74,686 cells and 48,831.7 um^2 for the frozen RTL (both counts include the 19 macros). ABC maps the whole flat design at once, so the small change moves the mapping of unrelated logic as well, and only the cone of the changed registers is taken from this netlist. The whole netlist is the ECO configuration's ``files.synth``, against which the sign-off command proves the final netlist register by register.
+The patched copy is synthesized with the frozen design's settings (``flow/eco_config.mk`` includes ``flow/config.mk`` and changes only the source list and the work folder). Yosys gives 74,230 cells and 48,769.6 um^2, against 74,686 cells and 48,831.7 um^2 for the frozen RTL. Both counts include the 19 macros, and the sign-off command's ``synth_cells``, which leaves them out, reads 74,211 and 74,667. ABC maps the whole flat design at once, so the small change moves the mapping of unrelated logic as well, and only the cone of the changed registers is taken from this netlist. The whole netlist is the ECO configuration's ``files.synth``, against which the sign-off command proves the final netlist register by register.
 
 The ECO's stages
 ----------------
