@@ -140,7 +140,7 @@ On the frozen RTL the test fails, as ``make eco-counters-frozen-rtl`` shows, in 
 Views
 -----
 
-``make views`` wrote the views of both final databases in the run of the ECO, and all 48 read-backs passed on each (``build/views`` and ``build/eco/views``). The pin order of the ECO's database equals ``doc/pin_order.csv`` in all 295 lines below the header (``make eco-pin-order-check``), and the check fails as it must on a copy with two pins swapped (``make eco-pin-order-cases``).
+``make views`` wrote the views of both final databases in the run of the ECO, and all 48 read-backs passed on each (``build/views`` and ``build/eco/views``). The pin order of the ECO's database equals ``doc/pin_order.csv`` in all 295 lines that follow its comment lines (``make eco-pin-order-check``), and the check fails as it must on a copy with two pins swapped (``make eco-pin-order-cases``).
 
 Stage times
 -----------
