@@ -392,7 +392,7 @@ Every figure is from the SS corner at 943 ps. Flow figures are the flow's own ti
      - eco.rst
    * - ECO 1 of release 1.2 in ``make signoff``, then the record
      - e718b94
-     - sign-off, PASS (29 checks); clock check passes
+     - sign-off, PASS (29 checks, release run 30); clock check passes
      - +12.4
      - 0
      - +5.7 (hold, FF); removal in shift +4.2 (FF)

@@ -65,6 +65,11 @@ The first repair (``7_1_repair``) reads the frozen design's extraction, in which
 
 The route (``7_2_route``, 10 threads) dropped the wires of 73 nets with a pin across a gcell line within 12 um of the 284 nets to route, and went from 873 to 173, 124 and 0 violations in four passes, with no stop. The stage took 38 minutes, 31 of them in the detailed router, and the first two passes, which visit the whole die, took 29.
 
+Sign-off
+--------
+
+``make signoff NUM_CORES=10 SIGNOFF_CORES=7 SIGNOFF_FLAGS=--record`` in the working tree of commit e718b94 ran ``signoff run signoff/skiver_dcu_eco.toml --record`` on the ECO's final database, which ended ``SIGNOFF PASS skiver_dcu_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record``, and the project's scripts there: floorplan and scan check 13 of 13, scan flush 19 of 19, four-state 9 of 9 and clock check 159 passed, 0 failed. The same run gave the frozen design ``SIGNOFF PASS skiver_dcu: 28 passed`` with the figures of its record, and its clock check failed the six SRAM lead verdicts listed in ``signoff/pending``, so the target exited with status 2. The release run ``signoff run signoff/skiver_dcu_eco.toml -j 14 --release --out build/signoff/release_1_2`` then ended ``SIGNOFF PASS skiver_dcu_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults``, with ``record`` 19 of 19.
+
 What changed
 ------------
 

@@ -29,7 +29,7 @@ Release 1.2 is **signed off**, and release 1.1 is not. A release is signed off w
 
 | Release | Final database | Sign-off command | Project's own scripts | `make signoff` |
 |---|---|---|---|---|
-| 1.2 | `build/eco/flow/7_final.odb`, ECO 1 on the database of release 1.1 | `SIGNOFF PASS skiver_dcu_eco: 29 passed` (record run); release run in the Release 1.2 section | floorplan and scan check 13 of 13, scan flush 19 of 19, four-state 9 of 9, clock check 159 passed and 0 failed | every step on this database passed |
+| 1.2 | `build/eco/flow/7_final.odb`, ECO 1 on the database of release 1.1 | `SIGNOFF PASS skiver_dcu_eco: 29 passed` (record run); release run 30 passed, record 19 of 19 | floorplan and scan check 13 of 13, scan flush 19 of 19, four-state 9 of 9, clock check 159 passed and 0 failed | every step on this database passed |
 | 1.1 | `build/flow/6_final.odb`, the layout of commit 2863bdf | `SIGNOFF PASS skiver_dcu: 28 passed` (record run); release run 29 passed | floorplan and scan check 13 of 13, scan flush 19 of 19, four-state 9 of 9, clock check 153 passed and 6 failed | the clock check failed |
 
 Both rows come from one `make signoff NUM_CORES=10 SIGNOFF_CORES=7 SIGNOFF_FLAGS=--record` in a working tree of commit e718b94, which ran the sign-off command and the project's scripts on both final databases. It exited with status 2, since the clock check of the release 1.1 database failed its six SRAM lead verdicts (`l0_bank_0` and `l0_bank_1` at FF in each mode), which `signoff/pending` lists for that database. Every step on the release 1.2 database passed. The build folder held the release 1.1 database of the empty-build run of commit 2863bdf, whose inputs have not changed, so that `make signoff` started none of its stages. The release 1.1 figures of the sign-off command are those of its record run (`runs/signoff.rst`), and the same `make signoff` read them again.
@@ -89,6 +89,16 @@ Still open:
 - The detailed router's first two passes visit the whole die, so the ECO's route takes about 30 minutes however few nets it routes.
 
 The CI trial of commit d688189 on a clean clone with an empty HOME passed in 16.9 minutes on 15 cores, niced, beside the ECO's layout stages.
+
+## Release 1.2
+
+Release 1.2 is ECO 1 on the database of release 1.1: saturating drop and truncation counters and the SRAM clock lead of the first two level-0 banks (`runs/eco.rst`, specification section Release 1.2). Its flow, constraints and sign-off configurations are those of commit e718b94 (`e718b941c0e003a9c3e045285cfec1080f758dc3`), and its record is that of commit 935af8a. The release is the commit that adds this section, and the commits after e718b94 change records, documents and pictures only.
+
+The run: `make signoff NUM_CORES=10 SIGNOFF_CORES=7 SIGNOFF_FLAGS=--record` in the working tree of commit e718b94 built the ECO from the final database of release 1.1 and ran both configurations and the project's own scripts on both final databases (Status). `make views` then wrote and read back the views of both databases (48 of 48 each) and found the ECO's pin order equal to `doc/pin_order.csv`. The release run was `signoff run signoff/skiver_dcu_eco.toml -j 14 --release --out build/signoff/release_1_2` on the ECO's final database. It ended:
+
+    SIGNOFF PASS skiver_dcu_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+`record` passed 19 of 19 figures against `runs/signoff.csv`. The build folder of these runs was not empty: it held the release 1.1 database of the empty-build run of commit 2863bdf, whose inputs are unchanged, and `make signoff` started none of its stages. The ECO's own stages ran in this folder from synthesis of the patched RTL to GDS.
 
 ## Release 1.1
 
