@@ -82,7 +82,7 @@ The port budget rows give the worst slack of the paths from or to each group of 
 
 Still open:
 
-- The frozen design was not rebuilt from an empty build folder for release 1.2. A rebuild in a clean clone was started three times beside the ECO's runs and stopped each time in its detailed route when memory ran out, so the release 1.1 database is that of the empty-build run of commit 2863bdf.
+- The frozen design was not rebuilt from an empty build folder for release 1.2. A rebuild in a clean clone was started three times beside the ECO's runs and stopped in its detailed route each time, once to free memory and twice by the kernel when memory ran out, so the release 1.1 database is that of the empty-build run of commit 2863bdf.
 - Release 1.1 keeps its SRAM clock lead of `l0_bank_0` and `l0_bank_1` at FF, 21.0 and 18.9 ps against 25 ps (`runs/clock_tree.rst`, five tree attempts). Release 1.2 meets it with at least 26.6 ps (`runs/eco.rst`).
 - The frozen flow's own ECO route stops on a pin without access point in every run, and its finish stage then routes the ECO's nets again (`runs/route.rst`). The cause has been found (`runs/eco.rst`, Route and DRT-1231): a wire that runs along its pin across a gcell line, away from the pin's access point, meets a router box beyond that line in a repair pass. The route of ECO 1 drops such wires near the nets it routes and did not stop. The frozen flow keeps its stage as it is.
 - The removal of `rst_n` in shift at FF passes by 4.2 ps in release 1.2 and 3.5 ps in release 1.1.
