@@ -88,7 +88,7 @@ Still open:
 - The removal of `rst_n` in shift at FF passes by 4.2 ps in release 1.2 and 3.5 ps in release 1.1.
 - The detailed router's first two passes visit the whole die, so the ECO's route takes about 30 minutes however few nets it routes.
 
-The CI trial of commit 0d525b1 on a clean clone with an empty HOME passed in 10.3 minutes on 15 cores, beside the release run. An earlier trial of commit d688189 took 16.9 minutes, niced, beside the ECO's layout stages.
+The CI trial of commit 0d525b1 on a clean clone with an empty HOME passed in 10.3 minutes on 15 cores. An earlier trial of commit d688189 took 16.9 minutes, niced, beside the ECO's layout stages.
 
 ## Release 1.2
 
