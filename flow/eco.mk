@@ -54,8 +54,11 @@ eco-synth: $(ECO_FLOW)/1_synth.v
 # STAGES
 # Each stage is an openroad session of its own, since extraction rewrites the wires in memory
 # and a second detailed route in one session keeps the markers of the first.
+# The stages run at a thread count of their own, since the detailed router's result follows it:
+# the ECO's record was made at 10, whatever NUM_CORES the frozen design's stages take.
 ECO_COMMON := flow/settings.tcl flow/procs.tcl flow/closure.tcl flow/eco1_settings.tcl
-ECO_STAGE = /usr/bin/time -f '$(1): %e s, %M kB' openroad -exit -no_init -threads $(NUM_CORES) \
+ECO_CORES ?= 10
+ECO_STAGE = /usr/bin/time -f '$(1): %e s, %M kB' openroad -exit -no_init -threads $(ECO_CORES) \
   -log $(ECO_FLOW)/logs/$(1).log flow/$(2).tcl
 
 .PHONY: eco eco-layout
