@@ -14,7 +14,7 @@
    // EXPECTED FRAME
    dcu_case      exp_case;
    logic [111:0] exp_word [0:MaxWords-1];
-@@ -1957,6 +1964,193 @@
+@@ -1957,6 +1964,231 @@
        group_end();
      endtask
  
@@ -111,6 +111,7 @@
 +      dcu_case c;
 +      logic [31:0] truncated;
 +      longint end_edge;
++      bit acked;
 +      open_case("small8", c);
 +
 +      group_begin("FRAMES_DONE before the bursts");
@@ -175,7 +176,42 @@
 +      reg_expect(AddrFramesDropped, 32'd3, "three truncations after the clear");
 +      group_end();
 +
-+      group_begin("rst_n in a burst");
++      // The clears above leave both counters at 3, so both are counted up to
++      // 0xFFFF once more for the two resets below.
++      group_begin("both counters at 0xFFFF");
++      sof_count(65532);
++      reg_expect(AddrFramesTruncated, 32'h0000_FFFF, "65535 truncations");
++      reg_write(AddrControl, 32'h1);
++      sof_count(65532);
++      reg_expect(AddrFramesDropped, 32'h0000_FFFF, "65535 drops");
++      reg_expect(AddrFramesTruncated, 32'h0000_FFFF, "table-update set in capture");
++      reg_expect(AddrFramesDone, 32'd1, "both counters at 0xFFFF");
++      group_end();
++
++      group_begin("ctl_rst_n in a burst, both counters at 0xFFFF");
++      burst_last = 64'h7FFF_FFFF_FFFF_FFFF;
++      fork
++        sof_burst(edge_count + 2);
++        begin
++          wait_cycles(100);
++          ctl_reset_transfer(1'b0, AddrFramesDropped, 32'h0, 12.0, 2, acked, end_edge);
++          wait_ctl_edge(end_edge);
++          reg_expect(AddrFramesDropped, 32'h0000_FFFF, "first read after ctl_rst_n");
++          reg_expect(AddrFramesTruncated, 32'h0000_FFFF, "after ctl_rst_n");
++          reg_expect(AddrFramesDone, 32'd1, "after ctl_rst_n");
++          reg_expect(AddrControl, 32'h1, "after ctl_rst_n");
++          burst_last = edge_count + 100;
++        end
++      join
++      reg_expect(AddrFramesDropped, 32'h0000_FFFF, "drops after ctl_rst_n");
++      reg_write(AddrControl, 32'h0);
++      sof_count(3);
++      reg_expect(AddrFramesTruncated, 32'h0000_FFFF, "truncations after ctl_rst_n");
++      reg_expect(AddrFramesDropped, 32'h0000_FFFF, "truncations after ctl_rst_n");
++      reg_expect(AddrFramesDone, 32'd1, "truncations after ctl_rst_n");
++      group_end();
++
++      group_begin("rst_n in a burst, both counters at 0xFFFF");
 +      burst_last = 64'h7FFF_FFFF_FFFF_FFFF;
 +      fork
 +        sof_burst(edge_count + 2);
@@ -190,7 +226,9 @@
 +      reg_expect(AddrFramesDone, 32'h0, "after rst_n");
 +      reg_expect(AddrControl, 32'h0, "after rst_n");
 +      reg_write(AddrControl, 32'h1);
-+      sof_count(5);
++      sof_count(1);
++      reg_expect(AddrFramesDropped, 32'd1, "first drop after rst_n");
++      sof_count(4);
 +      reg_expect(AddrFramesDropped, 32'd5, "five drops after rst_n");
 +      reg_expect(AddrFramesTruncated, 32'd41, "table-update set in capture");
 +      reg_write(AddrControl, 32'h0);
@@ -208,15 +246,15 @@
      // BIST ENTRY AND EXIT
      static task test_bist_modes();
        dcu_case a;
-@@ -2218,6 +2412,7 @@
+@@ -2218,6 +2450,7 @@
        case (name)
          "workload": return 300000;
          "mbist", "mbist_b": return 400000;
-+        "counters": return 180000;
++        "counters": return 330000;
          default: return 250000;
        endcase
      endfunction
-@@ -2294,6 +2489,7 @@
+@@ -2294,6 +2527,7 @@
        "registers": steps::test_registers();
        "core_reset": steps::test_core_reset();
        "ctl_reset": steps::test_ctl_reset();

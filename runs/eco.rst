@@ -134,13 +134,53 @@ The limits are 40 ps at SS and 25 ps at FF, and 200 ps at most. The earliest col
 Tests
 -----
 
-The ``counters`` test of ``eco/tb.patch`` drives each counter past 65,535 events (a ``pix_sof`` in every cycle while table-update is set gives one drop a cycle, and ``pix_sof`` in every cycle during capture one truncation a cycle), reads 0xFFFE after 65,534 events and 0xFFFF after one more and during a further burst, clears a saturated counter at the edge at which its last event arrives and expects 0, counts three events after the clear, and asserts ``rst_n`` alone in the middle of a burst. It runs about 143,000 core cycles. The clear is aligned to an event through the fixed phase of the two clocks, which repeats every 943 ``ctl_clk`` and 5,000 ``clk`` cycles. In the ECO's record run the bench passed all 11 runs on the patched RTL (``bench``, 15 of 15 items), and ``gatesim`` passed 22 of 22 on the ECO's synthesized netlist and its final netlist from four starts each. Coverage passed and mutants passed on the patched RTL in the same run.
+The ``counters`` test of ``eco/tb.patch`` drives each counter past 65,535 events (a ``pix_sof`` in every cycle while table-update is set gives one drop a cycle, and ``pix_sof`` in every cycle during capture one truncation a cycle), reads 0xFFFE after 65,534 events and 0xFFFF after one more and during a further burst, clears a saturated counter at the edge at which its last event arrives and expects 0, and counts three events after the clear. The clear is aligned to an event through the fixed phase of the two clocks, which repeats every 943 ``ctl_clk`` and 5,000 ``clk`` cycles.
 
-On the frozen RTL the test fails, as ``make eco-counters-frozen-rtl`` shows, in CI too::
+The test then takes each reset alone with both counters at 0xFFFF. The clears leave both at 3, so both are counted up to 0xFFFF a second time. Each counter must be saturated once for its clear and once for ``rst_n``, and both leave it at 0, so no order of the steps needs fewer events. The reset steps are:
+
+- ``ctl_rst_n`` for two ``ctl_clk`` edges, during a drop burst and a read of FRAMES_DROPPED. The control domain holds only the front end of the register port, so the read at the edge that ends the reset must give 0xFFFF, FRAMES_TRUNCATED must read 0xFFFF, FRAMES_DONE 1 and CONTROL still 1. The drops that follow and two truncations leave both counters at 0xFFFF.
+- ``rst_n`` for two ``clk`` edges, during a truncation burst. Both counters and FRAMES_DONE read 0 after it, the burst counts 40 truncations from the edge that ends the reset, and the first drop after it reads 1.
+
+The second saturation is 131,064 events and nearly doubles the run. Figures from ``nice -n 10 signoff run signoff/skiver_dcu_eco.toml --only lock,design,bench -j 2``, before and after the reset steps, on a machine shared with a release run:
+
+=====================================  ============  ============
+Figure                                 Before        After
+=====================================  ============  ============
+``counters`` run, core cycles          143,166       274,926
+``counters`` run, simulation           0.52 s        1.01 s
+``counters`` watchdog, core cycles     180,000       330,000
+all 11 runs, simulation                4.4 s         5.1 s
+``bench`` check                        18 s          19 s
+whole command                          19.1 s        19.6 s
+=====================================  ============  ============
+
+Both runs passed ``bench`` with 15 of 15 items, and so did ``make eco-bench`` after the change. Most of the bench's time is the Verilator build.
+
+We checked the reset steps against copies of the patched RTL with one fault each in ``dcu_regs``, running the ``counters`` test alone through the sign-off command with a design file that names the copy. The test without the reset steps passed on all three.
+
+=====================================================  =====================================================================================================
+Fault                                                  ``BENCH FAIL counters`` line
+=====================================================  =====================================================================================================
+``rst_n`` does not clear a counter at 0xFFFF           ``pix_sof from the edge that ends the reset: FRAMES_TRUNCATED reads 0000ffff, expected 00000028 (7 errors)``
+``ctl_rst_n`` clears FRAMES_DROPPED, FRAMES_TRUNCATED  ``first read after ctl_rst_n: FRAMES_DROPPED reads 0000000d, expected 0000ffff (5 errors)``
+``ctl_rst_n`` clears FRAMES_DONE                       ``after ctl_rst_n: FRAMES_DONE reads 00000000, expected 00000001 (2 errors)``
+=====================================================  =====================================================================================================
+
+The ``ctl_reset`` test also catches the last fault (FRAMES_DONE reads 2, expected 3), but not the second, since both counters are 0 there.
+
+In the ECO's record run, which had the test without the reset steps, the bench passed all 11 runs on the patched RTL (``bench``, 15 of 15 items), and ``gatesim`` passed 22 of 22 on the ECO's synthesized netlist and its final netlist from four starts each. Coverage passed and mutants passed on the patched RTL in the same run. The reset steps have run on RTL only, and gatesim, coverage and mutants have not been repeated with them.
+
+On the frozen RTL the test fails, as ``make eco-counters-frozen-rtl`` shows, in CI too. The counters wrap in the second saturation as well, so the ``ctl_rst_n`` step fails there although the control reset is not the cause::
 
     ERROR counters cycle 67337: drops beyond 65535: FRAMES_DROPPED reads 0000006c, expected 0000ffff
     ERROR counters cycle 137146: truncations beyond 65535: FRAMES_TRUNCATED reads 0000006c, expected 0000ffff
-    BENCH FAIL counters: drops beyond 65535: FRAMES_DROPPED reads 0000006c, expected 0000ffff (2 errors)
+    ERROR counters cycle 272607: table-update set in capture: FRAMES_TRUNCATED reads 00000000, expected 0000ffff
+    ERROR counters cycle 272804: first read after ctl_rst_n: FRAMES_DROPPED reads 00000091, expected 0000ffff
+    ERROR counters cycle 272835: after ctl_rst_n: FRAMES_TRUNCATED reads 00000000, expected 0000ffff
+    ERROR counters cycle 273026: drops after ctl_rst_n: FRAMES_DROPPED reads 00000166, expected 0000ffff
+    ERROR counters cycle 273090: truncations after ctl_rst_n: FRAMES_TRUNCATED reads 00000002, expected 0000ffff
+    ERROR counters cycle 273122: truncations after ctl_rst_n: FRAMES_DROPPED reads 00000166, expected 0000ffff
+    BENCH FAIL counters: drops beyond 65535: FRAMES_DROPPED reads 0000006c, expected 0000ffff (8 errors)
 
 Views
 -----
@@ -172,7 +212,8 @@ Open and unchecked
 ------------------
 
 - The frozen design was not rebuilt from an empty build folder in this ECO's release run. Its database is that of the empty-build run of commit 2863bdf, whose inputs have not changed since (the content stamps matched, so ``make signoff`` started no stage of it).
-- The counters test does not drive FRAMES_DONE past 0xFFFF (65,536 frames), does not assert ``rst_n`` while a counter is saturated, and does not act on the counters with ``ctl_rst_n``. Its alignment of a clear with an event relies on the exact ratio of the two clock periods, which holds in RTL and in zero-delay gate simulation.
+- The counters test does not drive FRAMES_DONE past 0xFFFF. The smallest frame (8 x 8) takes 367 cycles from its first pixel to its last word, so 65,536 frames are about 24 million core cycles, some 90 s of simulation, while the sign-off command allows 40 s for all runs of the bench together. The ECO does not change that counter's logic. The test's alignment of a clear with an event relies on the exact ratio of the two clock periods, which holds in RTL and in zero-delay gate simulation.
+- The clear at the edge of an event is checked only on a counter at 0xFFFF, where the saturation loses the event whichever of the two wins. A copy of the patched RTL in which the event wins over the clear passed the ``counters``, ``registers``, ``frames`` and ``tables`` runs. An aligned clear on a counter below 0xFFFF would catch it, at up to 5,000 core cycles per counter for the phase alignment.
 - The interface specification does not say whether a ``pix_sof`` during capture that arrives as table-update is set counts once or twice, and the test leaves that case out.
 - The cause of ``DRT-1231`` rests on the stops seen and on the scan. That the router's repair passes gather a box's pins from its wire ends has not been confirmed from the router itself, and a route can still build such a pin while it routes, which the one more session covers.
 - The detailed router's first two passes visit the whole die, so a route of this ECO takes about 30 minutes however few nets it routes.
