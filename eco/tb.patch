@@ -14,7 +14,7 @@
    // EXPECTED FRAME
    dcu_case      exp_case;
    logic [111:0] exp_word [0:MaxWords-1];
-@@ -1957,6 +1964,231 @@
+@@ -1957,6 +1964,281 @@
        group_end();
      endtask
  
@@ -86,18 +86,20 @@
 +    endtask
 +
 +    // A write requested in the same phase of both clocks as the measured one
-+    // acts at the same distance from its request. A drop or truncation reaches
-+    // its counter one edge after its pix_sof, so the burst ends one edge before
-+    // the clear and its last event meets the clear.
-+    static task clear_at_burst_end(logic [9:0] address, logic [31:0] data);
-+      longint ctl_edge;
-+      longint clear_edge;
++    // acts at the same distance from its request.
++    static task plan_clear(longint lead, output longint ctl_edge, output longint clear_edge);
 +      ctl_edge = write_ctl_edge;
 +      clear_edge = write_clk_edge;
-+      while (ctl_edge < ctl_edge_count + 20) begin
++      while (ctl_edge < ctl_edge_count + lead) begin
 +        ctl_edge += phase_ctl_cycles;
 +        clear_edge += phase_clk_cycles;
 +      end
++    endtask
++
++    // A drop or truncation reaches its counter one edge after its pix_sof, so
++    // the burst ends one edge before the clear and its last event meets the
++    // clear.
++    static task clear_at_edge(logic [9:0] address, logic [31:0] data, longint ctl_edge, longint clear_edge);
 +      wait_ctl_edge(ctl_edge);
 +      if (clear_edge <= edge_count + 1 || clear_edge > burst_last) begin
 +        fail($sformatf("bench: clear planned at edge %0d, at edge %0d with the burst to %0d", clear_edge,
@@ -107,9 +109,41 @@
 +      reg_write(address, data);
 +    endtask
 +
++    static task clear_at_burst_end(logic [9:0] address, logic [31:0] data);
++      longint ctl_edge;
++      longint clear_edge;
++      plan_clear(20, ctl_edge, clear_edge);
++      clear_at_edge(address, data, ctl_edge, clear_edge);
++    endtask
++
++    // Clears a counter below 0xFFFF at the edge of its last event. The wait
++    // for the phase goes to the other counter's events, which count towards
++    // its 65535, and table-update is then set to update for a short burst of
++    // this counter's own. other_sof is the pix_sof count of the first burst.
++    static task clear_after_short_burst(logic [9:0] address, logic [31:0] data, logic update,
++                                        output longint other_sof);
++      longint ctl_edge;
++      longint clear_edge;
++      longint first;
++      reg_write(AddrControl, {31'd0, ~update});
++      plan_clear(40, ctl_edge, clear_edge);
++      first = edge_count + 2;
++      burst_last = clear_edge - 100;
++      other_sof = burst_last - first + 1;
++      sof_burst(first);
++
++      reg_write(AddrControl, {31'd0, update});
++      burst_last = 64'h7FFF_FFFF_FFFF_FFFF;
++      fork
++        sof_burst(edge_count + 2);
++        clear_at_edge(address, data, ctl_edge, clear_edge);
++      join
++    endtask
++
 +    static task test_counters();
 +      dcu_case c;
 +      logic [31:0] truncated;
++      longint other_sof;
 +      longint end_edge;
 +      bit acked;
 +      open_case("small8", c);
@@ -153,9 +187,17 @@
 +      reg_expect(AddrFramesDropped, 32'd3, "three drops after the clear");
 +      group_end();
 +
++      group_begin("FRAMES_DROPPED cleared below 0xFFFF");
++      clear_after_short_burst(AddrFramesDropped, 32'h0000_0100, 1'b1, other_sof);
++      reg_expect(AddrFramesDropped, 32'h0, "drop at the edge of a clear below 0xFFFF");
++      sof_count(3);
++      reg_expect(AddrFramesDropped, 32'd3, "three drops after the clear below 0xFFFF");
++      reg_expect(AddrFramesTruncated, 32'(other_sof), "truncations before the short burst");
++      group_end();
++
 +      group_begin("FRAMES_TRUNCATED past 65535");
 +      reg_write(AddrControl, 32'h0);
-+      sof_count(65535);
++      sof_count(65535 - int'(other_sof));
 +      reg_expect(AddrFramesTruncated, 32'h0000_FFFE, "65534 truncations");
 +      sof_count(1);
 +      reg_expect(AddrFramesTruncated, 32'h0000_FFFF, "65535 truncations");
@@ -176,13 +218,21 @@
 +      reg_expect(AddrFramesDropped, 32'd3, "three truncations after the clear");
 +      group_end();
 +
-+      // The clears above leave both counters at 3, so both are counted up to
-+      // 0xFFFF once more for the two resets below.
++      group_begin("FRAMES_TRUNCATED cleared below 0xFFFF");
++      clear_after_short_burst(AddrFramesTruncated, 32'h5A5A_0000, 1'b0, other_sof);
++      reg_expect(AddrFramesTruncated, 32'h0, "truncation at the edge of a clear below 0xFFFF");
++      sof_count(3);
++      reg_expect(AddrFramesTruncated, 32'd3, "three truncations after the clear below 0xFFFF");
++      reg_expect(AddrFramesDropped, 32'(3 + other_sof), "drops before the short burst");
++      group_end();
++
++      // The clears above leave both counters well below 0xFFFF, so both are
++      // counted up to 0xFFFF once more for the two resets below.
 +      group_begin("both counters at 0xFFFF");
 +      sof_count(65532);
 +      reg_expect(AddrFramesTruncated, 32'h0000_FFFF, "65535 truncations");
 +      reg_write(AddrControl, 32'h1);
-+      sof_count(65532);
++      sof_count(65532 - int'(other_sof));
 +      reg_expect(AddrFramesDropped, 32'h0000_FFFF, "65535 drops");
 +      reg_expect(AddrFramesTruncated, 32'h0000_FFFF, "table-update set in capture");
 +      reg_expect(AddrFramesDone, 32'd1, "both counters at 0xFFFF");
@@ -246,7 +296,7 @@
      // BIST ENTRY AND EXIT
      static task test_bist_modes();
        dcu_case a;
-@@ -2218,6 +2450,7 @@
+@@ -2218,6 +2500,7 @@
        case (name)
          "workload": return 300000;
          "mbist", "mbist_b": return 400000;
@@ -254,7 +304,7 @@
          default: return 250000;
        endcase
      endfunction
-@@ -2294,6 +2527,7 @@
+@@ -2294,6 +2577,7 @@
        "registers": steps::test_registers();
        "core_reset": steps::test_core_reset();
        "ctl_reset": steps::test_ctl_reset();

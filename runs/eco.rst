@@ -58,6 +58,7 @@ So neither stage reroutes the whole design. The stop throws away the ECO stage's
 The cause is where the router's boxes cut the wires. The pin of the last stop, SI of ``u_pixel_in.row[0]$_SDFFE_PP0P_``, has one access point, at x = 116.757 um on M2, and its access data is the same before and after the ECO. Its net's wire runs along the pin shape (x = 116.729 to 116.852 um) and ends at x = 116.850 um, which is gcell line 205. With boxes of seven gcells at an offset of -5, the second repair pass cuts its boxes on exactly that line, so the box east of it holds a cut end of the wire lying on the pin while the only access point lies in the box to the west. The box gathers the pin from the wire's end, finds no access point inside, and the router stops. A rerun from the prepared database stopped on the same pin, after the same counts of violations (5,507, then 397), and its remaining violations lay in the box east of the line. A scan of the routed database for pins whose own wire runs along the pin shape across a gcell line, away from every access point, lists 284 pins on 258 nets in the run of 2863bdf, among them this SI pin, and in the run of 63a15be the D pin of ``u_filter.s6_difference[2][2]$_DFF_P_`` of the stop before. Both lie on lines at offset -5. That the repair passes gather a box's pins from its wire ends, while the first passes do not, fits every stop seen, but has not been confirmed from the router itself. New cells, changed access points and the dropped wires of neighboring cells were ruled out, since the stopped pins are untouched and their access data is unchanged.
 
 The ECO's route (``flow/eco1_route.tcl``) therefore scans the cells within 12 um (three boxes) of every net it routes, since the repair passes work only near those, and drops the wires of such pins' nets before routing, so that they are routed from the pins. It drops no neighbors' wires otherwise. On the flow's ECO the same scan over the whole die dropped 203 wires, and its route ended with 0 violations and no stop (6,167, 467, 243, 10 and 0 violations, one run at 6 threads). The router can build the same pattern again while it routes, so a route that still stops writes its database with the stopped net unrouted, and make finishes it in one more session.
+
 Repair
 ~~~~~~
 
@@ -106,14 +107,14 @@ TNS is 0 everywhere in both. The worst setup path is the same in both releases a
 
 Paths that the 51 re-clocked collar registers launch and capture (``make eco-collar-paths``, one corner a session on each database's own extraction, in ps):
 
-=====================  =========================================  =========  =========  =========  =========
-Paths                  Worst in release 1.2                       1.1 SS     1.2 SS     1.1 FF     1.2 FF
-=====================  =========================================  =========  =========  =========  =========
-launched, setup        ``mem_wdata`` into the macro's ``wd_in``   +625.0     +601.3     +738.8     +725.4
-launched, hold         scan input of the next collar register     +39.7      +39.0      +7.9       +11.7
-captured, setup        ``u_mbist.bist_mode`` to ``mem_wdata[22]``  +173.1     +193.8     +473.6     +486.8
-captured, hold         scan input from the neighbor               +34.7      +32.3      +11.8      +9.2
-=====================  =========================================  =========  =========  =========  =========
+=====================  ============================================  =========  =========  =========  =========
+Paths                  Worst in release 1.2                          1.1 SS     1.2 SS     1.1 FF     1.2 FF
+=====================  ============================================  =========  =========  =========  =========
+launched, setup        ``mem_wdata`` into the macro's ``wd_in``      +625.0     +601.3     +738.8     +725.4
+launched, hold         scan input of the next collar register        +39.7      +39.0      +7.9       +11.7
+captured, setup        ``u_mbist.bist_mode`` to ``mem_wdata[22]``    +173.1     +193.8     +473.6     +486.8
+captured, hold         scan input from the neighbor                  +34.7      +32.3      +11.8      +9.2
+=====================  ============================================  =========  =========  =========  =========
 
 The later clock costs the launched setup 24 ps at SS, against more than 600 ps of room, and gives the captured setup 21 ps. Captured hold at FF went down to -2.4 ps before the first repair's hold buffers, and ends at +9.2 ps.
 
@@ -136,50 +137,53 @@ Tests
 
 The ``counters`` test of ``eco/tb.patch`` drives each counter past 65,535 events (a ``pix_sof`` in every cycle while table-update is set gives one drop a cycle, and ``pix_sof`` in every cycle during capture one truncation a cycle), reads 0xFFFE after 65,534 events and 0xFFFF after one more and during a further burst, clears a saturated counter at the edge at which its last event arrives and expects 0, and counts three events after the clear. The clear is aligned to an event through the fixed phase of the two clocks, which repeats every 943 ``ctl_clk`` and 5,000 ``clk`` cycles.
 
-The test then takes each reset alone with both counters at 0xFFFF. The clears leave both at 3, so both are counted up to 0xFFFF a second time. Each counter must be saturated once for its clear and once for ``rst_n``, and both leave it at 0, so no order of the steps needs fewer events. The reset steps are:
+At 0xFFFF the saturation loses the event whichever of the clear and the event wins. The test therefore also clears each counter while it holds 69, at the edge at which its 70th event arrives, expects 0, and counts three events from there. The wait for the phase would cost up to 5,000 cycles a counter, so the other counter's events fill it and count towards that counter's own 65,535. About 100 cycles before the clear, table-update is changed for a short burst of the cleared counter's own events. FRAMES_DROPPED is cleared this way between its saturation and that of FRAMES_TRUNCATED, and FRAMES_TRUNCATED before the second saturation below. The two clears add 244 core cycles to the run.
+
+The test then takes each reset alone with both counters at 0xFFFF. The clears leave both counters below 0xFFFF (FRAMES_TRUNCATED at 3, FRAMES_DROPPED at 3 plus the drops of the second wait), so both are counted up to 0xFFFF a second time. Each counter must be saturated once for its clear and once for ``rst_n``, and both leave it at 0, so no order of the steps needs fewer events. The reset steps are:
 
 - ``ctl_rst_n`` for two ``ctl_clk`` edges, during a drop burst and a read of FRAMES_DROPPED. The control domain holds only the front end of the register port, so the read at the edge that ends the reset must give 0xFFFF, FRAMES_TRUNCATED must read 0xFFFF, FRAMES_DONE 1 and CONTROL still 1. The drops that follow and two truncations leave both counters at 0xFFFF.
 - ``rst_n`` for two ``clk`` edges, during a truncation burst. Both counters and FRAMES_DONE read 0 after it, the burst counts 40 truncations from the edge that ends the reset, and the first drop after it reads 1.
 
-The second saturation is 131,064 events and nearly doubles the run. Figures from ``nice -n 10 signoff run signoff/skiver_dcu_eco.toml --only lock,design,bench -j 2``, before and after the reset steps, on a machine shared with a release run:
+The second saturation is 131,064 events and nearly doubles the run. Figures from ``nice -n 10 signoff run signoff/skiver_dcu_eco.toml --only lock,design,bench -j 2`` for the test with the saturation alone, with the reset steps, and with the clears below 0xFFFF, on a machine shared with a release run:
 
-=====================================  ============  ============
-Figure                                 Before        After
-=====================================  ============  ============
-``counters`` run, core cycles          143,166       274,926
-``counters`` run, simulation           0.52 s        1.01 s
-``counters`` watchdog, core cycles     180,000       330,000
-all 11 runs, simulation                4.4 s         5.1 s
-``bench`` check                        18 s          19 s
-whole command                          19.1 s        19.6 s
-=====================================  ============  ============
+=====================================  ============  ============  ===================
+Figure                                 Saturation    Resets        Clears below 0xFFFF
+=====================================  ============  ============  ===================
+``counters`` run, core cycles          143,166       274,926       275,170
+``counters`` run, simulation           0.52 s        1.01 s        1.49 s
+``counters`` watchdog, core cycles     180,000       330,000       330,000
+all 11 runs, simulation                4.4 s         5.1 s         6.3 s
+``bench`` check                        18 s          19 s          26 s
+whole command                          19.1 s        19.6 s        27.5 s
+=====================================  ============  ============  ===================
 
-Both runs passed ``bench`` with 15 of 15 items, and so did ``make eco-bench`` after the change. Most of the bench's time is the Verilator build.
+All three passed ``bench`` with 15 of 15 items, and ``make eco-bench`` passed after the reset steps. Most of the bench's time is the Verilator build. The last column ran under a heavier load. Run back to back under that load, the test with the reset steps took 1.36 s for the ``counters`` run and 5.7 s for all runs, and the test with the clears 1.44 s and 6.4 s.
 
-We checked the reset steps against copies of the patched RTL with one fault each in ``dcu_regs``, running the ``counters`` test alone through the sign-off command with a design file that names the copy. The test without the reset steps passed on all three.
+We checked the test against copies of the patched RTL with one fault each in ``dcu_regs``, running the ``counters`` test alone through the sign-off command with a design file that names the copy. The test without the reset steps passed on the first three faults. The test without the clears below 0xFFFF passed on the last, and so did the ``registers``, ``frames`` and ``tables`` runs.
 
-=====================================================  =====================================================================================================
+=====================================================  ============================================================================================================
 Fault                                                  ``BENCH FAIL counters`` line
-=====================================================  =====================================================================================================
+=====================================================  ============================================================================================================
 ``rst_n`` does not clear a counter at 0xFFFF           ``pix_sof from the edge that ends the reset: FRAMES_TRUNCATED reads 0000ffff, expected 00000028 (7 errors)``
-``ctl_rst_n`` clears FRAMES_DROPPED, FRAMES_TRUNCATED  ``first read after ctl_rst_n: FRAMES_DROPPED reads 0000000d, expected 0000ffff (5 errors)``
+``ctl_rst_n`` clears FRAMES_DROPPED, FRAMES_TRUNCATED  ``first read after ctl_rst_n: FRAMES_DROPPED reads 0000000e, expected 0000ffff (5 errors)``
 ``ctl_rst_n`` clears FRAMES_DONE                       ``after ctl_rst_n: FRAMES_DONE reads 00000000, expected 00000001 (2 errors)``
-=====================================================  =====================================================================================================
+an event at the clearing edge wins over the clear      ``drop at the edge of a clear below 0xFFFF: FRAMES_DROPPED reads 00000046, expected 00000000 (7 errors)``
+=====================================================  ============================================================================================================
 
-The ``ctl_reset`` test also catches the last fault (FRAMES_DONE reads 2, expected 3), but not the second, since both counters are 0 there.
+The ``ctl_reset`` test also catches the third fault (FRAMES_DONE reads 2, expected 3), but not the second, since both counters are 0 there. On the last fault the clear of FRAMES_TRUNCATED fails on its own as well (``truncation at the edge of a clear below 0xFFFF: FRAMES_TRUNCATED reads 00000046, expected 00000000``).
 
-In the ECO's record run, which had the test without the reset steps, the bench passed all 11 runs on the patched RTL (``bench``, 15 of 15 items), and ``gatesim`` passed 22 of 22 on the ECO's synthesized netlist and its final netlist from four starts each. Coverage passed and mutants passed on the patched RTL in the same run. The reset steps have run on RTL only, and gatesim, coverage and mutants have not been repeated with them.
+In the ECO's record run, which had the test without the reset steps, the bench passed all 11 runs on the patched RTL (``bench``, 15 of 15 items), and ``gatesim`` passed 22 of 22 on the ECO's synthesized netlist and its final netlist from four starts each. Coverage passed and mutants passed on the patched RTL in the same run. The reset steps and the clears below 0xFFFF have run on RTL only, and gatesim, coverage and mutants have not been repeated with them.
 
-On the frozen RTL the test fails, as ``make eco-counters-frozen-rtl`` shows, in CI too. The counters wrap in the second saturation as well, so the ``ctl_rst_n`` step fails there although the control reset is not the cause::
+On the frozen RTL the test fails, as ``make eco-counters-frozen-rtl`` shows, in CI too. The counters wrap in the second saturation as well, so the ``ctl_rst_n`` step fails there although the control reset is not the cause. The clears below 0xFFFF pass, since release 1.1 lets the clear win as well::
 
     ERROR counters cycle 67337: drops beyond 65535: FRAMES_DROPPED reads 0000006c, expected 0000ffff
-    ERROR counters cycle 137146: truncations beyond 65535: FRAMES_TRUNCATED reads 0000006c, expected 0000ffff
-    ERROR counters cycle 272607: table-update set in capture: FRAMES_TRUNCATED reads 00000000, expected 0000ffff
-    ERROR counters cycle 272804: first read after ctl_rst_n: FRAMES_DROPPED reads 00000091, expected 0000ffff
-    ERROR counters cycle 272835: after ctl_rst_n: FRAMES_TRUNCATED reads 00000000, expected 0000ffff
-    ERROR counters cycle 273026: drops after ctl_rst_n: FRAMES_DROPPED reads 00000166, expected 0000ffff
-    ERROR counters cycle 273090: truncations after ctl_rst_n: FRAMES_TRUNCATED reads 00000002, expected 0000ffff
-    ERROR counters cycle 273122: truncations after ctl_rst_n: FRAMES_DROPPED reads 00000166, expected 0000ffff
+    ERROR counters cycle 137390: truncations beyond 65535: FRAMES_TRUNCATED reads 0000006c, expected 0000ffff
+    ERROR counters cycle 272851: table-update set in capture: FRAMES_TRUNCATED reads 00000000, expected 0000ffff
+    ERROR counters cycle 273048: first read after ctl_rst_n: FRAMES_DROPPED reads 00000091, expected 0000ffff
+    ERROR counters cycle 273079: after ctl_rst_n: FRAMES_TRUNCATED reads 00000000, expected 0000ffff
+    ERROR counters cycle 273270: drops after ctl_rst_n: FRAMES_DROPPED reads 00000166, expected 0000ffff
+    ERROR counters cycle 273334: truncations after ctl_rst_n: FRAMES_TRUNCATED reads 00000002, expected 0000ffff
+    ERROR counters cycle 273366: truncations after ctl_rst_n: FRAMES_DROPPED reads 00000166, expected 0000ffff
     BENCH FAIL counters: drops beyond 65535: FRAMES_DROPPED reads 0000006c, expected 0000ffff (8 errors)
 
 Views
@@ -213,7 +217,8 @@ Open and unchecked
 
 - The frozen design was not rebuilt from an empty build folder in this ECO's release run. Its database is that of the empty-build run of commit 2863bdf, whose inputs have not changed since (the content stamps matched, so ``make signoff`` started no stage of it).
 - The counters test does not drive FRAMES_DONE past 0xFFFF. The smallest frame (8 x 8) takes 367 cycles from its first pixel to its last word, so 65,536 frames are about 24 million core cycles, some 90 s of simulation, while the sign-off command allows 40 s for all runs of the bench together. The ECO does not change that counter's logic. The test's alignment of a clear with an event relies on the exact ratio of the two clock periods, which holds in RTL and in zero-delay gate simulation.
-- The clear at the edge of an event is checked only on a counter at 0xFFFF, where the saturation loses the event whichever of the two wins. A copy of the patched RTL in which the event wins over the clear passed the ``counters``, ``registers``, ``frames`` and ``tables`` runs. An aligned clear on a counter below 0xFFFF would catch it, at up to 5,000 core cycles per counter for the phase alignment.
+- No clear of FRAMES_DONE meets a frame's completion. The interface specification says that the counter counts up after the frame's last word, but not at which edge. A clear at edge E that reads 0 then fits a design in which the clear wins over a count at E as well as one in which the count comes at E - 1 and would win over a clear there, so the check needs that edge in the specification first. It would then cost one 8 x 8 frame started at a planned edge.
+- Every aligned clear ends its burst one edge before the clear, so no ``pix_sof`` is sampled at the clearing edge itself, which the specification counts after the clear. A design that lost that event too would pass. A burst that runs on through the clear of a saturated counter would check it at no extra cost, since the event that meets that clear is lost in either case.
 - The interface specification does not say whether a ``pix_sof`` during capture that arrives as table-update is set counts once or twice, and the test leaves that case out.
 - The cause of ``DRT-1231`` rests on the stops seen and on the scan. That the router's repair passes gather a box's pins from its wire ends has not been confirmed from the router itself, and a route can still build such a pin while it routes, which the one more session covers.
 - The detailed router's first two passes visit the whole die, so a route of this ECO takes about 30 minutes however few nets it routes.
