@@ -172,7 +172,7 @@ an event at the clearing edge wins over the clear      ``drop at the edge of a c
 
 The ``ctl_reset`` test also catches the third fault (FRAMES_DONE reads 2, expected 3), but not the second, since both counters are 0 there. On the last fault the clear of FRAMES_TRUNCATED fails on its own as well (``truncation at the edge of a clear below 0xFFFF: FRAMES_TRUNCATED reads 00000046, expected 00000000``).
 
-In the ECO's record run, which had the test without the reset steps, the bench passed all 11 runs on the patched RTL (``bench``, 15 of 15 items), and ``gatesim`` passed 22 of 22 on the ECO's synthesized netlist and its final netlist from four starts each. Coverage passed and mutants passed on the patched RTL in the same run. The reset steps and the clears below 0xFFFF have run on RTL only, and gatesim, coverage and mutants have not been repeated with them.
+In the ECO's record run, which had the test without the reset steps, the bench passed all 11 runs on the patched RTL (``bench``, 15 of 15 items), and ``gatesim`` passed 22 of 22 on the ECO's synthesized netlist and its final netlist from four starts each. Coverage passed and mutants passed on the patched RTL in the same run. The test with the reset steps and the clears below 0xFFFF then ran through ``signoff run signoff/skiver_dcu_eco.toml --only lock,design,bench,coverage,mutants,gatesim -j 4`` in the working tree of commit 295ce1e, on the synthesized netlist and the final database of the ECO's record run. It passed all six checks in 8.8 minutes: ``bench`` 15 of 15 items, ``gatesim`` 22 of 22 on both netlists from four starts each, coverage 3 of 3, and ``mutants`` 2 of 2 with the same two survivors as before (94 and 109, ``runs/mutants.rst``). The release run of release 1.2 ran the test without these steps, since it started from the commit before them.
 
 On the frozen RTL the test fails, as ``make eco-counters-frozen-rtl`` shows, in CI too. The counters wrap in the second saturation as well, so the ``ctl_rst_n`` step fails there although the control reset is not the cause. The clears below 0xFFFF pass, since release 1.1 lets the clear win as well::
 
