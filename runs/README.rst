@@ -402,6 +402,18 @@ Every figure is from the SS corner at 943 ps. Flow figures are the flow's own ti
      - 33 in the ECO
      - 58.4
      - eco.rst
+   * - release build of 1.2, clean checkout, ``make signoff``
+     - 1ffbeca
+     - sign-off, PASS (29 checks, release run 30); clock check passes
+     - +12.4
+     - 0
+     - +4.8 (hold, FF); removal in shift +4.3 (FF)
+     - 0
+     - 0
+     - 51,671
+     - 33 in the ECO
+     - 58.4
+     - eco.rst
 
 Area is the design area with macros as the flow reports it. Hold buffers are those that the clock repair stage inserted, and the clock spread is that of the ``clk`` registers with placement parasitics (the latest arrival of each register in the first run, the midpoint of early and late arrival from ``make clock-check`` on the final database in the rows of 63a15be and 2863bdf). The CI run of 9701f1a took 28 minutes on 12 cores: 5 for the function checks, 6 for synthesis, 8 for global placement, 4 for scan stitching and 3 for the early sign-off.
 

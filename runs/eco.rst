@@ -71,6 +71,49 @@ Sign-off
 
 ``make signoff NUM_CORES=10 SIGNOFF_CORES=7 SIGNOFF_FLAGS=--record`` in the working tree of commit e718b94 ran ``signoff run signoff/skiver_dcu_eco.toml --record`` on the ECO's final database, which ended ``SIGNOFF PASS skiver_dcu_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record``, and the project's scripts there: floorplan and scan check 13 of 13, scan flush 19 of 19, four-state 9 of 9 and clock check 159 passed, 0 failed. The same run gave the frozen design ``SIGNOFF PASS skiver_dcu: 28 passed`` with the figures of its record, and its clock check failed the six SRAM lead verdicts listed in ``signoff/pending``, so the target exited with status 2. The release run ``signoff run signoff/skiver_dcu_eco.toml -j 14 --release --out build/signoff/release_1_2`` then ended ``SIGNOFF PASS skiver_dcu_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults``, with ``record`` 19 of 19.
 
+Release build
+~~~~~~~~~~~~~
+
+``make signoff NUM_CORES=12 SIGNOFF_CORES=12`` from a clean checkout of commit 1ffbeca with an empty build folder built the frozen design from synthesis to GDS, equal byte for byte to the database of commit 2863bdf, and then the ECO's stages at 10 threads (``ECO_CORES``). It took 218 minutes and exited with status 2 from the frozen design's clock check alone. The ECO's sign-off run ended ``SIGNOFF PASS skiver_dcu_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults`` with ``record`` 19 of 19, and the project's scripts on its database gave floorplan and scan check 13 of 13, scan flush 19 of 19, four-state 9 of 9 and clock check 159 passed, 0 failed, with the same SRAM leads as the record run. The clone had no copy of the locked limits beside it, so ``lock`` was not applicable there. The release run ``signoff run signoff/skiver_dcu_eco.toml -j 14 --release --out build/signoff/release_1_2`` followed ``make views`` in the same clone and ended ``SIGNOFF PASS skiver_dcu_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults``, with ``lock`` compared and ``record`` 19 of 19. Its verdicts, as printed::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  size         2 of 2 items passed, 36 s
+    PASS  structure    7 of 7 items passed, 39 s
+    PASS  bench        15 of 15 items passed, 63 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  design       14 of 14 items passed, 184 s
+    PASS  coverage     3 of 3 items passed, 191 s
+    PASS  mutants      2 of 2 items passed, 230 s
+    PASS  equiv        6 of 6 items passed, 281 s
+    PASS  frozen       7 of 7 items passed, 288 s
+    PASS  gatesim      22 of 22 items passed, 310 s
+    PASS  rtl          7 of 7 items passed, 537 s
+    PASS  lvs          7 of 7 items passed, 750 s
+    PASS  crossings    8 of 8 items passed, 753 s
+    PASS  power        4 of 4 items passed, 866 s
+    PASS  placement    4 of 4 items passed, 866 s
+    PASS  drc          3 of 3 items passed, 1100 s
+    PASS  parasitics   3 of 3 items passed, 1936 s
+    PASS  electrical   19 of 19 items passed, 1937 s
+    PASS  slack        66 of 66 items passed, 1938 s
+    PASS  corners      14 of 14 items passed, 1938 s
+    PASS  grid         7 of 7 items passed, 2006 s
+    PASS  ir           2 of 2 items passed, 2702 s
+    PASS  constrained  26 of 26 items passed, 2871 s
+    PASS  clocks       24 of 24 items passed, 2871 s
+    PASS  exceptions   3 of 3 items passed, 2871 s
+    PASS  sdc          30 of 30 items passed, 2872 s
+    PASS  routing      5 of 5 items passed, 3051 s
+    PASS  macros       23 of 23 items passed, 3059 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        10 of 10 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS skiver_dcu_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The cone stage listed the 32 registers in another order than in the record run, from the same netlist (the two ``1_synth.v`` differ only in the source paths of their attributes). The netlist stage then added and removed the same cells (117 added and 92 removed lines in ``7_1_changes.txt``, equal once sorted) and the first repair inserted the same 33 buffers, but the new nets were numbered in another order. The route went from 921 to 181, 118 and 0 violations (873, 173, 124 and 0 in the record run) in 30 minutes, and rerouted 442 nets against 435. Hold at FF came out at +4.8 ps against +5.7 ps, and removal in shift at FF at +4.3 ps against +4.2 ps. Setup, power and the SRAM leads are equal to 0.1 ps, 0.01 mW and 0.1 ps.
+
 What changed
 ------------
 
@@ -215,7 +258,7 @@ GDS                                   21 s
 Open and unchecked
 ------------------
 
-- The frozen design was not rebuilt from an empty build folder in this ECO's release run. Its database is that of the empty-build run of commit 2863bdf, whose inputs have not changed since (the content stamps matched, so ``make signoff`` started no stage of it).
+- The cone stage takes the registers in the order in which the database returns the instances, which is not the same from run to run, so the ECO's route is not repeatable exactly (Release build). Sorting them by name would fix the order. The released scripts keep it as it is.
 - The counters test does not drive FRAMES_DONE past 0xFFFF. The smallest frame (8 x 8) takes 367 cycles from its first pixel to its last word, so 65,536 frames are about 24 million core cycles, some 90 s of simulation, while the sign-off command allows 40 s for all runs of the bench together. The ECO does not change that counter's logic. The test's alignment of a clear with an event relies on the exact ratio of the two clock periods, which holds in RTL and in zero-delay gate simulation.
 - No clear of FRAMES_DONE meets a frame's completion. The interface specification says that the counter counts up after the frame's last word, but not at which edge. A clear at edge E that reads 0 then fits a design in which the clear wins over a count at E as well as one in which the count comes at E - 1 and would win over a clear there, so the check needs that edge in the specification first. It would then cost one 8 x 8 frame started at a planned edge.
 - Every aligned clear ends its burst one edge before the clear, so no ``pix_sof`` is sampled at the clearing edge itself, which the specification counts after the clear. A design that lost that event too would pass. A burst that runs on through the clear of a saturated counter would check it at no extra cost, since the event that meets that clear is lost in either case.

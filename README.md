@@ -29,23 +29,23 @@ Release 1.2 is **signed off**, and release 1.1 is not. A release is signed off w
 
 | Release | Final database | Sign-off command | Project's own scripts | `make signoff` |
 |---|---|---|---|---|
-| 1.2 | `build/eco/flow/7_final.odb`, ECO 1 on the database of release 1.1 | `SIGNOFF PASS skiver_dcu_eco: 29 passed` (record run); release run 30 passed, record 19 of 19 | floorplan and scan check 13 of 13, scan flush 19 of 19, four-state 9 of 9, clock check 159 passed and 0 failed | every step on this database passed |
-| 1.1 | `build/flow/6_final.odb`, the layout of commit 2863bdf | `SIGNOFF PASS skiver_dcu: 28 passed` (record run); release run 29 passed | floorplan and scan check 13 of 13, scan flush 19 of 19, four-state 9 of 9, clock check 153 passed and 6 failed | the clock check failed |
+| 1.2 | `build/eco/flow/7_final.odb`, ECO 1 on the database of release 1.1 | `SIGNOFF PASS skiver_dcu_eco: 29 passed` in `make signoff`, record 19 of 19; release run 30 passed, `lock` compared | floorplan and scan check 13 of 13, scan flush 19 of 19, four-state 9 of 9, clock check 159 passed and 0 failed | every step on this database passed |
+| 1.1 | `build/flow/6_final.odb`, the layout of commit 2863bdf | `SIGNOFF PASS skiver_dcu: 28 passed` in `make signoff`, record 19 of 19; release run of 1.1 29 passed | floorplan and scan check 13 of 13, scan flush 19 of 19, four-state 9 of 9, clock check 153 passed and 6 failed | the clock check failed |
 
-Both rows come from one `make signoff NUM_CORES=10 SIGNOFF_CORES=7 SIGNOFF_FLAGS=--record` in a working tree of commit e718b94, which ran the sign-off command and the project's scripts on both final databases. It exited with status 2, since the clock check of the release 1.1 database failed its six SRAM lead verdicts (`l0_bank_0` and `l0_bank_1` at FF in each mode), which `signoff/pending` lists for that database. Every step on the release 1.2 database passed. The build folder held the release 1.1 database of the empty-build run of commit 2863bdf, whose inputs have not changed, so that `make signoff` started none of its stages. The release 1.1 figures of the sign-off command are those of its record run (`runs/signoff.rst`), and the same `make signoff` read them again.
+Both rows come from one `make signoff NUM_CORES=12 SIGNOFF_CORES=12` from a clean checkout of commit 1ffbeca with an empty build folder, on a 15-core machine. In 218 minutes it built the frozen design from synthesis to GDS, then the ECO's stages at 10 threads (`ECO_CORES`, the count of the ECO's record run), and ran the sign-off command and the project's scripts on both final databases. It exited with status 2, since the clock check of the release 1.1 database failed its six SRAM lead verdicts (`l0_bank_0` and `l0_bank_1` at FF in each mode), which `signoff/pending` lists for that database. Every step on the release 1.2 database passed. The rebuilt release 1.1 database is equal byte for byte to that of the empty-build run of commit 2863bdf. The clone had no copy of the locked limits beside it, so `lock` was not applicable in the two runs of `make signoff`; the release run compared them (Release 1.2).
 
 | Target | Limit | Release 1.1 | Release 1.2 | Status |
 |---|---|---|---|---|
 | Setup, func and mbist | 943 ps at SS, TT, FF | WNS +12.4 ps at SS, +257.8 ps at TT, +331.4 ps at FF, TNS 0 | WNS +12.4 ps at SS, +257.8 ps at TT, +330.6 ps at FF, TNS 0 | met |
 | Setup, shift | 10 ns | WNS +4,802.1 ps at SS | WNS +4,802.2 ps at SS | met |
-| Hold, func and mbist | 0 | +10.0 ps at SS, +9.8 ps at TT, +6.3 ps at FF, TNS 0 | +10.2 ps at SS, +11.3 ps at TT, +5.7 ps at FF, TNS 0 | met |
-| Hold, shift | 0 | +10.0 ps at SS, +9.8 ps at TT, +6.3 ps at FF | +10.2 ps at SS, +11.3 ps at TT, +5.7 ps at FF | met |
-| Removal, shift | 0 | +23.8 ps at SS, +8.1 ps at TT, +3.5 ps at FF (`rst_n` to `u_core_reset_sync`) | +24.1 ps at SS, +9.5 ps at TT, +4.2 ps at FF (`rst_n` to `u_core_reset_sync`) | met |
-| Port budget, `pix_` inputs, func and mbist | 380 ps input delay | setup +265.0 ps at SS (`pix_sof`), hold +9.3 ps at FF | setup +265.6 ps at SS (`pix_sof`), hold +10.4 ps at FF | met |
-| Port budget, `map_` outputs, func and mbist | 470 ps output delay | setup +238.1 ps at SS (`map_data[28]`), hold +65.3 ps at FF | setup +237.7 ps at SS (`map_data[28]`), hold +64.8 ps at FF | met |
-| Port budget, BIST control, func and mbist | 425 ps input and output delay | setup +303.9 ps at SS on `bist_start` and +348.1 ps on `bist_fail`, hold +15.0 ps at FF | setup +304.2 ps at SS on `bist_start` and +347.7 ps on `bist_fail`, hold +15.7 ps at FF | met |
+| Hold, func and mbist | 0 | +10.0 ps at SS, +9.8 ps at TT, +6.3 ps at FF, TNS 0 | +10.2 ps at SS, +11.3 ps at TT, +4.8 ps at FF, TNS 0 | met |
+| Hold, shift | 0 | +10.0 ps at SS, +9.8 ps at TT, +6.3 ps at FF | +10.2 ps at SS, +11.3 ps at TT, +4.8 ps at FF | met |
+| Removal, shift | 0 | +23.8 ps at SS, +8.1 ps at TT, +3.5 ps at FF (`rst_n` to `u_core_reset_sync`) | +24.1 ps at SS, +9.5 ps at TT, +4.3 ps at FF (`rst_n` to `u_core_reset_sync`) | met |
+| Port budget, `pix_` inputs, func and mbist | 380 ps input delay | setup +265.0 ps at SS (`pix_sof`), hold +9.3 ps at FF | setup +265.6 ps at SS (`pix_sof`), hold +10.5 ps at FF | met |
+| Port budget, `map_` outputs, func and mbist | 470 ps output delay | setup +238.1 ps at SS (`map_data[28]`), hold +65.3 ps at FF | setup +237.7 ps at SS (`map_data[28]`), hold +64.7 ps at FF | met |
+| Port budget, BIST control, func and mbist | 425 ps input and output delay | setup +303.9 ps at SS on `bist_start` and +348.1 ps on `bist_fail`, hold +15.0 ps at FF | setup +304.2 ps at SS on `bist_start` and +347.7 ps on `bist_fail`, hold +15.8 ps at FF | met |
 | Port budget, register port, func and mbist | 2.25 ns input and output delay (`ctl_clk`) | setup +2,596.4 ps at SS on the inputs and +2,589.0 ps on `reg_rdata`, hold +8.0 ps at FF | setup +2,596.4 ps at SS on the inputs and +2,589.0 ps on `reg_rdata`, hold +8.1 ps at FF | met |
-| Port budget, scan pins, shift | 4 ns input and output delay | setup +5,586.4 ps at SS on `scan_in` and +5,647.2 ps on `scan_out`, hold +9.8 ps at TT | setup +5,586.4 ps at SS on `scan_in` and +5,646.7 ps on `scan_out`, hold +10.2 ps at SS | met |
+| Port budget, scan pins, shift | 4 ns input and output delay | setup +5,586.4 ps at SS on `scan_in` and +5,647.2 ps on `scan_out`, hold +9.8 ps at TT | setup +5,586.4 ps at SS on `scan_in` and +5,646.6 ps on `scan_out`, hold +10.2 ps at SS | met |
 | Port skew, port registers | 5% of the period (47.2 ps) from the mean | 36.3 ps at SS, 31.8 ps at TT, 29.2 ps at FF (`clk`, 0 of 160 over); `ctl_clk` 2.5 ps | 36.4 ps at SS, 31.9 ps at TT, 29.3 ps at FF (`clk`, 0 of 160 over), 2.5 ps on `ctl_clk` | met |
 | Electrical | 320 ps slew, Liberty capacitance | 0 pins over, worst slew 286.7 ps at SS | 0 pins over, worst slew 286.7 ps at SS | met |
 | Clock slew at the clock pins | 60 ps at TT | 24.5 ps | 24.5 ps | met |
@@ -70,35 +70,39 @@ Both rows come from one `make signoff NUM_CORES=10 SIGNOFF_CORES=7 SIGNOFF_FLAGS
 | Floorplan and scan check, final database | | 13 of 13, outline frozen | 13 of 13, outline frozen | met |
 | Utilization | 54% at freeze | 55.5% final | 55.5% final | met |
 | Cells, SLVT share | at most 25% SLVT | 82,712 cells, 3.8% SLVT | 82,770 cells, 3.8% SLVT | met |
-| Routing | no marker | 0 violations, 508,232 um, 793,290 vias | 0 violations, 508,527 um, 793,867 vias | met |
-| ECO changes (frozen comparison) | the ECO's goals | not applicable | 150 cells added, 92 removed, 0 resized, 0 moved and 435 nets rerouted (at most 407, 118, 0, 0 and 4,200) | met |
-| Record | `runs/signoff.csv` | written by this run | written by this run | met |
+| Routing | no marker | 0 violations, 508,232 um, 793,290 vias | 0 violations, 508,531 um, 793,907 vias | met |
+| ECO changes (frozen comparison) | the ECO's goals | not applicable | 150 cells added, 92 removed, 0 resized, 0 moved and 442 nets rerouted (at most 407, 118, 0, 0 and 4,200) | met |
+| Record | `runs/signoff.csv` | written by the record run, 19 of 19 in the rebuild | written by the record run of commit e718b94, 19 of 19 in the release build | met |
 
-The Release 1.1 column keeps the figures of the record run of the layout of commit 2863bdf (`build/signoff/skiver_dcu`) and of the project's own checks in the same `make signoff` (the clock check in `build/clock_check`, the scan flush and four-state runs in `build/dft`, and the floorplan and scan check). The `make signoff` of release 1.2 ran these again into the same folders and read the same figures.
+The Release 1.1 column keeps the figures of the record run of the layout of commit 2863bdf (`build/signoff/skiver_dcu`) and of the project's own checks in its `make signoff` (the clock check in `build/clock_check`, the scan flush and four-state runs in `build/dft`, and the floorplan and scan check). The clean-checkout `make signoff` of commit 1ffbeca rebuilt that database equal byte for byte, ran these again and read the same figures, with `record` 19 of 19.
 
-The Release 1.2 column and the Status column come from that `make signoff`. Its record run on the ECO's final database (`signoff run signoff/skiver_dcu_eco.toml --record`, in `build/signoff/skiver_dcu_eco`) ended `SIGNOFF PASS skiver_dcu_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record`. The same `make signoff` checked that database (`build/eco/flow/7_final.odb`) with the project's own scripts: the clock check in `build/eco/clock_check` (159 passed, 0 failed), the scan flush in `build/eco/dft/scan_flush`, the four-state run in `build/eco/dft/four_state`, and the floorplan and scan check. The hold buffer row adds the 33 buffers of the ECO's first repair (`build/eco/flow/logs/7_1_repair.log`) to the count of release 1.1, since the repair after the ECO's route changed nothing. The ECO changes row gives the `goals` figures of the ECO's record run, which count its changes against the final database of release 1.1, with the goals' maximums in parentheses. Its `frozen` check found no change of ports, pins, pin order, outline, placement or clock tree outside the ECO's list of allowed changes.
+The Release 1.2 column and the Status column come from the release build of that `make signoff`. Its sign-off run on the ECO's final database (`signoff run signoff/skiver_dcu_eco.toml`, in `build/signoff/skiver_dcu_eco`) ended `SIGNOFF PASS skiver_dcu_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults`, with `record` 19 of 19. The same `make signoff` checked that database (`build/eco/flow/7_final.odb`) with the project's own scripts: the clock check in `build/eco/clock_check` (159 passed, 0 failed), the scan flush in `build/eco/dft/scan_flush`, the four-state run in `build/eco/dft/four_state`, and the floorplan and scan check. The hold buffer row adds the 33 buffers of the ECO's first repair (`build/eco/flow/logs/7_1_repair.log`) to the count of release 1.1, since the repair after the ECO's route changed nothing. The ECO changes row gives the `goals` figures, which count the changes against the final database of release 1.1, with the goals' maximums in parentheses. The `frozen` check found no change of ports, pins, pin order, outline, placement or clock tree outside the ECO's list of allowed changes.
 
-The port budget rows give the worst slack of the paths from or to each group of ports in the timing tables of each record run (file `sta.tsv` of each mode and corner, in `build/signoff/skiver_dcu/timing` and `build/signoff/skiver_dcu_eco/timing`). Every input port drives a single register or gate, and the table lists the port as the worst start at that endpoint, so each input figure is the port's own path. The scan pins carry the same budget in func and mbist, where `scan_out` is held low, so their row shows the shift mode. The command's `sdc` check found each budget set in the constraints of all three modes in both runs. The frame and MBIST rows are the bench's `FIGURE` lines in each record run, which runs the testbench on RTL (tests `workload`, `mbist` and `mbist_b`, in `build/signoff/skiver_dcu/bench` and `build/signoff/skiver_dcu_eco/bench`). For release 1.2 that is the patched RTL, whose testbench has the `counters` test as an eleventh test, so its gate-level bench has 22 runs. The gate-level runs of both releases printed the same counts on the synthesized and the final netlist, from all four starts.
+The record of release 1.2 in `runs/signoff.csv` was written by the record run of the working tree of commit e718b94 (`runs/eco.rst`). Its ECO added and removed the same cells as the release build, but its route differed slightly, since the cone stage lists the changed registers in the order in which the database returns them, and that order differed between the two runs (`runs/eco.rst`, Open and unchecked). Of the 117 figures of the two reports, those that differ are hold at FF (+5.7 ps in the record run, +4.8 ps in the release build), removal in shift at FF (+4.2 and +4.3 ps), nets rerouted (435 and 442), wire length (508,527 and 508,531 um), vias (793,867 and 793,907), the stock DRC markers that the command counts (81,663 and 81,618), and clock arrival, power and wire capacitance by less than 0.01 ps, 0.01 mW and 0.01 pF. The rows of port budgets, hold and removal were reread from the release build's timing tables. The port skew and clock rows keep the figures of the record run, whose reported port skew differs from the release build's by 0.01 ps.
+
+The port budget rows give the worst slack of the paths from or to each group of ports in the timing tables of the record run of release 1.1 and of the release build of release 1.2 (file `sta.tsv` of each mode and corner, in `build/signoff/skiver_dcu/timing` and `build/signoff/skiver_dcu_eco/timing`). Every input port drives a single register or gate, and the table lists the port as the worst start at that endpoint, so each input figure is the port's own path. The scan pins carry the same budget in func and mbist, where `scan_out` is held low, so their row shows the shift mode. The command's `sdc` check found each budget set in the constraints of all three modes in both runs. The frame and MBIST rows are the bench's `FIGURE` lines in each of these runs, which runs the testbench on RTL (tests `workload`, `mbist` and `mbist_b`, in `build/signoff/skiver_dcu/bench` and `build/signoff/skiver_dcu_eco/bench`). For release 1.2 that is the patched RTL, whose testbench has the `counters` test as an eleventh test, so its gate-level bench has 22 runs. The gate-level runs of both releases printed the same counts on the synthesized and the final netlist, from all four starts.
 
 Still open:
 
-- The frozen design was not rebuilt from an empty build folder for release 1.2. A rebuild in a clean clone was started three times beside the ECO's runs and stopped in its detailed route each time, once to free memory and twice by the kernel when memory ran out, so the release 1.1 database is that of the empty-build run of commit 2863bdf.
+- The ECO's cone stage lists the changed registers in the order in which the database returns them, which differed between the record run and the release build although the netlist was the same. The cells that the ECO adds and removes were the same, but its new nets were numbered in another order, so the two routes differ slightly (Status). Sorting the registers by name would make the stage repeatable. The released scripts keep it as it is.
 - Release 1.1 keeps its SRAM clock lead of `l0_bank_0` and `l0_bank_1` at FF, 21.0 and 18.9 ps against 25 ps (`runs/clock_tree.rst`, five tree attempts). Release 1.2 meets it with at least 26.6 ps (`runs/eco.rst`).
 - The frozen flow's own ECO route stops on a pin without access point in every run, and its finish stage then routes the ECO's nets again (`runs/route.rst`). The cause has been found (`runs/eco.rst`, Route and DRT-1231): a wire that runs along its pin across a gcell line, away from the pin's access point, meets a router box beyond that line in a repair pass. The route of ECO 1 drops such wires near the nets it routes and did not stop. The frozen flow keeps its stage as it is.
-- The removal of `rst_n` in shift at FF passes by 4.2 ps in release 1.2 and 3.5 ps in release 1.1.
+- The removal of `rst_n` in shift at FF passes by 4.3 ps in release 1.2 and 3.5 ps in release 1.1.
 - The detailed router's first two passes visit the whole die, so the ECO's route takes about 30 minutes however few nets it routes.
 
-The CI trial of commit 0d525b1 on a clean clone with an empty HOME passed in 10.3 minutes on 15 cores. An earlier trial of commit d688189 took 16.9 minutes, niced, beside the ECO's layout stages.
+The CI trial of commit e0cb3b5 on a clean clone with an empty HOME passed in 10.5 minutes on 15 cores, beside the views and the release run of release 1.2. Earlier trials of commits 0d525b1 and d688189 took 10.3 and 16.9 minutes.
 
 ## Release 1.2
 
-Release 1.2 is ECO 1 on the database of release 1.1: saturating drop and truncation counters and the SRAM clock lead of the first two level-0 banks (`runs/eco.rst`, specification section Release 1.2). Its flow, constraints and sign-off configurations are those of commit e718b94 (`e718b941c0e003a9c3e045285cfec1080f758dc3`), and its record is that of commit 935af8a. The release is the commit that adds this section, and the commits after e718b94 change records, documents and pictures only.
+Release 1.2 is ECO 1 on the database of release 1.1: saturating drop and truncation counters and the SRAM clock lead of the first two level-0 banks (`runs/eco.rst`, specification section Release 1.2). It is commit 1ffbeca (`1ffbecae2bbdee64297bd55b73d9f9f9a3baa327`), whose flow, constraints and sign-off configurations are those of commit e718b94 with the ECO's stages held at 10 threads, and its record is that of commit 935af8a.
 
-The run: `make signoff NUM_CORES=10 SIGNOFF_CORES=7 SIGNOFF_FLAGS=--record` in the working tree of commit e718b94 built the ECO from the final database of release 1.1 and ran both configurations and the project's own scripts on both final databases (Status). `make views` then wrote and read back the views of both databases (48 of 48 each) and found the ECO's pin order equal to `doc/pin_order.csv`. The release run was `signoff run signoff/skiver_dcu_eco.toml -j 14 --release --out build/signoff/release_1_2` on the ECO's final database. It ended:
+The run, from a clean checkout of commit 1ffbeca with an empty build folder: `make signoff NUM_CORES=12 SIGNOFF_CORES=12` built both databases from the sources and ran both configurations and the project's own scripts on them (218 minutes, exit status 2 from the clock check of release 1.1, Status). `make views` then wrote and read back the views of both databases (48 of 48 read-backs on each, 10 minutes) and found the ECO's pin order equal to `doc/pin_order.csv`. The release run was `signoff run signoff/skiver_dcu_eco.toml -j 14 --release --out build/signoff/release_1_2` on the ECO's final database (51 minutes). It ended:
 
     SIGNOFF PASS skiver_dcu_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-`record` passed 19 of 19 figures against `runs/signoff.csv`. The build folder of these runs was not empty: it held the release 1.1 database of the empty-build run of commit 2863bdf, whose inputs are unchanged, and `make signoff` started none of its stages. The ECO's own stages ran in this folder from synthesis of the patched RTL to GDS.
+`lock` compared the locked limits and passed, and `record` passed 19 of 19 figures against `runs/signoff.csv`. Release 1.2 is therefore **signed off** from a clean checkout. Nothing was resumed: each of the three commands ran once, in that order.
+
+The commits after 1ffbeca extend the ECO's `counters` test with `rst_n` and `ctl_rst_n` on saturated counters and with a clear of each counter below 0xFFFF at the edge of an event. That test passed on the patched RTL and on both netlists of the ECO (`bench`, `gatesim`, `coverage` and `mutants`, `runs/eco.rst`, Tests), and the release run above ran the test as it stood in commit 1ffbeca.
 
 ## Release 1.1
 
