@@ -33,6 +33,8 @@ include flow/flow.mk
 include flow/clock.mk
 include flow/views.mk
 include flow/eco.mk
+include flow/compact.mk
+include flow/compact_views.mk
 
 # The layout picture of runs/ from a placed database
 picture: $(PLACED_ODB)

@@ -16,6 +16,11 @@ set target_chains 8
 set target_balance 0.10
 set signal_layers {M2 M7}
 set largest_slvt_share 0.25
+# A derivative layout states its own targets (flow/VARIANT/check_targets.tcl), which may add the
+# strip east of the row and the pin order along each edge.
+set target_strip_channel ""
+set target_pin_order ""
+variant_settings check_targets
 
 set odb_file [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$build_dir/3_4_place.odb"}]
 if {![file exists $odb_file]} {
@@ -215,7 +220,48 @@ foreach {group index position} $small_macros {
     lappend small_notes "$group $index is [$inst getOrient], its tall macro $tall_orient($position)"
   }
 }
-verdict small_macros $small_ok [expr {$small_ok ? "nine small macros under tall bodies, pin edges with their tall macros" : [join $small_notes "; "]}]
+verdict small_macros $small_ok [expr {$small_ok ? "[expr {[llength $small_macros] / 3}] small macros under tall bodies, pin edges with their tall macros" : [join $small_notes "; "]}]
+
+# EAST STRIP
+# A derivative's strip macros stand at the north edge east of the row, flush with the core's east
+# edge, in R0 with their pin edge facing a channel of their own to the west, which keeps its rows.
+if {$target_strip_channel ne ""} {
+  set strip_ok 1
+  set strip_notes {}
+  set row_east [expr {[info exists tall_box(9)] ? [lindex $tall_box(9) 2] : $core_x1}]
+  set strip_west $core_x1
+  foreach group $strip_macros {
+    if {![info exists macro($group,0)]} {
+      set strip_ok 0
+      lappend strip_notes "no $group macro"
+      continue
+    }
+    set inst $macro($group,0)
+    lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+    if {[$inst getOrient] ne "R0"} {
+      set strip_ok 0
+      lappend strip_notes "$group is [$inst getOrient], not R0"
+    }
+    if {$core_y1 - $y1 > 1.0 || $strip_west - $x1 > 0.054 + 0.001 || $x1 > $strip_west} {
+      set strip_ok 0
+      lappend strip_notes [format "$group at (%.2f, %.2f) to (%.2f, %.2f) is not in the north-east corner" $x0 $y0 $x1 $y1]
+    }
+    set strip_west $x0
+  }
+  set strip_channel [expr {$strip_west - $row_east}]
+  set strip_row 0
+  foreach row [[block] getRows] {
+    lassign [box_um [$row getBBox]] rx0 ry0 rx1 ry1
+    if {$rx0 >= $row_east - 0.01 && $rx1 <= $strip_west + 0.01 && $ry0 > [lindex $tall_box(0) 1]} {
+      set strip_row [expr {max($strip_row, $rx1 - $rx0)}]
+    }
+  }
+  if {![near $strip_channel $target_strip_channel 3.5] || $strip_row < $strip_channel - 2 * $largest_halo - 0.12} {
+    set strip_ok 0
+    lappend strip_notes [format "channel %.2f um with rows %.2f um wide (target about %.0f um)" $strip_channel $strip_row $target_strip_channel]
+  }
+  verdict east_strip $strip_ok [expr {$strip_ok ? [format "%s in the north-east corner, R0, channel %.2f um with rows %.2f um wide" [join $strip_macros ", "] $strip_channel $strip_row] : [join $strip_notes "; "]}]
+}
 
 # KEEP-OUTS
 set macro_boxes {}
@@ -302,6 +348,51 @@ foreach bterm [[block] getBTerms] {
   }
 }
 verdict pins [expr {![llength $pin_notes]}] [expr {[llength $pin_notes] ? "[llength $pin_notes] faults: [join [lrange $pin_notes 0 4] {; }]" : "pix_ west and map_ east within the band, the rest south, clk in the middle, ctl_clk and reg_ west"}]
+
+# PIN ORDER
+# A derivative keeps each edge's signal pins in the order of the frozen design's pin order file,
+# at offsets of its own.
+if {$target_pin_order ne ""} {
+  set expected {}
+  set file [open $target_pin_order]
+  foreach line [split [read $file] "\n"] {
+    if {$line eq "" || [string match "#*" $line] || [string match "pin,*" $line]} continue
+    lassign [split $line ,] name direction edge layer offset rank
+    if {$direction ni {input output}} continue
+    dict lappend expected $edge [list $rank $name]
+  }
+  close $file
+  set placed {}
+  foreach bterm [[block] getBTerms] {
+    if {[$bterm getNet] eq "NULL" || [[$bterm getNet] getSigType] in {POWER GROUND} || ![llength [$bterm getBPins]]} continue
+    lassign [box_um [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]] x0 y0 x1 y1
+    if {$x0 <= $die_x0 + 0.01} {
+      dict lappend placed west [list [expr {($y0 + $y1) / 2}] [$bterm getName]]
+    } elseif {$x1 >= $die_x1 - 0.01} {
+      dict lappend placed east [list [expr {($y0 + $y1) / 2}] [$bterm getName]]
+    } elseif {$y0 <= $die_y0 + 0.01} {
+      dict lappend placed south [list [expr {($x0 + $x1) / 2}] [$bterm getName]]
+    } else {
+      dict lappend placed north [list [expr {($x0 + $x1) / 2}] [$bterm getName]]
+    }
+  }
+  set order_notes {}
+  set compared 0
+  foreach edge [lsort -unique [concat [dict keys $expected] [dict keys $placed]]] {
+    set want [lmap entry [lsort -integer -index 0 [expr {[dict exists $expected $edge] ? [dict get $expected $edge] : {}}]] { lindex $entry 1 }]
+    set have [lmap entry [lsort -real -index 0 [expr {[dict exists $placed $edge] ? [dict get $placed $edge] : {}}]] { lindex $entry 1 }]
+    incr compared [llength $have]
+    if {$want ne $have} {
+      set at 0
+      while {$at < [llength $want] && [lindex $want $at] eq [lindex $have $at]} {
+        incr at
+      }
+      lappend order_notes "$edge edge: [llength $have] pins against [llength $want], first difference at place [expr {$at + 1}] ([lindex $have $at] for [lindex $want $at])"
+    }
+  }
+  verdict pin_order [expr {![llength $order_notes] && $compared}] \
+    [expr {[llength $order_notes] ? [join $order_notes "; "] : "$compared signal pins in the order of $target_pin_order along each edge"}]
+}
 
 # SCAN CHAINS
 # The output port that a net reaches through buffers, or an empty string.

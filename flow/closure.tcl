@@ -85,3 +85,6 @@ proc report_timing_figures {} {
   report_design_area
   report_slvt_share
 }
+
+# A derivative layout may change the settings above (settings.tcl).
+variant_settings closure

@@ -159,6 +159,8 @@ eco-bench: eco-src
 # FROZEN COMPARISON
 # The changes that the ECO's sign-off configuration allows, written from the netlist stage's
 # record: its own cells, the re-clocked collar registers and the removed gates of the old logic.
+# Register names are written as the comparison prints them, without the escapes of the database,
+# and each list is sorted, since the stage's order follows the database's.
 # The record is no prerequisite, so the target never starts a stage.
 ECO_EXCEPT := signoff/skiver_dcu_eco_except.toml
 .PHONY: eco-except
@@ -169,9 +171,8 @@ eco-except:
 	  echo "[frozen]"; \
 	  echo "except = ["; \
 	  echo '  "$(ECO_PREFIX)*",'; \
-	  echo '  "u_l0_bank_0_collar.*",'; \
-	  echo '  "u_l0_bank_1_collar.*",'; \
-	  awk '$$1 == "removed" { printf "  \x27%s\x27,\n", $$2 }' $(ECO_FLOW)/7_1_changes.txt; \
+	  awk '$$1 == "reclocked" { gsub(/\\/, "", $$2); printf "  \x27%s\x27,\n", $$2 }' $(ECO_FLOW)/7_1_changes.txt | LC_ALL=C sort; \
+	  awk '$$1 == "removed" { printf "  \x27%s\x27,\n", $$2 }' $(ECO_FLOW)/7_1_changes.txt | LC_ALL=C sort; \
 	  echo "]"; } > $(ECO_EXCEPT)
 	@echo "$(ECO_EXCEPT): $$(grep -c "^  [\"']" $(ECO_EXCEPT)) names"
 

@@ -80,6 +80,7 @@ set added {}
 # that brings the group late enough is kept. A weaker leaf was tried first and gave less than a
 # picosecond on these lightly loaded leaves.
 set lead_buffers {}
+set reclocked {}
 set groups {}
 set group_required {}
 foreach macro $eco_lead_macros {
@@ -119,6 +120,7 @@ dict for {leaf members} $groups {
   [$buffer findITerm Y] connect $net
   foreach term $terms {
     $term connect $net
+    lappend reclocked [[$term getInst] getName]
   }
   touch $leaf_net
   touch $net
@@ -535,6 +537,9 @@ foreach inst $added {
 }
 foreach entry $removed {
   puts $file "removed [join $entry { }]"
+}
+foreach name [lsort $reclocked] {
+  puts $file "reclocked $name"
 }
 foreach name [lsort [dict keys $touched]] {
   puts $file "net $name"

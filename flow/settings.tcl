@@ -116,3 +116,14 @@ set setup_margin 0
 set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_routing_layer M4
+
+# DERIVATIVE LAYOUT
+# A derivative of the design names its folder under flow/ in LAYOUT_VARIANT. Its settings.tcl is
+# read here, after these, and its closure.tcl and eco_settings.tcl after the closure and ECO
+# settings, so that it may change any of them. Without LAYOUT_VARIANT nothing changes.
+proc variant_settings {part} {
+  if {[info exists ::env(LAYOUT_VARIANT)] && $::env(LAYOUT_VARIANT) ne ""} {
+    uplevel #0 [list source flow/$::env(LAYOUT_VARIANT)/$part.tcl]
+  }
+}
+variant_settings settings

@@ -1,0 +1,144 @@
+# COMPACT DERIVATIVE
+# The design of release 1.2 in a smaller outline. Its netlist is the ECO's resynthesized one,
+# laid out afresh: the stages are those of the frozen design, read with the derivative's settings
+# (LAYOUT_VARIANT=compact, flow/compact/), with its own floorplan script and build folder.
+COMPACT_BUILD := build/compact
+COMPACT_FLOW := $(COMPACT_BUILD)/flow
+COMPACT_STAMPS := $(COMPACT_FLOW)/stamps
+COMPACT_CONFIG := signoff/skiver_dcu_compact.toml
+COMPACT_COMMON := $(FLOW_COMMON) flow/compact/settings.tcl
+COMPACT_CLOSURE := $(FLOW_CLOSURE) flow/compact/closure.tcl
+COMPACT_ECO := flow/eco_settings.tcl flow/compact/eco_settings.tcl
+COMPACT_GLOBAL_PLACED_ODB := $(COMPACT_FLOW)/3_2_scan_chains.odb
+COMPACT_PLACED_ODB ?= $(COMPACT_FLOW)/3_4_place.odb
+COMPACT_ODB := $(COMPACT_FLOW)/6_final.odb
+# The layout stages run at a thread count of their own, since placement and routing follow it.
+COMPACT_CORES ?= 10
+COMPACT_STAGE = LAYOUT_VARIANT=compact /usr/bin/time -f 'compact $(1): %e s, %M kB' \
+  openroad -exit -no_init -threads $(COMPACT_CORES) -log $(COMPACT_FLOW)/logs/$(1).log $(2)
+
+.PHONY: compact compact-synth compact-floorplan compact-global-place compact-place compact-clock-tree \
+  compact-global-route compact-route compact-floorplan-check compact-floorplan-check-cases compact-early
+
+define compact_stamp
+$(COMPACT_STAMPS)/$(1).md5: $(2) FORCE_FLOW_STAMP
+	@mkdir -p $$(@D) $(COMPACT_FLOW)/logs
+	@md5sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# name, script, input, further inputs
+define compact_stage
+$(eval $(call compact_stamp,$(1),$(COMPACT_FLOW)/$(3) $(2) $(COMPACT_COMMON) $(4)))
+$(COMPACT_FLOW)/$(1).odb: $(COMPACT_STAMPS)/$(1).md5
+	$(call COMPACT_STAGE,$(1),$(2))
+endef
+
+# SYNTHESIS
+# The ECO's netlist: its patched RTL synthesized with the frozen design's settings.
+$(eval $(call compact_stamp,synth,$(ECO_FLOW)/1_synth.v))
+$(COMPACT_FLOW)/1_synth.v: $(COMPACT_STAMPS)/synth.md5
+	cp $(ECO_FLOW)/1_synth.v $@
+
+compact-synth: $(COMPACT_FLOW)/1_synth.v
+
+# STAGES
+$(eval $(call compact_stage,2_1_scan,flow/scan_swap.tcl,1_synth.v))
+$(eval $(call compact_stage,2_2_floorplan,flow/compact/floorplan.tcl,2_1_scan.odb))
+$(eval $(call compact_stage,2_3_pins,flow/pins.tcl,2_2_floorplan.odb))
+$(eval $(call compact_stage,2_4_taps,flow/taps.tcl,2_3_pins.odb))
+$(eval $(call compact_stage,2_5_pdn,flow/pdn.tcl,2_4_taps.odb))
+$(eval $(call compact_stage,3_1_global_place,flow/global_place.tcl,2_5_pdn.odb,$(FLOW_SDC)))
+$(eval $(call compact_stage,3_2_scan_chains,flow/scan_chains.tcl,3_1_global_place.odb))
+$(eval $(call compact_stage,3_3_repair,flow/repair.tcl,3_2_scan_chains.odb,$(FLOW_SDC)))
+$(eval $(call compact_stage,3_4_place,flow/detail_place.tcl,3_3_repair.odb,$(FLOW_SDC)))
+$(eval $(call compact_stage,4_1_tree,flow/clock_tree.tcl,3_4_place.odb,$(FLOW_SDC) $(COMPACT_CLOSURE)))
+$(eval $(call compact_stage,4_2_scan_order,flow/scan_order.tcl,4_1_tree.odb,$(FLOW_SDC) $(COMPACT_CLOSURE)))
+$(eval $(call compact_stage,4_3_cts,flow/clock_repair.tcl,4_2_scan_order.odb,$(FLOW_SDC) $(COMPACT_CLOSURE)))
+$(eval $(call compact_stage,4_4_shift_hold,flow/shift_hold.tcl,4_3_cts.odb,$(FLOW_SDC) constraints/skiver_dcu_shift.sdc $(COMPACT_CLOSURE)))
+$(eval $(call compact_stage,5_1_global_route,flow/global_route.tcl,4_4_shift_hold.odb,$(FLOW_SDC) $(COMPACT_CLOSURE)))
+$(eval $(call compact_stage,5_2_route,flow/detail_route.tcl,5_1_global_route.odb,$(COMPACT_CLOSURE)))
+
+compact-floorplan: $(COMPACT_FLOW)/2_5_pdn.odb
+compact-global-place: $(COMPACT_GLOBAL_PLACED_ODB)
+compact-place: $(COMPACT_FLOW)/3_4_place.odb
+compact-clock-tree: $(COMPACT_FLOW)/4_4_shift_hold.odb
+compact-global-route: $(COMPACT_FLOW)/5_1_global_route.odb
+compact-route: $(COMPACT_FLOW)/5_2_route.odb
+
+# REPAIR ON THE ROUTED DATABASE
+# As in the frozen design's flow: extraction, the shift-mode check and the repair in sessions of
+# their own, then the changes applied and rerouted.
+$(eval $(call compact_stamp,5_2_extract,$(COMPACT_FLOW)/5_2_route.odb flow/extract.tcl $(COMPACT_COMMON)))
+$(COMPACT_FLOW)/5_2_route.spef: $(COMPACT_STAMPS)/5_2_extract.md5
+	$(call COMPACT_STAGE,5_2_extract,flow/extract.tcl)
+
+$(eval $(call compact_stamp,5_3_shift_check,$(COMPACT_FLOW)/5_2_route.odb $(COMPACT_FLOW)/5_2_route.spef flow/eco_shift_check.tcl $(COMPACT_ECO) $(COMPACT_COMMON) constraints/skiver_dcu_shift.sdc $(COMPACT_CLOSURE)))
+$(COMPACT_FLOW)/5_3_shift_misses.tsv: $(COMPACT_STAMPS)/5_3_shift_check.md5
+	$(call COMPACT_STAGE,5_3_shift_check,flow/eco_shift_check.tcl)
+
+$(eval $(call compact_stamp,5_3_eco_repair,$(COMPACT_FLOW)/5_2_route.odb $(COMPACT_FLOW)/5_2_route.spef $(COMPACT_FLOW)/5_3_shift_misses.tsv flow/eco_repair.tcl $(COMPACT_ECO) $(COMPACT_COMMON) $(FLOW_SDC) $(COMPACT_CLOSURE)))
+$(COMPACT_FLOW)/5_3_eco_changes.tcl: $(COMPACT_STAMPS)/5_3_eco_repair.md5
+	$(call COMPACT_STAGE,5_3_eco_repair,flow/eco_repair.tcl)
+
+$(eval $(call compact_stage,5_3_eco,flow/eco_route.tcl,5_2_route.odb,$(COMPACT_FLOW)/5_3_eco_changes.tcl $(COMPACT_CLOSURE)))
+$(eval $(call compact_stage,5_4_eco_finish,flow/eco_finish.tcl,5_3_eco.odb,$(COMPACT_CLOSURE)))
+$(eval $(call compact_stage,6_final,flow/final.tcl,5_4_eco_finish.odb,$(COMPACT_CLOSURE)))
+
+# GDS
+COMPACT_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/compact/config.mk \
+  FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(SYNTH_DONT_USE)'
+COMPACT_ORFS_RESULTS := $(COMPACT_BUILD)/orfs/results/asap7/skiver_dcu/base
+
+$(COMPACT_FLOW)/6_final.gds: $(COMPACT_FLOW)/6_final.odb
+	mkdir -p $(COMPACT_ORFS_RESULTS) $(subst results,logs,$(COMPACT_ORFS_RESULTS))
+	cp $(COMPACT_FLOW)/6_final.def $(COMPACT_ORFS_RESULTS)/6_final.def
+	$(COMPACT_ORFS) do-gds GDS_ALLOW_EMPTY='fakeram.*' ADDITIONAL_GDS='$(GDS_CELLS)'
+	cp $(COMPACT_ORFS_RESULTS)/6_final.gds $@
+
+compact: $(COMPACT_FLOW)/6_final.gds
+
+# CHECKS
+# The floorplan and scan check with the derivative's own targets, on the placed database, and the
+# early sign-off run on it, as CI runs them
+compact-floorplan-check: $(COMPACT_PLACED_ODB)
+	CHECK_ODB=$(COMPACT_PLACED_ODB) LAYOUT_VARIANT=compact openroad -exit -no_init -threads $(NUM_CORES) flow/check_floorplan.tcl
+
+# Each case spoils the placed database, and the check must fail on it by its own items.
+compact-floorplan-check-cases: $(COMPACT_PLACED_ODB)
+	@mkdir -p $(COMPACT_FLOW)/cases
+	@for case in tests/cases/floorplan_compact/*.tcl; do \
+	  log=$(COMPACT_FLOW)/cases/$$(basename $$case .tcl).log; \
+	  CHECK_ODB=$(COMPACT_PLACED_ODB) CHECK_CASE=$$case LAYOUT_VARIANT=compact openroad -exit -no_init -threads $(NUM_CORES) flow/check_floorplan.tcl > $$log 2>&1; \
+	  if [ $$? -ne 0 ] && grep -q '^FAIL ' $$log && grep -q ' [1-9][0-9]* failed$$' $$log; then \
+	    echo "$$case: check fails as it must"; grep '^FAIL ' $$log | sed 's/^/  /'; \
+	  else \
+	    echo "$$case: check passed or crashed, see $$log"; exit 1; \
+	  fi; \
+	done
+
+compact-early: $(COMPACT_PLACED_ODB) eco-src
+	signoff run $(COMPACT_CONFIG) -j $(SIGNOFF_CORES) --early $(COMPACT_PLACED_ODB) --out build/signoff/compact_early
+
+# FULL SIGN-OFF
+# From the ECO's netlist to GDS, then the sign-off command and the project's own checks on the
+# final database, each with a build folder of its own. The target fails at the end if any failed.
+.PHONY: signoff-compact compact-signoff-run compact-final-check compact-scan-flush compact-four-state compact-clock-check
+
+signoff-compact: compact
+	$(MAKE) -k -j 6 compact-signoff-run compact-final-check compact-scan-flush compact-four-state compact-clock-check
+
+compact-signoff-run: eco-src
+	signoff run $(COMPACT_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+compact-final-check:
+	CHECK_ODB=$(COMPACT_ODB) LAYOUT_VARIANT=compact openroad -exit -no_init -threads $(NUM_CORES) flow/check_floorplan.tcl
+
+compact-scan-flush:
+	tb/netlist_sim.sh scan-flush $(COMPACT_ODB) $(COMPACT_BUILD)/dft/scan_flush
+
+compact-four-state:
+	tb/netlist_sim.sh four-state $(COMPACT_ODB) $(COMPACT_BUILD)/dft/four_state
+
+compact-clock-check:
+	$(MAKE) --no-print-directory -j 6 clock-check CLOCK_ODB=$(COMPACT_ODB) CLOCK_BUILD=$(COMPACT_BUILD)/clock_check
