@@ -99,19 +99,22 @@ four-state-case-%:
 	$(call netlist_sim_case,four-state,four_state)
 
 # CONTINUOUS INTEGRATION
-# CI takes the flow through global placement and scan stitching, and judges that database. The
-# function checks need only the sources, so they run beside the flow stages, and so do the ECO's
-# testbench on its patched RTL and its counters test on the frozen RTL, where it must fail. The
-# checks of the placed database then run beside each other. Thread counts add up to the 12 to 15
-# cores of the runner in each step.
-ci: CI_FLOW_CORES := 10
+# CI takes the flow through global placement and scan stitching, and judges that database, for
+# the frozen design and for the compact derivative. The function checks need only the sources, so
+# they run beside the flow stages, and so do the ECO's testbench on its patched RTL and its
+# counters test on the frozen RTL, where it must fail. The checks of the placed databases then run
+# beside each other. Thread counts add up to the 12 to 15 cores of the runner in each step.
+ci: CI_FLOW_CORES := 6
+ci: CI_COMPACT_CORES := 5
 ci: CI_SIGNOFF_CORES := 4
-ci: CI_EARLY_CORES := 6
+ci: CI_EARLY_CORES := 4
 ci:
-	$(MAKE) -j 6 --output-sync=target model-test cases-check function eco-bench eco-counters-frozen-rtl $(GLOBAL_PLACED_ODB) \
-	  NUM_CORES=$(CI_FLOW_CORES) SIGNOFF_CORES=$(CI_SIGNOFF_CORES)
-	$(MAKE) -j 5 --output-sync=target floorplan-check floorplan-check-cases early four-state four-state-cases \
-	  PLACED_ODB=$(GLOBAL_PLACED_ODB) NETLIST_ODB=$(GLOBAL_PLACED_ODB) NUM_CORES=2 SIGNOFF_CORES=$(CI_EARLY_CORES)
+	$(MAKE) -j 7 --output-sync=target model-test cases-check function eco-bench eco-counters-frozen-rtl $(GLOBAL_PLACED_ODB) \
+	  $(COMPACT_GLOBAL_PLACED_ODB) NUM_CORES=$(CI_FLOW_CORES) COMPACT_CORES=$(CI_COMPACT_CORES) SIGNOFF_CORES=$(CI_SIGNOFF_CORES)
+	$(MAKE) -j 8 --output-sync=target floorplan-check floorplan-check-cases early four-state four-state-cases \
+	  compact-floorplan-check compact-floorplan-check-cases compact-early \
+	  PLACED_ODB=$(GLOBAL_PLACED_ODB) NETLIST_ODB=$(GLOBAL_PLACED_ODB) COMPACT_PLACED_ODB=$(COMPACT_GLOBAL_PLACED_ODB) \
+	  NUM_CORES=2 SIGNOFF_CORES=$(CI_EARLY_CORES)
 
 # FULL SIGN-OFF
 # From the sources to GDS, then every check of the sign-off command and the project's own.

@@ -89,3 +89,40 @@ The plan was reviewed before any design work, from the requirements and the plan
      - bench ``test=ctl_reset`` (held write cancelled by ``ctl_rst_n``, then writes that must land)
 
 The reviews also checked and found sound the macro capacities and address ranges at 224x172, the level-0 and level-1 banking at every width, the cycle budgets, the outline of about 332 x 256 um at 54%, the pin counts per edge, the SRAM read path to a collar register, the first request after ``ctl_rst_n``, and scan shift with the reset bypass and ``ce_in`` held low.
+
+Compact derivative
+------------------
+
+The plan of the compact derivative was reviewed against release 1.2's run records, the macro LEF files and the flow's settings, and its budgets were recomputed. The review added the cases C1 to C4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - With 16 um channels the tall row is 291.3 um wide and leaves 20 um of the 311.3 um core. ``prev_row`` (16.72 um) then leaves 2.28 um of rows on its pin side, about 190 um^2, where its collar of 266 flops needs about 280 um^2 at a density of 0.60.
+     - serious
+     - 12 um channels, each still with about 10 um of rows for its two collars. The row is 271.3 um wide, and ``prev_row`` stands in the 40 um strip east of it with a channel of about 20 um of its own. The derivative's floorplan check has its own channel width.
+     - the derivative's floorplan check (``channels``, ``east_strip``), its placed picture and the setup and hold of the ``prev_row`` collar paths in its run record
+   * - C2
+     - After the eight small macros and their halos the 71.5 um band has about 17,700 um^2 of rows. The units outside the collars took 8,880 um^2 in release 1.2 and the tree and hold buffers about 1,300 um^2, 96% of the band at a density of 0.60. The normal unit, back-projection and output would fill the rows east of ``lc_bank[3]`` to 77% and spread up the channels.
+     - serious
+     - A row budget for each unit, the east end taking the east strip beside ``prev_row``, the sequencer and bank select at the channel mouths, and a placement density of the derivative's own if the budget needs it.
+     - the placed picture with the cells colored by unit and the placed timing at SS in the derivative's run record
+   * - C3
+     - The example die of 315.6 x 242.7 um (76,596 um^2) has a core of 5,764.4 sites by 882.9 rows. Rounding either side up gives 76,603 or 76,606 um^2, over the goal.
+     - minor
+     - The outline is stated on the grid, a core of 5,764 sites by 882 rows (311.256 x 238.140 um) in a die of 315.576 x 242.460 um (76,515 um^2).
+     - the die area goal of the derivative's sign-off run and its floorplan check (``outline``)
+   * - C4
+     - Every stage and ECO script sources the shared settings, which fix the build folder, the frozen core, the 16 um channels and the place of ``prev_row``. A derivative that changes them changes what releases 1.1 and 1.2 read, and a byte-equal rebuild of release 1.1 proves nothing about the ECO stages.
+     - serious
+     - The derivative reads its own settings, build folder, floorplan script, pin order file and configuration, and reuses the other stage scripts through a settings hook whose default changes nothing. A change to a shared file is proven by one ``make signoff``: release 1.1 equal byte for byte, and release 1.2 at SIGNOFF PASS with ``frozen`` passing, ``record`` 19 of 19 and the ECO's change list equal to the record's once sorted.
+     - that ``make signoff``, in the ECO's run record
+
+The review also found sound the die goal (80% of 95,756 um^2), the core and its utilization (about 74,200 um^2 and 70%), the rows around the macros (35% full), the rows under the small macros, the channel collars, the pin room on each edge, the routing load of the narrower band, the IR drop that calls for a new grid, the clock wire to the west end and the scan chains.

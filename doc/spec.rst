@@ -383,3 +383,53 @@ What changes:
 - The collar registers of ``u_l0_bank_0`` and ``u_l0_bank_1`` that led their macro's clock by less than 25 ps at FF take their clock from a buffer of their own behind their leaf. Each macro's clock pin then leads all of its collar registers by at least 25 ps at FF, as the clock tree section requires.
 
 What stays as it is: every other register and its logic, the ports, pins and pin order, the outline, the placement of every cell of release 1.1, the clock tree apart from the new buffers, the scan chains and their order, the power grid, the macros and the timing constraints. The gates that computed the old counters' next state are removed where nothing else reads them, and the ECO's new cells are placed beside the registers that they feed.
+
+Compact derivative
+------------------
+
+The compact derivative, ``skiver_dcu_compact``, is the design of release 1.2 in a die of at most 76,600 um^2, 80% of the 95,756 um^2 of releases 1.1 and 1.2. Its netlist is the ECO's patched RTL synthesized with the frozen settings, and it is laid out afresh from the floorplan. Top level, ports, clocks, modes, constraints and every other limit are those of release 1.2. Release 1.2 keeps its outline.
+
+Outline
+~~~~~~~
+
+The outline is chosen on the site and row grid, since rounding a nominal size up can break the area goal (76,596 um^2 nominal becomes 76,603 um^2 on the grid). The margin between die and core stays at eight rows.
+
+==============================  ======================================
+Quantity                        Value
+==============================  ======================================
+core                            5,764 sites by 882 rows, 311.256 x 238.140 um (74,122 um^2)
+die, 2.16 um margin             315.576 x 242.460 um (76,515 um^2)
+aspect, core                    1.307 to 1
+standard cells after scan       10,601 um^2
+macros                          39,508 um^2
+utilization before taps         67.6%
+==============================  ======================================
+
+By the rule of release 1.2, which counts the macros, the utilization is about 70%. The floorplan check holds it to 70% within 3 points. The rows around the macros are then about a third full.
+
+Placement
+~~~~~~~~~
+
+- The tall row keeps its five facing pairs along the north edge, level 0 west and level 1 east, with 12 um channels and 2 um back-to-back gaps. It starts at the core's west edge and is 271.3 um wide. Each channel keeps 9.9 um of rows, which hold the collars of its two macros (about 180 flops) and the fan-out of their 184 signal pins.
+- ``prev_row`` stands in the 40 um strip east of the row, at the north edge and flush with the core's east edge, in R0, so that its pin edge faces a channel of 23.2 um between it and the row. That channel opens onto the band beside the normal unit and holds the ``prev_row`` collar of about 266 flops.
+- The band under the row is 71.5 um high. The line buffers, the four ``lc_bank`` macros and the two ray tables stay under the bodies of the same tall macros as in release 1.2, with 47.9 and 27.5 um of rows below them.
+- Pins keep their edges and, along each edge, the order of release 1.2, at offsets of their own. ``pix_`` and ``map_`` pins stay within the band's height on the west and east edges.
+
+Each unit has a row budget, its placed cell area at the flow's placement density of 0.60, in a region of its own. The regions follow the data flow west to east. The east end holds the largest unit, the normal unit, and takes the east strip beside ``prev_row`` as well as the band east of ``lc_bank[3]``. The sequencer and bank select sit at the mouths of the level-0 channels, where their address and select lines fan out to the collars.
+
+===============================  ==========  ============  =============================================  =============
+Units                            Cells um^2  Rows at 0.60  Region                                         Rows um^2
+===============================  ==========  ============  =============================================  =============
+pixel input, filter              700         1,170         band west of x = 82 um, with the line buffers  4,860
+sequencer                        510         860           mouths of the level-0 channels                 in the band
+push, pull, registers, MBIST     2,010       3,350         band from x = 82 to 186 um, with ``lc_bank``   4,140
+back-projection, normal, output  5,620       9,360         band east of x = 186 um and the east strip     13,230
+collars                          1,410       2,360         channels beside their macros                   8,280 and 3,870
+===============================  ==========  ============  =============================================  =============
+
+Coordinates count from the die's west edge. Tree and hold buffers add about 1,300 um^2 across the band. The placement density of the frozen flow serves, since the largest budget fills 71% of its region.
+
+Power grid
+~~~~~~~~~~
+
+The grid keeps the structure and layers of release 1.2. With the same power in 80% of the area, its drop of 1.62% and 1.63% would rise to about 2.0%, at the limit. The M8 and M9 strap pitch is set from a drop computed on the derivative's placed database before routing, with each cell at its power in the sign-off run of release 1.2 and the macros at the estimates above.

@@ -5,7 +5,11 @@ source flow/closure.tcl
 # TIMING WITH THE TREE
 # The port budgets count from the registers' mean arrival, so the constraints are read with the
 # tree built.
-load_clocked_stage $build_dir/4_2_scan_order.odb
+# A derivative may put a stage of its own between the scan order and this repair.
+if {![info exists clock_repair_input]} {
+  set clock_repair_input 4_2_scan_order
+}
+load_clocked_stage $build_dir/$clock_repair_input.odb
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 set_dont_use $dont_use_cells
 estimate_parasitics -placement

@@ -93,7 +93,7 @@ proc report_leaves {label} {
 # only one more short load, and a second buffer beside the sinks. The tap then moves up or down
 # the ancestors until the branch arrives inside its window.
 proc place_tap {branch} {
-  global clock_buffer early_repeater_distance sram_repeater_buffer sram_repeater_distance
+  global clock_buffer early_repeater_distance sram_repeater_buffer sram_repeater_distance sram_tap_offset
   set tap [dict get $branch tap]
   set net [lindex [dict get $branch path] [dict get $branch level]]
   [$tap findITerm A] disconnect
@@ -103,6 +103,17 @@ proc place_tap {branch} {
     set anchor [[lindex [$net getITerms] 0] getInst]
   }
   lassign [$anchor getLocation] tap_x tap_y
+
+  # An SRAM tap may stand sram_tap_offset along the way to its end buffer, so that the taps of
+  # one anchor do not pile up on a few rows beside it.
+  set end [dict get $branch end]
+  lassign [$end getLocation] end_x end_y
+  set way [expr {abs($end_x - $tap_x) + abs($end_y - $tap_y)}]
+  if {[dict exists $branch collar] && $sram_tap_offset > 0 && $way > 0} {
+    set step [expr {min(1.0, [dbu $sram_tap_offset] / double($way))}]
+    set tap_x [expr {round($tap_x + $step * ($end_x - $tap_x))}]
+    set tap_y [expr {round($tap_y + $step * ($end_y - $tap_y))}]
+  }
   $tap setLocation $tap_x $tap_y
   $tap setPlacementStatus PLACED
 

@@ -19,6 +19,7 @@ set early_top_levels 3             ;# port net, input buffer and root buffer car
 set sram_top_levels 2              ;# an SRAM branch may tap the root buffer's output
 set sram_repeater_buffer BUFx24_ASAP7_75t_L
 set sram_repeater_distance 80      ;# um between an SRAM branch's repeaters
+set sram_tap_offset 0              ;# um from the anchor toward the end buffer
 set hold_margin 5                  ;# ps, at both corners
 
 # SCAN ORDER

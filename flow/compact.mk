@@ -54,7 +54,8 @@ $(eval $(call compact_stage,3_3_repair,flow/repair.tcl,3_2_scan_chains.odb,$(FLO
 $(eval $(call compact_stage,3_4_place,flow/detail_place.tcl,3_3_repair.odb,$(FLOW_SDC)))
 $(eval $(call compact_stage,4_1_tree,flow/clock_tree.tcl,3_4_place.odb,$(FLOW_SDC) $(COMPACT_CLOSURE)))
 $(eval $(call compact_stage,4_2_scan_order,flow/scan_order.tcl,4_1_tree.odb,$(FLOW_SDC) $(COMPACT_CLOSURE)))
-$(eval $(call compact_stage,4_3_cts,flow/clock_repair.tcl,4_2_scan_order.odb,$(FLOW_SDC) $(COMPACT_CLOSURE)))
+$(eval $(call compact_stage,4_2_collar,flow/compact/collar_delay.tcl,4_2_scan_order.odb,$(FLOW_SDC) $(COMPACT_CLOSURE)))
+$(eval $(call compact_stage,4_3_cts,flow/clock_repair.tcl,4_2_collar.odb,$(FLOW_SDC) $(COMPACT_CLOSURE)))
 $(eval $(call compact_stage,4_4_shift_hold,flow/shift_hold.tcl,4_3_cts.odb,$(FLOW_SDC) constraints/skiver_dcu_shift.sdc $(COMPACT_CLOSURE)))
 $(eval $(call compact_stage,5_1_global_route,flow/global_route.tcl,4_4_shift_hold.odb,$(FLOW_SDC) $(COMPACT_CLOSURE)))
 $(eval $(call compact_stage,5_2_route,flow/detail_route.tcl,5_1_global_route.odb,$(COMPACT_CLOSURE)))
@@ -119,6 +120,17 @@ compact-floorplan-check-cases: $(COMPACT_PLACED_ODB)
 
 compact-early: $(COMPACT_PLACED_ODB) eco-src
 	signoff run $(COMPACT_CONFIG) -j $(SIGNOFF_CORES) --early $(COMPACT_PLACED_ODB) --out build/signoff/compact_early
+
+# The static drop of a placed or routed stage, with each cell at its power in a sign-off run of
+# release 1.2 (flow/compact/ir_estimate.tcl). Neither file is a prerequisite.
+IR_STAGE ?= 4_4_shift_hold
+IR_POWER ?= build/signoff/skiver_dcu_eco/power/instances.tsv
+.PHONY: compact-ir-estimate
+compact-ir-estimate:
+	@test -f $(COMPACT_FLOW)/$(IR_STAGE).odb || { echo "no file $(COMPACT_FLOW)/$(IR_STAGE).odb"; exit 1; }
+	@test -f $(IR_POWER) || { echo "no file $(IR_POWER), from signoff run $(ECO_CONFIG)"; exit 1; }
+	IR_ODB=$(COMPACT_FLOW)/$(IR_STAGE).odb IR_POWER=$(IR_POWER) IR_OUT=$(COMPACT_BUILD)/ir_estimate/$(IR_STAGE) \
+	  LAYOUT_VARIANT=compact openroad -exit -no_init -threads 2 flow/compact/ir_estimate.tcl
 
 # FULL SIGN-OFF
 # From the ECO's netlist to GDS, then the sign-off command and the project's own checks on the

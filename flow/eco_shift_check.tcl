@@ -17,7 +17,8 @@ foreach corner $corners {
 }
 read_sdc $shift_sdc
 set_propagated_clock [all_clocks]
-set target [expr {$eco_hold_margin + $eco_route_hold_loss}]
+# A derivative may list endpoints with a wider target (shift_check_gap, eco_settings.tcl).
+set target [expr {$eco_hold_margin + $eco_route_hold_loss + $shift_check_gap}]
 set misses {}
 foreach corner $corners {
   foreach end [find_timing_paths -path_delay min -corner $corner -slack_max $target -group_path_count 10000 -endpoint_path_count 1] {

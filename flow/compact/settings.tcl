@@ -27,4 +27,7 @@ set small_macros {
 }
 
 # POWER GRID
-set upper_strap_pitch 21.6
+# M7 to M9 at half the pitch of release 1.2. The drop computed on the placed derivative with the
+# pitch of release 1.2 was 1.75% away from the clock root, which the smaller core and the same power
+# raise, and 1.43% at this pitch (runs/compact.rst).
+set upper_strap_pitch 10.8
