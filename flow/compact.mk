@@ -154,3 +154,20 @@ compact-four-state:
 
 compact-clock-check:
 	$(MAKE) --no-print-directory -j 6 clock-check CLOCK_ODB=$(COMPACT_ODB) CLOCK_BUILD=$(COMPACT_BUILD)/clock_check
+
+# PICTURES
+# The placed derivative with its cells colored by unit, and its routed layout, for runs/. The
+# databases are no prerequisites.
+.PHONY: compact-unit-picture compact-routed-picture
+compact-unit-picture:
+	@test -f $(COMPACT_PLACED_ODB) || { echo "no file $(COMPACT_PLACED_ODB)"; exit 1; }
+	@mkdir -p $(COMPACT_BUILD)/pictures
+	PICTURE_ODB=$(COMPACT_PLACED_ODB) PICTURE_BOXES=$(COMPACT_BUILD)/pictures/unit_boxes.txt openroad -exit -no_init -threads 1 flow/picture_boxes.tcl
+	$(PYTHON_EXE) flow/picture.py $(COMPACT_BUILD)/pictures/unit_boxes.txt runs/compact_placed_units.png \
+	  --units $(COMPACT_BUILD)/pictures/unit_centroids.tsv --source compact/$(notdir $(COMPACT_PLACED_ODB)) --target "make compact-unit-picture"
+	@grep -v "^#" $(COMPACT_BUILD)/pictures/unit_centroids.tsv | column -t
+
+compact-routed-picture:
+	@test -f $(COMPACT_FLOW)/6_final.gds || { echo "no file $(COMPACT_FLOW)/6_final.gds"; exit 1; }
+	$(MAKE) --no-print-directory routed-picture ROUTED_GDS=$(COMPACT_FLOW)/6_final.gds \
+	  ROUTED_PICTURE=runs/compact_routed.png ROUTED_PICTURE_SMALL=runs/compact_routed_small.png

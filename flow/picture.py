@@ -119,7 +119,7 @@ def macro_label(name):
     return f"{found.group(1)} {found.group(2)}" if found and found.group(2) else (found.group(1) if found else name)
 
 
-def by_units(boxes_file, png_file, table_file, source):
+def by_units(boxes_file, png_file, table_file, source, target):
     die, cells, macros = read_boxes(boxes_file)
     units = assign_units(cells)
     layout = db.Layout()
@@ -150,7 +150,7 @@ def by_units(boxes_file, png_file, table_file, source):
     # LEGEND
     step = die_height // (len(UNITS) + 3)
     left = die[2] + die_width // 30
-    for row, title in enumerate(("Placed cells by unit", source, "make unit-picture")):
+    for row, title in enumerate(("Placed cells by unit", source, target)):
         text = db.Text(title, db.Trans(left, die[3] - row * step * 3 // 5))
         text.size = step * 2 // 5 if row == 0 else step * 3 // 10
         text.valign = db.VAlign.VAlignTop
@@ -215,8 +215,9 @@ parser.add_argument("boxes")
 parser.add_argument("png")
 parser.add_argument("--units", metavar="TABLE", help="color cells by unit and write their centroids to TABLE")
 parser.add_argument("--source", default="", help="database named in the legend and the table")
+parser.add_argument("--target", default="make unit-picture", help="command named in the legend")
 arguments = parser.parse_args()
 if arguments.units:
-    by_units(arguments.boxes, arguments.png, arguments.units, arguments.source)
+    by_units(arguments.boxes, arguments.png, arguments.units, arguments.source, arguments.target)
 else:
     placed(arguments.boxes, arguments.png)

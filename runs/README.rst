@@ -414,6 +414,30 @@ Every figure is from the SS corner at 943 ps. Flow figures are the flow's own ti
      - 33 in the ECO
      - 58.4
      - eco.rst
+   * - compact derivative, first placement and tree
+     - a7c5016
+     - clock tree; ``prev_row`` lead 14.5 ps at FF
+     - -0.3 (placed)
+     - -0.3
+     - not judged
+     - not run
+     - not run
+     - 50,970
+     - 
+     - 50.0
+     - compact.rst
+   * - compact derivative, collar stage, tap offset, 10.8 um grid
+     - 5fbf897
+     - global route
+     - -7.7
+     - -21.3
+     - +3.6
+     - 0
+     - not run
+     - 51,580
+     - 1,342 (20 in shift, 163 at global routing)
+     - 66.9
+     - compact.rst
 
 Area is the design area with macros as the flow reports it. Hold buffers are those that the clock repair stage inserted, and the clock spread is that of the ``clk`` registers with placement parasitics (the latest arrival of each register in the first run, the midpoint of early and late arrival from ``make clock-check`` on the final database in the rows of 63a15be and 2863bdf). The CI run of 9701f1a took 28 minutes on 12 cores: 5 for the function checks, 6 for synthesis, 8 for global placement, 4 for scan stitching and 3 for the early sign-off.
 

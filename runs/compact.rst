@@ -1,0 +1,102 @@
+Compact derivative
+==================
+
+The compact derivative lays out the netlist of release 1.2 (the ECO's patched RTL, synthesized with the frozen settings) in a die of 315.576 x 242.460 um (76,515 um^2), against 352.188 x 271.890 um for releases 1.1 and 1.2. The outline is derived in the specification (Compact derivative). Every layout stage below ran at 10 threads (``COMPACT_CORES``) with ``LAYOUT_VARIANT=compact``, on a 15-core machine, and the figures are the flow's own timer at SS with placement or global-route parasitics unless a sign-off run is named.
+
+Floorplan and first placement
+-----------------------------
+
+Commit a7c5016. The floorplan stage reported::
+
+   cell area 10601.3 um2, macro area 39507.8 um2
+   core 311.256 x 238.140 um, die 315.576 x 242.460 um, utilization 67.6% before taps
+   east strip: prev_row, channel 23.216 um from the row
+
+The tall row starts at the core's west edge with 12 um channels and is 271.3 um wide, so ``prev_row`` stands in the north-east corner with a channel of 23.2 um (21.2 um of rows) on its pin edge. The timing-driven repair of placement started from -204.8 ps at ``u_l1_bank_2_collar.mem_wdata[15]`` (868 endpoints, -142.5 ps and 694 in release 1.1) and ended at -0.3 ps, with 2.4% SLVT and 69% utilization. The floorplan and scan check passed 15 of 15, with the derivative's own targets (outline, 70% utilization within 3 points, 12 um channels, the east strip and the pin order along each edge).
+
+The placed picture (``runs/compact_placed_units.png``, ``make compact-unit-picture`` on ``3_4_place.odb`` of commit 5fbf897, where the placement was the same as in a7c5016) shows each unit against its row budget. The areas are placed cell areas in um^2 by the region of each cell's center, with the regions of the specification (west band to x = 82 um, middle band to 186 um, east band, the strip east of the tall row, and the channels):
+
+===============================  ======  ======  ======  ======  ========  ======================
+Units                            west    middle  east    strip   channels  of their budget region
+===============================  ======  ======  ======  ======  ========  ======================
+pixel input, filter              597     10      0       0       93        85%
+sequencer                        0       9       0       0       505       98% in channels
+push, pull, registers, MBIST     55      1,556   200     0       199       77%
+back-projection, normal, output  0       13      2,829   2,134   639       88%
+collars                          161     266     169     135     683       58% in channels
+buffers                          24      103     284     248     215
+all cells in the region          837     1,959   3,483   2,517   2,334
+rows of the region               4,860   4,140   8,160   5,070   8,280
+===============================  ======  ======  ======  ======  ========  ======================
+
+The collars' share counts the 135 um^2 in the strip, which is the ``prev_row`` channel. The east end (band east of x = 186 um and the strip) holds 6,000 um^2 of cells on 13,230 um^2 of rows, 45%, or 76% of its rows at a density of 0.60. The sequencer did not stay at the channel mouths. Its cells sit in the channel between ``l0_bank[2]`` and ``l0_bank[3]``, up to the middle of the row (centroid at 136 um), where its address and select registers are closest to the collars that they feed. That is a miss against the budget, and its paths met at placement. The normal unit spills 432 um^2 into the channels, most of it into the channel between ``l1_bank[1]`` and ``l1_bank[2]``, where the collars of those two banks sit too.
+
+The placed picture also showed the normal unit (4,889 um^2 of cells) filling the band east of the ray tables, the east strip, and the channel between ``l1_bank[1]`` and ``l1_bank[2]``, where the collars of those two banks sit too. The collar path above was the worst one before repair and met after it, so the density of the frozen flow was kept.
+
+Clock tree
+----------
+
+The first tree met the register spread (50.0 ps at SS with placement parasitics, ``make compact-clock-check`` on ``4_4_shift_hold.odb``), and 18 of 19 macros met their clock lead. ``prev_row``, whose clock pin is the farthest from the ``clk`` pin, did not::
+
+   FAIL sram_lead u_prev_row.u_macro func SS: 35.0 ps (clock pin 332.0 ps, 131 collar registers 366.9 to 400.7 ps), 40.0 to 200.0 ps
+   FAIL sram_lead u_prev_row.u_macro func FF: 14.5 ps (clock pin 225.3 ps, 131 collar registers 239.8 to 269.3 ps), 25.0 to 200.0 ps
+
+Its SRAM branch arrived at 353.5 ps against a target of 282.9 ps at SS, behind three repeaters from the root. The next closest were ``l1_bank[2]`` at 31.5 ps and ``l1_bank[1]`` at 34.8 ps at FF. We took the collar-side delay of release 1.2 into the flow as a stage of its own, ``4_2_collar`` (``flow/compact/collar_delay.tcl``), between the scan order and the clock repair. At FF it moves every collar register that launches into a macro less than 33 ps (25 ps and 8 ps for the placement estimate) after that macro's clock to a clock buffer of its own on its leaf, a second one in series where the weakest alone is too early. The first version had one buffer only and stopped::
+
+   Error: collar_delay.tcl, 108 collar: the registers of clkbuf_leaf_261_clk_regs reach only 250.4 ps with the weakest buffer, 258.3 ps required
+
+With up to three in series it moved 14 registers of ``prev_row`` and ``l1_bank[2]`` to 8 buffers, and the clock check on ``4_4_shift_hold.odb`` then passed every SRAM lead (at least 62.6 ps at SS and 33.6 ps at FF), with a register spread of 65.9 ps at SS. The only failures left were the parasitics verdicts of an unrouted database.
+
+Static IR drop before routing
+-----------------------------
+
+Sign-off's power and drop need a routed database (``error run: extraction found no routed net`` on ``3_4_place.odb``). The drop of a placed stage is therefore estimated by ``make compact-ir-estimate`` (``flow/compact/ir_estimate.tcl``): each cell takes its own power from the sign-off run of release 1.2 where that run has a cell of the same name and master, else the mean power of its master, the macros take their Liberty power and the specification's estimate, the layers the kit's resistances, and each rail is fed over its M9 pins, as sign-off does. On the final database of release 1.2 it gave exactly the sign-off figures, 1.62% on VDD and 1.63% on VSS.
+
+=======================================  ==========  ==========  ===============================
+Database, grid                           VDD         VSS         worst node
+=======================================  ==========  ==========  ===============================
+release 1.2 final, 21.6 um (sign-off)    1.62%       1.63%
+derivative, placed, 21.6 um              1.71%       1.70%       before the tree (119.0 mW)
+derivative, tree built, 21.6 um          2.36%       2.51%       ``clkbuf_0_clk_regs``
+derivative, tree built, 16.2 um          2.25%       2.37%       ``clkbuf_0_clk_regs``
+derivative, tree built, 10.8 um          2.18%       2.30%       ``clkbuf_0_clk_regs``
+same, away from the clock root, 21.6 um  1.75%       1.73%       ``u_line_buf_0``
+same, away from the clock root, 10.8 um  1.43%       1.23%
+tree built, 10.8 um, taps offset         1.13%       1.13%       (131.2 mW)
+=======================================  ==========  ==========  ===============================
+
+The worst nodes were a cluster in the channel between ``l0_bank[4]`` and ``l0_bank[5]``: the root buffer, the buffer below it, and the taps of the 19 SRAM branches, which the tree stage puts beside the root buffer's output and the legalizer packs onto a few rows there. The drop there is in the M1 and M2 rails, so the upper straps helped little (2.36% to 2.18%). We made two changes. The SRAM taps now stand 20 um along the way to their macros (``sram_tap_offset``, zero for releases 1.1 and 1.2), and M7, M8 and M9 have a pitch of 10.8 um instead of 21.6 um, which gives 1.43% and 1.23% away from the root. On the tree stage of commit 5fbf897, with both changes, the estimate was 1.13% on each rail (``make compact-ir-estimate``, 131.2 mW).
+
+Clock tree with both changes
+----------------------------
+
+In the run of commit 5fbf897 the collar stage moved 13 registers on 9 leaves to 14 buffers::
+
+   collar: u_l1_bank_2.u_macro clock 204.9 ps at FF, 3 collar registers before 237.9 ps
+   collar: u_prev_row.u_macro clock 226.4 ps at FF, 10 collar registers before 259.4 ps
+   collar: 14 clock buffers added
+
+Clock repair ended at -1.8 ps setup and +2.6 ps hold, and the shift stage at +5.0 ps hold. ``make compact-clock-check`` on ``4_4_shift_hold.odb`` passed every SRAM lead, the closest ``l1_bank[2]`` at 64.0 ps at SS and 33.1 ps at FF, and the ``clk`` registers spread over 66.9 ps at SS and 45.7 ps at FF. Its six failures are the parasitics verdicts, since the database has no wires yet.
+
+Removal of rst_n in shift
+-------------------------
+
+Release 1.2 met the removal of ``rst_n`` at ``u_core_reset_sync`` in shift at FF by 4.3 ps. The shift check after the route lists an endpoint for delay only below 8 ps in the flow's own extraction, which reads that removal up to 8 ps above sign-off's fast corner, so the endpoint was never listed and never delayed. The derivative's check lists every shift-mode endpoint below 24 ps (``shift_check_gap`` of 16 ps), and the repair brings each one that the functional mode does not time to 24 ps in the flow's extraction (``shift_extraction_gap`` of 16 ps), which should leave about 16 ps at sign-off. Both settings are zero and 8 ps for releases 1.1 and 1.2 as before. The route of the derivative has not reached that stage in a recorded run yet.
+
+ECO comparison by register name
+-------------------------------
+
+The ECO's frozen comparison allowed any change in the collars of ``l0_bank[0]`` and ``l0_bank[1]``. The ECO's netlist stage now records each register that it moves to a new clock buffer (``reclocked`` lines of ``7_1_changes.txt``), and ``make eco-except`` lists those names, sorted, as the comparison prints them. The list was taken from the final database of the release 1.2 build (51 registers, 18 of ``l0_bank[0]`` and 33 of ``l0_bank[1]``), and two ``frozen``-only runs of the ECO's configuration on that database judged it::
+
+   without the collar entries:  fail clock_tree: 51 changes: u_l0_bank_0_collar.mem_wdata[10]$_DFF_P_ (was on clkbuf_leaf_183_clk_regs.Y, is on eco1_clkbuf_clkbuf_leaf_183_clk_regs.Y), ...
+   with the 51 names:           PASS  frozen       7 of 7 items passed, 244 s
+                                note: clock_tree: frozen.except allows 63 changes
+
+The names are those of the database, without its escapes. The netlist stage of a new ``make signoff`` writes them again, and ``make eco-except`` must then give the committed file unchanged.
+
+Open and unchecked
+------------------
+
+- The detailed route, the repair on the routed database and the sign-off run of the derivative.
+- The proof of the shared flow files by one ``make signoff`` of releases 1.1 and 1.2.
+- The sequencer's place against its row budget (Floorplan and first placement).

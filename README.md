@@ -25,7 +25,7 @@ The outline is derived in the specification (Floorplan, Size) and frozen: the fl
 
 ## Status
 
-Release 1.2 is **signed off**, and release 1.1 is not. A release is signed off when the sign-off command passes and the project's own scripts pass in the same run.
+Release 1.2 is **signed off**, and release 1.1 is not. The compact derivative of release 1.3 is in progress and not signed off (Compact derivative). A release is signed off when the sign-off command passes and the project's own scripts pass in the same run.
 
 | Release | Final database | Sign-off command | Project's own scripts | `make signoff` |
 |---|---|---|---|---|
@@ -92,6 +92,23 @@ Still open:
 
 The CI trial of commit e0cb3b5 on a clean clone with an empty HOME passed in 10.5 minutes on 15 cores, beside the views and the release run of release 1.2. Earlier trials of commits 0d525b1 and d688189 took 10.3 and 16.9 minutes.
 
+## Compact derivative (release 1.3, in progress)
+
+The compact derivative, `skiver_dcu_compact`, is the design of release 1.2 in a die of 315.576 x 242.460 um (76,515 um^2, against the goal of 76,600 um^2 and the 95,756 um^2 of release 1.2), at 1.30 to 1 (specification, Compact derivative). Its netlist is the ECO's resynthesized one, laid out afresh by the stages of the frozen flow under the derivative's own settings (`flow/compact/`), floorplan script, build folder (`build/compact`), sign-off configuration (`signoff/skiver_dcu_compact.toml`, with the locked limits of `signoff/skiver_dcu_compact.limits.toml`) and pin order file. It is **not signed off** yet, and release 1.3 has not been made.
+
+What its development runs have shown (`runs/compact.rst`), all from commit 5fbf897 at 10 threads:
+
+- Placement met timing within 0.3 ps at SS, at 69% utilization and the flow's density of 0.60. The floorplan and scan check with the derivative's targets passed 15 of 15 on the placed database. The sequencer sits in a channel rather than at the channel mouths that its row budget gives.
+- The clock tree with the derivative's collar stage (13 collar registers of `prev_row` and `l1_bank[2]` moved to 14 clock buffers) passed every SRAM clock lead in `make compact-clock-check` on the tree stage, at least 64.0 ps at SS and 33.1 ps at FF, with the `clk` registers spread over 66.9 ps at SS.
+- The static drop estimated before routing was 2.36% and 2.51% with the grid of release 1.2, at a cluster of clock buffers in a channel. With the SRAM taps moved off the root buffer and M7 to M9 at 10.8 um it was 1.13% on each rail (`make compact-ir-estimate`).
+- Global routing ended with no overflow (12.9% of the resources), setup at -7.7 ps and hold at +3.6 ps in the flow's timer, before the repair on the routed database.
+
+Still open for the derivative and release 1.3:
+
+- Its detailed route, the repair on the routed database, `make signoff-compact` and `make views-compact` have not completed in a recorded run, so no sign-off figure of the derivative exists yet.
+- The shared flow files that releases 1.1 and 1.2 read have changed since commit 1ffbeca: the settings hook, the clock tree's SRAM tap offset (zero for them), the clock repair's input, the shift check's target gap (zero for them), the ECO netlist stage's record of re-clocked registers, the floorplan check and the ECO's frozen comparison, which now names the 51 re-clocked collar registers instead of the two collars. One `make signoff` at their recorded thread counts must prove them: release 1.1 equal byte for byte, release 1.2 at SIGNOFF PASS with `frozen` passing and `record` 19 of 19. That run has not been made. A `frozen`-only run of the ECO's configuration on the database of the release 1.2 build passed 7 of 7 with the named list, and failed on the 51 registers without the collar entries.
+- The CI trial of commit 5fbf897 on a clean clone with an empty HOME passed in 14.0 minutes, beside the derivative's clock tree stages at 10 threads.
+
 ## Release 1.2
 
 Release 1.2 is ECO 1 on the database of release 1.1: saturating drop and truncation counters and the SRAM clock lead of the first two level-0 banks (`runs/eco.rst`, specification section Release 1.2). It is commit 1ffbeca (`1ffbecae2bbdee64297bd55b73d9f9f9a3baa327`), whose flow, constraints and sign-off configurations are those of commit e718b94 with the ECO's stages held at 10 threads, and its record is that of commit 935af8a.
@@ -128,7 +145,7 @@ The project needs the installed tools of its machine: `signoff` (the project's s
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command that CI runs: model tests, vector check and `signoff run --only lock,design,bench,coverage,mutants` beside synthesis and the flow through global placement and scan stitching, then the floorplan and scan check with its failing cases, `signoff run --early` on the placed database, and the four-state run with its failing case, side by side |
+| `make ci` | the test command that CI runs: model tests, vector check and `signoff run --only lock,design,bench,coverage,mutants` beside synthesis and the flow through global placement and scan stitching of the frozen design and of the compact derivative, then for each the floorplan and scan check with its failing cases and `signoff run --early` on the placed database, and the four-state run with its failing case, side by side |
 | `make bench` | the testbench through `signoff run --only lock,design,bench` |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make synth`, `make floorplan`, `make global-place`, `make place`, `make clock-tree`, `make global-route`, `make route`, `make layout` | flow stages into `build/flow`, each redone only when the content of its inputs changes; `make layout` ends with `6_final.odb` and `6_final.gds` |
@@ -141,6 +158,11 @@ The project needs the installed tools of its machine: `signoff` (the project's s
 | `make eco-bench`, `make eco-counters-frozen-rtl` | the ECO's testbench on its patched RTL, and its counters test on the frozen RTL, where it must fail |
 | `make eco-except` | writes `signoff/skiver_dcu_eco_except.toml`, the changes that the ECO's frozen comparison allows, from the ECO's netlist stage |
 | `make eco-pin-order-check`, `make eco-pin-order-cases` | the ECO database's pin order against `doc/pin_order.csv`, and the check failing on a spoiled copy |
+| `make compact`, `make signoff-compact` | the compact derivative (`skiver_dcu_compact`) from the ECO's netlist to GDS into `build/compact/flow`, with the stages of the frozen design read under `LAYOUT_VARIANT=compact` (`flow/compact/`), at 10 threads (`COMPACT_CORES`); `make signoff-compact` then runs `signoff run signoff/skiver_dcu_compact.toml` beside the floorplan and scan check with the derivative's targets, the scan flush, the four-state run and the clock check on its final database, and fails if any of them fails. Single stages: `make compact-place`, `make compact-clock-tree`, `make compact-global-route`, `make compact-route` |
+| `make compact-floorplan-check`, `make compact-floorplan-check-cases`, `make compact-early` | the derivative's floorplan and scan check on its placed database and the check failing on its bad inputs, and `signoff run --early` on that database |
+| `make compact-ir-estimate` | the static drop of a stage of the derivative before routing (`IR_STAGE`, default `4_4_shift_hold`), with the instance powers of the ECO's sign-off run (`IR_POWER`) |
+| `make views-compact`, `make pin-order-compact`, `make compact-pin-order-check`, `make compact-pin-order-cases` | the derivative's views into `build/compact/views`, read back, then its pin order against `doc/pin_order_compact.csv` line for line and against `doc/pin_order.csv` edge by edge; `make pin-order-compact` writes `doc/pin_order_compact.csv` from its final database |
+| `make compact-unit-picture`, `make compact-routed-picture` | `runs/compact_placed_units.png` and `runs/compact_routed.png` with `runs/compact_routed_small.png` |
 | `make picture`, `make routed-picture`, `make unit-picture` | `runs/placed.png`, `runs/routed.png` with `runs/routed_small.png` (from `ROUTED_GDS`, the final GDS by default) and `runs/placed_units.png` (cells colored by unit) |
 
 ## Layout of the repository
