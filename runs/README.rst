@@ -438,6 +438,18 @@ Every figure is from the SS corner at 943 ps. Flow figures are the flow's own ti
      - 1,342 (20 in shift, 163 at global routing)
      - 66.9
      - compact.rst
+   * - compact derivative, detailed route, sign-off groups on ``5_2_route``
+     - 5fbf897
+     - detailed route; ``slack`` failed before the repair, six groups passed
+     - -20.8
+     - -46.5
+     - -7.8 (hold, FF); removal in shift -0.5 (FF)
+     - 0
+     - 0 router violations
+     - 
+     - 
+     - 
+     - compact.rst
 
 Area is the design area with macros as the flow reports it. Hold buffers are those that the clock repair stage inserted, and the clock spread is that of the ``clk`` registers with placement parasitics (the latest arrival of each register in the first run, the midpoint of early and late arrival from ``make clock-check`` on the final database in the rows of 63a15be and 2863bdf). The CI run of 9701f1a took 28 minutes on 12 cores: 5 for the function checks, 6 for synthesis, 8 for global placement, 4 for scan stitching and 3 for the early sign-off.
 

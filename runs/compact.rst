@@ -78,10 +78,38 @@ In the run of commit 5fbf897 the collar stage moved 13 registers on 9 leaves to 
 
 Clock repair ended at -1.8 ps setup and +2.6 ps hold, and the shift stage at +5.0 ps hold. ``make compact-clock-check`` on ``4_4_shift_hold.odb`` passed every SRAM lead, the closest ``l1_bank[2]`` at 64.0 ps at SS and 33.1 ps at FF, and the ``clk`` registers spread over 66.9 ps at SS and 45.7 ps at FF. Its six failures are the parasitics verdicts, since the database has no wires yet.
 
+Global and detailed route
+-------------------------
+
+Commit 5fbf897. Global routing ended with no overflow after three extra iterations, on 12.9% of the resources (8.8% in release 1.1), with M2 at 24.5% and M3 at 25.2%, and 658,839 um of wire. Its repair inserted 163 hold buffers and left setup at -7.7 ps (TNS -21.3 ps) and hold at +3.6 ps in the flow's timer. The detailed route took 48 minutes (30 in release 1.1) and 24.8 GB, and ended clean::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0001] Found 0 pin violations.
+
+The first pass left 12,049 violations (20,110 in release 1.1), and the optimization passes took them to 0.
+
+Before the repair on the routed database, ``signoff run signoff/skiver_dcu_compact.toml --only slack,clocks,electrical,parasitics,routing,power,ir -D layout=5_2_route -j 4`` read the routed database (``build/signoff/compact_route``). ``electrical``, ``parasitics``, ``routing``, ``power``, ``ir`` and ``clocks`` passed, the last 24 of 24 items with every SRAM lead and the port skew. ``slack`` failed on the misses that the repair stage exists for::
+
+   fail setup/func/SS: -0.020845 ns (at least 0), u_pull.level_delay[4][0]$_DFF_P_/QN to u_pull.d1_weight[1]$_DFF_P_/D; 10 of 25210 endpoints miss, by 0.04653 ns in all
+   fail hold/func/FF: -0.007767 ns (at least 0), u_l0_bank_0_collar.mem_wdata[14]$_DFF_P_/QN to u_l0_bank_0.u_macro/wd_in[14]; 34 of 25204 endpoints miss, by 0.1156 ns in all
+   fail removal/shift/FF: -0.000509 ns (at least 0), rst_n to u_core_reset_sync.u_stage_2/SETN; 1 of 4 endpoints miss, by 0.000509 ns in all
+
+The static drop was 1.32% on VDD and 1.61% on VSS (11.2 mV) at 132.6 mW, against 1.13% on each rail in the estimate before routing, so the estimate read VSS 0.5 points low on this database. Wire length was 527,678 um with 797,329 vias (508,531 um and 793,907 in release 1.2).
+
+The shift check found the removal of ``rst_n`` at ``u_core_reset_sync.u_stage_2/SETN`` at +3.1 ps in the flow's extraction, below its target of 24 ps, where release 1.2's check of 8 ps had never listed it. The repair put delay buffers in front of the three reset synchronizer nets::
+
+   shift: 3 buffers in front of u_core_reset_sync.u_stage_2/SETN (net net20256, worst 3.1 ps)
+   shift: 2 buffers in front of u_ctl_reset_sync.u_stage_1/RESETN, u_ctl_reset_sync.u_stage_2/SETN (net net22763, worst 13.9 ps)
+   shift: 2 buffers in front of u_core_reset_sync.u_stage_1/RESETN (net net22766, worst 15.0 ps)
+
+The wider target also listed 6,820 shift-mode endpoints, nearly all of them scan inputs and collar registers that the functional mode times for hold, which the repair leaves to its own hold repair. It wrote 1,633 changes (329 cells new, resized or moved), and the route of those changes stopped on a pin without access point, as the frozen flow's does in every run::
+
+   ECO: route stopped at u_push.upper_word\[27\]$_DFFE_PP_/SE, the wire of net20513 dropped, the finish stage routes it
+
 Removal of rst_n in shift
 -------------------------
 
-Release 1.2 met the removal of ``rst_n`` at ``u_core_reset_sync`` in shift at FF by 4.3 ps. The shift check after the route lists an endpoint for delay only below 8 ps in the flow's own extraction, which reads that removal up to 8 ps above sign-off's fast corner, so the endpoint was never listed and never delayed. The derivative's check lists every shift-mode endpoint below 24 ps (``shift_check_gap`` of 16 ps), and the repair brings each one that the functional mode does not time to 24 ps in the flow's extraction (``shift_extraction_gap`` of 16 ps), which should leave about 16 ps at sign-off. Both settings are zero and 8 ps for releases 1.1 and 1.2 as before. The route of the derivative has not reached that stage in a recorded run yet.
+Release 1.2 met the removal of ``rst_n`` at ``u_core_reset_sync`` in shift at FF by 4.3 ps. The shift check after the route lists an endpoint for delay only below 8 ps in the flow's own extraction, which reads that removal up to 8 ps above sign-off's fast corner, so the endpoint was never listed and never delayed. The derivative's check lists every shift-mode endpoint below 24 ps (``shift_check_gap`` of 16 ps), and the repair brings each one that the functional mode does not time to 24 ps in the flow's extraction (``shift_extraction_gap`` of 16 ps), which should leave about 16 ps at sign-off. Both settings are zero and 8 ps for releases 1.1 and 1.2 as before. On the derivative's route it found that removal at +3.1 ps and delayed it (Global and detailed route).
 
 ECO comparison by register name
 -------------------------------
@@ -97,6 +125,6 @@ The names are those of the database, without its escapes. The netlist stage of a
 Open and unchecked
 ------------------
 
-- The detailed route, the repair on the routed database and the sign-off run of the derivative.
+- The finish stage after the repair, the final database and the sign-off run of the derivative, with the setup, hold and removal that the repair was to fix.
 - The proof of the shared flow files by one ``make signoff`` of releases 1.1 and 1.2.
 - The sequencer's place against its row budget (Floorplan and first placement).
