@@ -440,7 +440,7 @@ Every figure is from the SS corner at 943 ps. Flow figures are the flow's own ti
      - compact.rst
    * - compact derivative, detailed route, sign-off groups on ``5_2_route``
      - 5fbf897
-     - detailed route; ``slack`` failed before the repair, six groups passed
+     - detailed route; ``slack`` failed before the repair, six groups passed; the finish stage stopped on DRT-1231
      - -20.8
      - -46.5
      - -7.8 (hold, FF); removal in shift -0.5 (FF)

@@ -106,6 +106,13 @@ The wider target also listed 6,820 shift-mode endpoints, nearly all of them scan
 
    ECO: route stopped at u_push.upper_word\[27\]$_DFFE_PP_/SE, the wire of net20513 dropped, the finish stage routes it
 
+The finish stage (``flow/eco_finish.tcl``) then routed the whole design again, from 5,171 violations after its first pass to 349 after the first optimization pass, and stopped 58 minutes in, in its second optimization pass, on another pin without access point::
+
+   [ERROR DRT-1231] Pin u_push.m1_sum85\[3\]$_DFF_P_/D does not have access point
+   Error: eco_finish.tcl, 27 DRT-1231
+
+So the derivative has no final database yet. The frozen flow's finish stage has no second attempt. The route of ECO 1 (``flow/eco1_route.tcl``) avoids this stop by dropping the wires that run along a pin across a gcell line near the nets it routes (``runs/eco.rst``, Route and DRT-1231), and the derivative's repair route is to take that stage instead.
+
 Removal of rst_n in shift
 -------------------------
 
@@ -125,6 +132,6 @@ The names are those of the database, without its escapes. The netlist stage of a
 Open and unchecked
 ------------------
 
-- The finish stage after the repair, the final database and the sign-off run of the derivative, with the setup, hold and removal that the repair was to fix.
+- The finish stage after the repair stopped on DRT-1231 (Global and detailed route), so there is no final database, sign-off run or views of the derivative yet, nor the setup, hold and removal that the repair was to fix.
 - The proof of the shared flow files by one ``make signoff`` of releases 1.1 and 1.2.
 - The sequencer's place against its row budget (Floorplan and first placement).

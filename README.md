@@ -102,11 +102,11 @@ What its development runs have shown (`runs/compact.rst`), all from commit 5fbf8
 - The clock tree with the derivative's collar stage (13 collar registers of `prev_row` and `l1_bank[2]` moved to 14 clock buffers) passed every SRAM clock lead in `make compact-clock-check` on the tree stage, at least 64.0 ps at SS and 33.1 ps at FF, with the `clk` registers spread over 66.9 ps at SS.
 - The static drop estimated before routing was 2.36% and 2.51% with the grid of release 1.2, at a cluster of clock buffers in a channel. With the SRAM taps moved off the root buffer and M7 to M9 at 10.8 um it was 1.13% on each rail (`make compact-ir-estimate`).
 - Global routing ended with no overflow (12.9% of the resources), setup at -7.7 ps and hold at +3.6 ps in the flow's timer. The detailed route ended with 0 violations in 48 minutes.
-- Sign-off's groups `slack`, `clocks`, `electrical`, `parasitics`, `routing`, `power` and `ir` on the routed database before its repair (`build/signoff/compact_route`): all but `slack` passed, the static drop was 1.32% on VDD and 1.61% on VSS at 132.6 mW, and every SRAM lead and the port skew passed. `slack` failed on setup (-20.8 ps at SS, 10 endpoints), hold into `l0_bank_0` (-7.8 ps at FF, 34 endpoints) and the removal of `rst_n` in shift (-0.5 ps at FF), which the repair stage that follows is for. That repair delayed the reset synchronizers' nets with 7 buffers and wrote 1,633 changes; its route stopped on a pin without access point, as the frozen flow's does, and the finish stage was routing the design again when this section was written.
+- Sign-off's groups `slack`, `clocks`, `electrical`, `parasitics`, `routing`, `power` and `ir` on the routed database before its repair (`build/signoff/compact_route`): all but `slack` passed, the static drop was 1.32% on VDD and 1.61% on VSS at 132.6 mW, and every SRAM lead and the port skew passed. `slack` failed on setup (-20.8 ps at SS, 10 endpoints), hold into `l0_bank_0` (-7.8 ps at FF, 34 endpoints) and the removal of `rst_n` in shift (-0.5 ps at FF), which the repair stage that follows is for. That repair delayed the reset synchronizers' nets with 7 buffers and wrote 1,633 changes; its route stopped on a pin without access point, as the frozen flow's does, and the finish stage, which routes the whole design again, then stopped on another such pin (`u_push.m1_sum85[3]/D`, DRT-1231) in its second optimization pass. The derivative has no final database yet. The ECO's own route stage, which drops the wires that cause this stop, is the next step for the derivative's repair route.
 
 Still open for the derivative and release 1.3:
 
-- The finish stage, the final database, `make signoff-compact` and `make views-compact` have not completed in a recorded run, so no sign-off figure of the final derivative exists yet, and `doc/pin_order_compact.csv` has not been written. Its die area (76,515 um^2) meets the goal by construction of the outline; the sign-off run has not judged it yet.
+- The final database, `make signoff-compact` and `make views-compact` have not completed in a recorded run, so no sign-off figure of the final derivative exists yet, and `doc/pin_order_compact.csv` has not been written. Its die area (76,515 um^2) meets the goal by construction of the outline; the sign-off run has not judged it yet.
 - The sequencer sits in a channel, not at the channel mouths of its row budget (`runs/compact.rst`).
 - The shared flow files that releases 1.1 and 1.2 read have changed since commit 1ffbeca: the settings hook, the clock tree's SRAM tap offset (zero for them), the clock repair's input, the shift check's target gap (zero for them), the ECO netlist stage's record of re-clocked registers, the floorplan check and the ECO's frozen comparison, which now names the 51 re-clocked collar registers instead of the two collars. One `make signoff` at their recorded thread counts must prove them: release 1.1 equal byte for byte, release 1.2 at SIGNOFF PASS with `frozen` passing and `record` 19 of 19. That run has not been made. A `frozen`-only run of the ECO's configuration on the database of the release 1.2 build passed 7 of 7 with the named list, and failed on the 51 registers without the collar entries.
 - The CI trial of commit 5fbf897 on a clean clone with an empty HOME passed in 14.0 minutes, beside the derivative's clock tree stages at 10 threads.
