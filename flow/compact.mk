@@ -82,8 +82,18 @@ $(eval $(call compact_stamp,5_3_eco_repair,$(COMPACT_FLOW)/5_2_route.odb $(COMPA
 $(COMPACT_FLOW)/5_3_eco_changes.tcl: $(COMPACT_STAMPS)/5_3_eco_repair.md5
 	$(call COMPACT_STAGE,5_3_eco_repair,flow/eco_repair.tcl)
 
-$(eval $(call compact_stage,5_3_eco,flow/eco_route.tcl,5_2_route.odb,$(COMPACT_FLOW)/5_3_eco_changes.tcl $(COMPACT_CLOSURE)))
-$(eval $(call compact_stage,5_4_eco_finish,flow/eco_finish.tcl,5_3_eco.odb,$(COMPACT_CLOSURE)))
+# The repair's changes are routed by the ECO's route stage (flow/eco1_route.tcl), which drops the
+# wires that run along a pin across a gcell line near the nets it routes, so that the router does
+# not stop on such a pin (DRT-1231). The frozen flow's route and finish stages stopped so twice on
+# the derivative (runs/compact.rst). A route that still stops leaves its database beside the
+# output with the pin's net unrouted, and a new session routes that, up to three in all.
+COMPACT_ROUTE = ROUTE_IN=$(2) ROUTE_CHANGES=$(3) ROUTE_OUT=$@ ROUTE_STAGE=$(1) $(call COMPACT_STAGE,$(1),flow/eco1_route.tcl)
+$(eval $(call compact_stamp,5_3_eco,$(COMPACT_FLOW)/5_2_route.odb $(COMPACT_FLOW)/5_3_eco_changes.tcl flow/eco1_route.tcl flow/eco1_settings.tcl flow/compact/eco1_settings.tcl $(COMPACT_COMMON) $(COMPACT_CLOSURE)))
+$(COMPACT_FLOW)/5_4_eco_finish.odb: $(COMPACT_STAMPS)/5_3_eco.md5
+	rm -f $@.stopped.odb
+	$(call COMPACT_ROUTE,5_3_eco,$(COMPACT_FLOW)/5_2_route.odb,$(COMPACT_FLOW)/5_3_eco_changes.tcl) || \
+	{ test -f $@.stopped.odb && $(call COMPACT_ROUTE,5_3_eco_again,$@.stopped.odb,) ; } || \
+	{ test -f $@.stopped.odb && $(call COMPACT_ROUTE,5_3_eco_third,$@.stopped.odb,) ; }
 $(eval $(call compact_stage,6_final,flow/final.tcl,5_4_eco_finish.odb,$(COMPACT_CLOSURE)))
 
 # GDS

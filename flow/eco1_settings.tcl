@@ -17,3 +17,7 @@ set eco_lead_sizes {
   BUFx12_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L
   BUFx4f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L
 }
+
+# DERIVATIVE LAYOUT
+# A derivative that routes its repair with the ECO's route stage names its own report folder here.
+variant_settings eco1_settings
