@@ -88,12 +88,41 @@ $(COMPACT_FLOW)/5_3_eco_changes.tcl: $(COMPACT_STAMPS)/5_3_eco_repair.md5
 # the derivative (runs/compact.rst). A route that still stops leaves its database beside the
 # output with the pin's net unrouted, and a new session routes that, up to three in all.
 COMPACT_ROUTE = ROUTE_IN=$(2) ROUTE_CHANGES=$(3) ROUTE_OUT=$@ ROUTE_STAGE=$(1) $(call COMPACT_STAGE,$(1),flow/eco1_route.tcl)
-$(eval $(call compact_stamp,5_3_eco,$(COMPACT_FLOW)/5_2_route.odb $(COMPACT_FLOW)/5_3_eco_changes.tcl flow/eco1_route.tcl flow/eco1_settings.tcl flow/compact/eco1_settings.tcl $(COMPACT_COMMON) $(COMPACT_CLOSURE)))
-$(COMPACT_FLOW)/5_4_eco_finish.odb: $(COMPACT_STAMPS)/5_3_eco.md5
-	rm -f $@.stopped.odb
-	$(call COMPACT_ROUTE,5_3_eco,$(COMPACT_FLOW)/5_2_route.odb,$(COMPACT_FLOW)/5_3_eco_changes.tcl) || \
-	{ test -f $@.stopped.odb && $(call COMPACT_ROUTE,5_3_eco_again,$@.stopped.odb,) ; } || \
-	{ test -f $@.stopped.odb && $(call COMPACT_ROUTE,5_3_eco_third,$@.stopped.odb,) ; }
+COMPACT_ECO1 := flow/eco1_settings.tcl flow/compact/eco1_settings.tcl
+
+# stage, database, change list
+compact_route_tries = rm -f $@.stopped.odb; \
+  $(call COMPACT_ROUTE,$(1),$(2),$(3)) || \
+  { test -f $@.stopped.odb && $(call COMPACT_ROUTE,$(1)_again,$@.stopped.odb,) ; } || \
+  { test -f $@.stopped.odb && $(call COMPACT_ROUTE,$(1)_third,$@.stopped.odb,) ; }
+
+$(eval $(call compact_stamp,5_3_eco,$(COMPACT_FLOW)/5_2_route.odb $(COMPACT_FLOW)/5_3_eco_changes.tcl flow/eco1_route.tcl $(COMPACT_ECO1) $(COMPACT_COMMON) $(COMPACT_CLOSURE)))
+$(COMPACT_FLOW)/5_3_eco.odb: $(COMPACT_STAMPS)/5_3_eco.md5
+	$(call compact_route_tries,5_3_eco,$(COMPACT_FLOW)/5_2_route.odb,$(COMPACT_FLOW)/5_3_eco_changes.tcl)
+
+# SECOND REPAIR
+# The route of the first repair's 1,157 nets moved setup at SS by up to 16 ps against the repair's
+# estimate, on paths that the repair had not touched (runs/compact.rst). The rerouted database is
+# extracted again, and the ECO's repair stage (flow/eco1_repair.tcl), with every cell free to
+# change (eco_prefix empty in the derivative's settings), repairs what that extraction misses.
+# With no change, the routed database goes on as it is.
+$(eval $(call compact_stamp,5_4_extract,$(COMPACT_FLOW)/5_3_eco.odb flow/eco1_extract.tcl $(COMPACT_COMMON)))
+$(COMPACT_FLOW)/5_3_eco.spef: $(COMPACT_STAMPS)/5_4_extract.md5
+	EXTRACT_ODB=$(COMPACT_FLOW)/5_3_eco.odb EXTRACT_SPEF=$@ $(call COMPACT_STAGE,5_4_extract,flow/eco1_extract.tcl)
+
+$(eval $(call compact_stamp,5_4_repair,$(COMPACT_FLOW)/5_3_eco.odb $(COMPACT_FLOW)/5_3_eco.spef flow/eco1_repair.tcl $(COMPACT_ECO) $(COMPACT_ECO1) $(COMPACT_COMMON) $(FLOW_SDC) $(COMPACT_CLOSURE)))
+$(COMPACT_FLOW)/5_4_changes.tcl: $(COMPACT_STAMPS)/5_4_repair.md5
+	REPAIR_ODB=$(COMPACT_FLOW)/5_3_eco.odb REPAIR_SPEF=$(COMPACT_FLOW)/5_3_eco.spef REPAIR_CHANGES=$@ REPAIR_STAGE=5_4_repair \
+	  $(call COMPACT_STAGE,5_4_repair,flow/eco1_repair.tcl)
+
+$(eval $(call compact_stamp,5_4_route,$(COMPACT_FLOW)/5_3_eco.odb $(COMPACT_FLOW)/5_4_changes.tcl flow/eco1_route.tcl $(COMPACT_ECO1) $(COMPACT_COMMON) $(COMPACT_CLOSURE)))
+$(COMPACT_FLOW)/5_4_eco_finish.odb: $(COMPACT_STAMPS)/5_4_route.md5
+	if [ -s $(COMPACT_FLOW)/5_4_changes.tcl ]; then \
+	  $(call compact_route_tries,5_4_route,$(COMPACT_FLOW)/5_3_eco.odb,$(COMPACT_FLOW)/5_4_changes.tcl); \
+	else \
+	  cp $(COMPACT_FLOW)/5_3_eco.odb $@; \
+	fi
+
 $(eval $(call compact_stage,6_final,flow/final.tcl,5_4_eco_finish.odb,$(COMPACT_CLOSURE)))
 
 # GDS
