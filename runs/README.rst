@@ -450,6 +450,30 @@ Every figure is from the SS corner at 943 ps. Flow figures are the flow's own ti
      - 
      - 
      - compact.rst
+   * - compact derivative, clean clone, ``make signoff-compact`` (repair routed by the ECO's route stage)
+     - 1ce7946
+     - sign-off; ``slack`` failed (setup at SS), every other ended check and the project's scripts passed
+     - -12.0
+     - -57.2
+     - +6.6 (hold, FF); removal in shift +27.2 (FF)
+     - 0
+     - 0
+     - 51,603
+     - 1,841 (316 in the repair)
+     - 61.7
+     - compact.rst
+   * - compact derivative, second repair on the rerouted database
+     - f667a55
+     - repair written (31 changes), route not ended
+     - +4.2 (estimate)
+     - 
+     - +8.0 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - compact.rst
 
 Area is the design area with macros as the flow reports it. Hold buffers are those that the clock repair stage inserted, and the clock spread is that of the ``clk`` registers with placement parasitics (the latest arrival of each register in the first run, the midpoint of early and late arrival from ``make clock-check`` on the final database in the rows of 63a15be and 2863bdf). The CI run of 9701f1a took 28 minutes on 12 cores: 5 for the function checks, 6 for synthesis, 8 for global placement, 4 for scan stitching and 3 for the early sign-off.
 

@@ -129,9 +129,62 @@ The ECO's frozen comparison allowed any change in the collars of ``l0_bank[0]`` 
 
 The names are those of the database, without its escapes. The netlist stage of a new ``make signoff`` writes them again, and ``make eco-except`` must then give the committed file unchanged.
 
+Repair route by the ECO's route stage
+-------------------------------------
+
+Commit 1ce7946 routes the repair's changes with the ECO's route stage (``flow/eco1_route.tcl``) instead of the frozen flow's route and finish stages. Before the detailed router it drops the wire of every net that runs along one of its pins across a gcell line, away from the pin's access points, within 12 um of the nets to route (``runs/eco.rst``, Route and DRT-1231). Should the router still stop on a pin without access point, the stage writes its database with that pin's net unrouted and a new session routes it, up to three sessions in all. The stage reads its report folder from the derivative's settings through a hook at the end of ``flow/eco1_settings.tcl``, which changes nothing for release 1.2.
+
+The run was ``make compact-global-route`` and then ``make signoff-compact NUM_CORES=12 SIGNOFF_CORES=12`` on a clean clone of commit 1ce7946 with an empty build folder, on a 15-core machine, beside the ``make signoff`` of the same commit in another clone. The two builds took turns in the detailed router, since one route takes up to 27 GB of the 47 GB: a route session that started while the other build's was running waited stopped until it ended, which changes no result at a fixed thread count. The elapsed times below leave the waits out.
+
+Every stage up to the repair gave the figures of the run of commit 5fbf897: placed WNS -0.32 ps at 69% utilization, 14 collar clock buffers, global routing without overflow at -7.7 ps setup and +3.6 ps hold with 163 hold buffers, and a clean detailed route (61 minutes and 25.0 GB on this machine, 20,844 violations after the first pass against 12,049 in the earlier run, then 1,746, 1,000, 13, 4, 4 and 0). The route's result gave the same repair: the shift check and the repair wrote 1,633 changes again: the 7 delay buffers of the reset synchronizers and 316 hold buffers, with setup at +3.7 ps and hold at +8.0 ps in the flow's estimate after the repair (-20.8 ps and -7.8 ps before it), and 4.6% SLVT cells.
+
+The route stage applied the changes, which rewired 836 nets and left 1,157 nets without wires, dropped 229 more wires along pins across gcell lines, and routed in one session without a stop (57 minutes, 26.9 GB)::
+
+   ECO: 1633 changes from build/compact/flow/5_3_eco_changes.tcl, 836 nets rewired
+   ECO: 1157 nets without wires before detailed routing
+   ECO: 229 wires along a pin across a gcell line within 12.0 um of the nets to route dropped
+   [INFO DRT-0199]   Number of violations = 2416.
+   [INFO DRT-0199]   Number of violations = 292.
+   [INFO DRT-0199]   Number of violations = 154.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 0.
+
+Sign-off of the development run
+-------------------------------
+
+``make signoff-compact`` then built the final database (fill, GDS) and ran ``signoff run signoff/skiver_dcu_compact.toml -j 12`` beside the project's scripts on it (``build/signoff/skiver_dcu_compact`` of that clone). The project's scripts all passed: the floorplan and scan check with the derivative's targets 15 of 15 (utilization 69.6%, core 311.256 x 238.140 um, east strip channel 23.22 um), the scan flush 19 of 19 (8 chains of 1,498 to 1,499 flops), the four-state run 9 of 9, and the clock check 159 of 159, with every SRAM lead met, the closest ``l1_bank[2]`` at 52.1 ps at SS and ``l0_bank[0]`` at 26.0 ps at FF, port skew 39.6 ps at SS and the ``clk`` registers spread over 61.7 ps at SS. The pin order written from the database (``make pin-order-compact``, ``doc/pin_order_compact.csv``) keeps the order of ``doc/pin_order.csv`` along each edge::
+
+   PASS edge order of build/compact/pin_order.csv equals doc/pin_order.csv (west 27, east 113, south 121, north 0 signal pins)
+
+The sign-off command ended ``SIGNOFF FAIL skiver_dcu_compact (not signed off): 27 passed; failed: slack, record; not applicable: frozen, antenna, rebuilt, levels, faults``. ``drc``, ``lvs``, ``routing``, ``ir`` (1.18% on VDD, 1.61% on VSS), ``power`` (132.66 mW), ``clocks`` (24 of 24), ``electrical`` and ``goals`` passed. ``record`` stopped with ``error run: runs/signoff.csv has no row for skiver_dcu_compact: run once with --record, and commit it``, since the derivative has no record row yet. ``slack`` failed::
+
+   FAIL  slack        64 of 66 items passed, 1209 s
+         fail setup/func/SS: -0.011973 ns (at least 0), u_seq.pass[1]$_SDFFE_PP1P_/QN to u_l1_bank_1_collar.mem_wdata[19]$_DFF_P_/D; 8 of 25210 endpoints miss, by 0.0572 ns in all
+         fail setup/mbist/SS: -0.011973 ns (at least 0), ...
+
+Hold was +17.1 ps at SS, +13.0 ps at TT and +6.6 ps at FF, and the removal of ``rst_n`` at ``u_core_reset_sync.u_stage_2/SETN`` in shift +50.5 ps at SS, +34.3 ps at TT and +27.2 ps at FF, against 4.3 ps at FF in release 1.2: the shift check's wider target gave it the margin that it was for. SLVT cells were 3,839 of 83,235 (4.6%), and hold buffers 1,841 in all (1,342 at clock repair, 20 in shift, 163 at global routing, 316 in the repair).
+
+The missed path runs from the sequencer's pass register through 23 cells to the write data of ``l1_bank[1]``'s collar, a path that the repair had not touched. The repair's estimate after its changes was +3.7 ps, and the flow's extraction of the rerouted database read the same -12.0 ps as sign-off, so the loss came with the route of the repair's 1,157 nets around it, not from a gap between the two extractions.
+
+Second repair
+-------------
+
+Commit f667a55 adds a second repair after the first one's route, with stages of the ECO: extraction of the rerouted database (``flow/eco1_extract.tcl``), the ECO's repair stage (``flow/eco1_repair.tcl``) and its route stage. The ECO's repair keeps the cells of the frozen design fixed by their name prefix; the derivative's settings give it an empty prefix, so that every cell may change. The first repair's route now writes ``5_3_eco.odb``, and the second repair's route ``5_4_eco_finish.odb``, which the final stage reads; with no change the routed database goes on as it is.
+
+It ran on the same clone from the first repair's routed database. The database was the output of commit 1ce7946's route stage, renamed to ``5_3_eco.odb`` and given the stamp of the new inputs by hand, since the only change in those inputs, the empty prefix in ``flow/compact/eco1_settings.tcl``, is not read by the route stage; a release build runs that stage again. The repair read the routed database as sign-off had, and wrote 31 changes::
+
+   routed: setup -12.0 ps, hold 6.6 ps, 0 slew misses
+   worst slack max 4.16
+   worst slack min 8.04
+   ECO: 31 changes written to build/compact/flow/5_4_changes.tcl
+
+Its route started with 35 nets to route. The route, the new final database and a sign-off run on it had not ended when this record was written.
+
 Open and unchecked
 ------------------
 
-- The finish stage after the repair stopped on DRT-1231 (Global and detailed route), so there is no final database, sign-off run or views of the derivative yet, nor the setup, hold and removal that the repair was to fix.
-- The proof of the shared flow files by one ``make signoff`` of releases 1.1 and 1.2.
+- Setup at SS on the development run's final database, -12.0 ps on 8 endpoints (Sign-off of the development run). The second repair's route and a sign-off run after it have not ended, so no figure after that repair exists.
+- ``runs/signoff.csv`` has no row of the derivative; a record run on a passing database writes it.
+- ``make views-compact`` has not run on a final database of the derivative.
+- The proof of the shared flow files by one ``make signoff`` of releases 1.1 and 1.2. A run of commit 1ce7946 on a clean clone started beside the development run, and its route sessions waited while the derivative's ran; it had reached the frozen flow's repair route and not ended.
 - The sequencer's place against its row budget (Floorplan and first placement).
