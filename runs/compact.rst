@@ -186,5 +186,5 @@ Open and unchecked
 - Setup at SS on the development run's final database, -12.0 ps on 8 endpoints (Sign-off of the development run). The second repair's route and a sign-off run after it have not ended, so no figure after that repair exists.
 - ``runs/signoff.csv`` has no row of the derivative; a record run on a passing database writes it.
 - ``make views-compact`` has not run on a final database of the derivative.
-- The proof of the shared flow files by one ``make signoff`` of releases 1.1 and 1.2. A run of commit 1ce7946 on a clean clone started beside the development run, and its route sessions waited while the derivative's ran; it had reached the frozen flow's repair route and not ended.
+- The proof of the shared flow files by one ``make signoff`` of releases 1.1 and 1.2. A run of commit 1ce7946 on a clean clone started beside the development run, its route sessions waited while the derivative's ran, and it was stopped in the frozen flow's repair route so that the derivative's second repair could route alone.
 - The sequencer's place against its row budget (Floorplan and first placement).

@@ -117,7 +117,7 @@ Still open for the derivative and release 1.3:
 - `runs/signoff.csv` has no row of the derivative: a record run (`signoff run signoff/skiver_dcu_compact.toml --record`) on a passing database must write it before the release build can pass `record`.
 - `make views-compact` has not run on a final database of the derivative.
 - The sequencer sits in a channel, not at the channel mouths of its row budget (`runs/compact.rst`).
-- The shared flow files that releases 1.1 and 1.2 read have changed since commit 1ffbeca: the settings hooks (with the ECO settings' hook of commit 1ce7946), the clock tree's SRAM tap offset (zero for them), the clock repair's input, the shift check's target gap (zero for them), the ECO netlist stage's record of re-clocked registers, the floorplan check and the ECO's frozen comparison, which now names the 51 re-clocked collar registers instead of the two collars. One `make signoff` at their recorded thread counts must prove them: release 1.1 equal byte for byte, release 1.2 at SIGNOFF PASS with `frozen` passing and `record` 19 of 19. A `make signoff NUM_CORES=12 SIGNOFF_CORES=12` of commit 1ce7946 on a clean clone started beside the development run and had reached the frozen flow's repair route when this was written; it has not ended, so the proof is not made.
+- The shared flow files that releases 1.1 and 1.2 read have changed since commit 1ffbeca: the settings hooks (with the ECO settings' hook of commit 1ce7946), the clock tree's SRAM tap offset (zero for them), the clock repair's input, the shift check's target gap (zero for them), the ECO netlist stage's record of re-clocked registers, the floorplan check and the ECO's frozen comparison, which now names the 51 re-clocked collar registers instead of the two collars. One `make signoff` at their recorded thread counts must prove them: release 1.1 equal byte for byte, release 1.2 at SIGNOFF PASS with `frozen` passing and `record` 19 of 19. A `make signoff NUM_CORES=12 SIGNOFF_CORES=12` of commit 1ce7946 on a clean clone started beside the development run, and was stopped in the frozen flow's repair route so that the derivative's second repair could route alone; the proof is not made.
 - Release 1.3 needs a new `make signoff-compact` from a clean checkout after that proof, then `make views-compact` and the release run.
 
 ## Release 1.2
