@@ -93,7 +93,7 @@ Still open:
 - The removal of `rst_n` in shift at FF passes by 4.3 ps in release 1.2 and 3.5 ps in release 1.1.
 - The detailed router's first two passes visit the whole die, so the ECO's route takes about 30 minutes however few nets it routes.
 
-The CI trial of commit e0cb3b5 on a clean clone with an empty HOME passed in 10.5 minutes on 15 cores, beside the views and the release run of release 1.2. Earlier trials of commits 0d525b1 and d688189 took 10.3 and 16.9 minutes.
+The CI trial of commit f667a55 on a clean clone with an empty HOME passed in 29.1 minutes on 15 cores, beside the derivative's second repair route at 10 threads; it runs the derivative's flow through global placement, its floorplan check with its failing cases and `signoff run --early` beside those of the frozen design. Earlier trials of commits 5fbf897, e0cb3b5, 0d525b1 and d688189 took 14.0, 10.5, 10.3 and 16.9 minutes.
 
 ## Compact derivative (release 1.3, in progress)
 
