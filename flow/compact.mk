@@ -100,28 +100,24 @@ $(eval $(call compact_stamp,5_3_eco,$(COMPACT_FLOW)/5_2_route.odb $(COMPACT_FLOW
 $(COMPACT_FLOW)/5_3_eco.odb: $(COMPACT_STAMPS)/5_3_eco.md5
 	$(call compact_route_tries,5_3_eco,$(COMPACT_FLOW)/5_2_route.odb,$(COMPACT_FLOW)/5_3_eco_changes.tcl)
 
-# SECOND REPAIR
+# THRESHOLD REPAIR
 # The route of the first repair's 1,157 nets moved setup at SS by up to 16 ps against the repair's
-# estimate, on paths that the repair had not touched (runs/compact.rst). The rerouted database is
-# extracted again, and the ECO's repair stage (flow/eco1_repair.tcl), with every cell free to
-# change (eco_prefix empty in the derivative's settings), repairs what that extraction misses.
-# With no change, the routed database goes on as it is.
+# estimate, on paths that the repair had not touched, and a second repair and route moved another
+# path by 20 ps (runs/compact.rst). The last setup repair therefore changes no wire: the rerouted
+# database is extracted, and flow/compact/vt_repair.tcl swaps cells on the paths that miss its
+# margin to their SLVT twins of the same outline and pin shapes. A second session reads the
+# swapped database with the same extraction and fails unless setup and hold are met.
 $(eval $(call compact_stamp,5_4_extract,$(COMPACT_FLOW)/5_3_eco.odb flow/eco1_extract.tcl $(COMPACT_COMMON)))
 $(COMPACT_FLOW)/5_3_eco.spef: $(COMPACT_STAMPS)/5_4_extract.md5
 	EXTRACT_ODB=$(COMPACT_FLOW)/5_3_eco.odb EXTRACT_SPEF=$@ $(call COMPACT_STAGE,5_4_extract,flow/eco1_extract.tcl)
 
-$(eval $(call compact_stamp,5_4_repair,$(COMPACT_FLOW)/5_3_eco.odb $(COMPACT_FLOW)/5_3_eco.spef flow/eco1_repair.tcl $(COMPACT_ECO) $(COMPACT_ECO1) $(COMPACT_COMMON) $(FLOW_SDC) $(COMPACT_CLOSURE)))
-$(COMPACT_FLOW)/5_4_changes.tcl: $(COMPACT_STAMPS)/5_4_repair.md5
-	REPAIR_ODB=$(COMPACT_FLOW)/5_3_eco.odb REPAIR_SPEF=$(COMPACT_FLOW)/5_3_eco.spef REPAIR_CHANGES=$@ REPAIR_STAGE=5_4_repair \
-	  $(call COMPACT_STAGE,5_4_repair,flow/eco1_repair.tcl)
-
-$(eval $(call compact_stamp,5_4_route,$(COMPACT_FLOW)/5_3_eco.odb $(COMPACT_FLOW)/5_4_changes.tcl flow/eco1_route.tcl $(COMPACT_ECO1) $(COMPACT_COMMON) $(COMPACT_CLOSURE)))
-$(COMPACT_FLOW)/5_4_eco_finish.odb: $(COMPACT_STAMPS)/5_4_route.md5
-	if [ -s $(COMPACT_FLOW)/5_4_changes.tcl ]; then \
-	  $(call compact_route_tries,5_4_route,$(COMPACT_FLOW)/5_3_eco.odb,$(COMPACT_FLOW)/5_4_changes.tcl); \
-	else \
-	  cp $(COMPACT_FLOW)/5_3_eco.odb $@; \
-	fi
+COMPACT_VT = VT_ODB=$(2) VT_SPEF=$(COMPACT_FLOW)/5_3_eco.spef $(call COMPACT_STAGE,$(1),flow/compact/vt_repair.tcl)
+$(eval $(call compact_stamp,5_4_vt,$(COMPACT_FLOW)/5_3_eco.odb $(COMPACT_FLOW)/5_3_eco.spef flow/compact/vt_repair.tcl $(COMPACT_COMMON) $(FLOW_SDC) $(COMPACT_CLOSURE)))
+$(COMPACT_FLOW)/5_4_eco_finish.odb: $(COMPACT_STAMPS)/5_4_vt.md5
+	rm -f $@.new
+	VT_OUT=$@.new VT_SWAPS=$(COMPACT_FLOW)/5_4_vt_swaps.txt $(call COMPACT_VT,5_4_vt,$(COMPACT_FLOW)/5_3_eco.odb)
+	VT_CHECK=1 $(call COMPACT_VT,5_4_vt_check,$@.new)
+	mv $@.new $@
 
 $(eval $(call compact_stage,6_final,flow/final.tcl,5_4_eco_finish.odb,$(COMPACT_CLOSURE)))
 
