@@ -16,6 +16,23 @@ skiver_dcu,setup_slack_ns,0.012383
 skiver_dcu,synth_cells,74667
 skiver_dcu,timed_endpoints,76200
 skiver_dcu,wire_length_um,508232
+skiver_dcu_compact,bench_coarse_cycles,3803
+skiver_dcu_compact,bench_drain_cycles,55051
+skiver_dcu_compact,bench_frame_cycles,93578
+skiver_dcu_compact,bench_mbist_cycles,20485
+skiver_dcu_compact,cell_area_um2,11764.4
+skiver_dcu_compact,core_area_um2,74122.5
+skiver_dcu_compact,die_area_um2,76514.6
+skiver_dcu_compact,excepted_endpoints,400
+skiver_dcu_compact,exceptions,24
+skiver_dcu_compact,hold_slack_ns,0.00665
+skiver_dcu_compact,max_delays_ns,5.943
+skiver_dcu_compact,period_ns,0.943
+skiver_dcu_compact,power_mw,132.662
+skiver_dcu_compact,setup_slack_ns,0.00878
+skiver_dcu_compact,synth_cells,74211
+skiver_dcu_compact,timed_endpoints,76125
+skiver_dcu_compact,wire_length_um,527576
 skiver_dcu_eco,bench_coarse_cycles,3803
 skiver_dcu_eco,bench_drain_cycles,55051
 skiver_dcu_eco,bench_frame_cycles,93578
