@@ -463,16 +463,28 @@ Every figure is from the SS corner at 943 ps. Flow figures are the flow's own ti
      - 61.7
      - compact.rst
    * - compact derivative, second repair on the rerouted database
-     - f667a55
-     - repair written (31 changes), route not ended
-     - +4.2 (estimate)
-     - 
-     - +8.0 (estimate)
-     - 
-     - 
-     - 
-     - 
-     - 
+     - f667a55 (run at 764970a)
+     - sign-off; ``slack`` failed (setup at SS on another path), every other ended check and the project's scripts passed
+     - -16.2
+     - -16.8
+     - +6.8 (hold, FF)
+     - 0
+     - 0
+     - 51,603
+     - 1,845 (4 in the second repair)
+     - 61.7
+     - compact.rst
+   * - compact derivative, threshold repair on the first repair's routed database
+     - 387921a
+     - sign-off, PASS (28 checks, record written); every project script passes; views 48 of 48
+     - +8.8
+     - 0
+     - +6.65 (hold, FF); removal in shift +27.2 (FF)
+     - 0
+     - 0
+     - 51,603
+     - 1,841 (316 in the repair)
+     - 61.7
      - compact.rst
 
 Area is the design area with macros as the flow reports it. Hold buffers are those that the clock repair stage inserted, and the clock spread is that of the ``clk`` registers with placement parasitics (the latest arrival of each register in the first run, the midpoint of early and late arrival from ``make clock-check`` on the final database in the rows of 63a15be and 2863bdf). The CI run of 9701f1a took 28 minutes on 12 cores: 5 for the function checks, 6 for synthesis, 8 for global placement, 4 for scan stitching and 3 for the early sign-off.

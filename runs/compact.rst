@@ -178,13 +178,55 @@ It ran on the same clone from the first repair's routed database. The database w
    worst slack min 8.04
    ECO: 31 changes written to build/compact/flow/5_4_changes.tcl
 
-Its route started with 35 nets to route. The route, the new final database and a sign-off run on it had not ended when this record was written.
+Its route started with 35 nets to route, and was stopped in its second pass at the end of a session. ``make signoff-compact NUM_CORES=12 SIGNOFF_CORES=12`` on the same clone at commit 764970a, whose flow is that of f667a55, then resumed at the route stage, which routed in one session (684, 119, 86, 1, 1 and 0 violations; 54 minutes, 26.7 GB), built the final database and ran the sign-off command and the project's scripts on it. The project's scripts passed as before (floorplan and scan check 15 of 15, scan flush 19 of 19, four-state 9 of 9, clock check 159 of 159), and the sign-off command ended ``SIGNOFF FAIL skiver_dcu_compact (not signed off): 27 passed; failed: slack, record``::
+
+   FAIL  slack        64 of 66 items passed, 3102 s
+         fail setup/func/SS: -0.016175 ns (at least 0), u_pull.level_delay[4][0]$_DFF_P_/QN to u_pull.d1_weight[1]$_DFF_P_/D; 2 of 25210 endpoints miss, by 0.01677 ns in all
+         fail setup/mbist/SS: -0.016175 ns (at least 0), u_pull.level_delay[4][0]$_DFF_P_/QN to u_pull.d1_weight[1]$_DFF_P_/D; 2 of 25211 endpoints miss, by 0.01677 ns in all
+
+The path of the first miss met, and another one, in the pull unit, that neither repair had touched, missed by 16.2 ps; the repair's estimate had been +4.2 ps. Hold was +6.8 ps at FF. The second repair and route thus moved an untouched path by 20 ps, as the first had moved one by 16 ps: each route of a repair's changes moves the wires around the nets that it routes, and with them the delays of paths near the limit. Another repair followed by a route would move others again.
+
+Threshold repair
+----------------
+
+Commit 387921a therefore ends the repairs with a stage that changes no wire (``flow/compact/vt_repair.tcl``, stage ``5_4_vt``), in place of the second repair and its route. It reads the first repair's routed database with its extraction (``5_3_eco.spef``), and while setup at SS misses 8 ps it takes the worst path from the timer's report and swaps the cell of the largest delay on its data path from LVT to its SLVT twin. A twin is taken only if it has the same outline and the same pin shapes on every layer, the cell is not sequential, drives no clock net and has at least 8 ps of hold slack at its output at both corners. The routed wires then still meet the pins as before, and the extraction still describes the database. A second session (``5_4_vt_check``) reads the swapped database with the same extraction and fails unless setup at SS is met and hold keeps the repair's 3 ps; the stage's output is kept only if it passes.
+
+On the first repair's routed database of the development run (the database that sign-off had read at -12.0 ps), it swapped 10 cells, three buffers on the missed path to ``l1_bank[1]``'s collar and seven on the paths that came next::
+
+   threshold repair: 10 cells swapped, setup -12.0 ps to 8.8 ps, hold 6.6 ps to 6.6 ps
+   threshold repair check: setup 8.8 ps, hold 6.6 ps
+   compact 5_4_vt: 136.09 s, 2185584 kB
+   compact 5_4_vt_check: 117.78 s, 2177032 kB
+
+The check session was seen to fail on a bad input, the unswapped database::
+
+   threshold repair check: setup -12.0 ps, hold 6.6 ps
+   Error: vt_repair.tcl, 42 setup -12.0 ps (at least 0) or hold 6.6 ps (at least 3.0) missed
+
+The development run went on from that database. The first repair's routed database is the output of commit 1ce7946's route stage, whose inputs equal those of commit 387921a (``flow/compact/eco1_settings.tcl`` is that of 1ce7946 again), so its stamp was written from those inputs by hand, with a time before the database's, and ``make signoff-compact NUM_CORES=12 SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record`` ran the threshold stage, the final stage, the sign-off command with ``--record`` and the project's scripts.
+
+Sign-off after the threshold repair
+-----------------------------------
+
+That run (``make signoff-compact NUM_CORES=12 SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record``, the clone of the development run at commit 387921a, ``build/signoff/skiver_dcu_compact`` there) ended::
+
+   SIGNOFF PASS skiver_dcu_compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``record`` is not applicable in a run that writes the record: it wrote the derivative's 17 rows of ``runs/signoff.csv``, committed in e1a57d8. The figures of the run:
+
+- ``slack`` 66 of 66: setup +8.8 ps at SS, +239.4 ps at TT and +340.5 ps at FF in func and mbist, the same +8.8 ps as the flow's extraction; shift setup +4,811.2 ps at SS; hold +17.1 ps at SS, +13.0 ps at TT and +6.65 ps at FF in every mode; removal of ``rst_n`` at ``u_core_reset_sync.u_stage_2/SETN`` in shift +50.5 ps at SS, +34.3 ps at TT and +27.2 ps at FF.
+- ``drc`` 3 of 3 (0 violations on the deck's 160 windows, 98,630 stock markers in 18 rules not judged), ``lvs`` 7 of 7, ``routing`` 5 of 5 (0 router violations, 527,576 um of wire, 798,416 vias), ``ir`` 2 of 2 (1.18% on VDD, 1.61% on VSS), ``power`` 132.66 mW at TT over the workload, ``clocks`` 24 of 24 (port skew 39.7 ps), ``electrical`` 19 of 19.
+- Die 76,514.6 um^2 (315.576 x 242.460 um), utilization 69.6%, 83,235 placed cells of which 3,849 are SLVT (4.6%).
+
+The project's scripts passed on the same final database in the same ``make``: the floorplan and scan check 15 of 15, the scan flush 19 of 19, the four-state run 9 of 9 and the clock check 159 of 159. Its clock check table gave SRAM leads of at least 52.1 ps at SS (``l1_bank[2]``) and 26.0 ps at FF (``l0_bank[0]``) in every mode, and a ``clk`` register spread of 61.7 ps at SS and 40.4 ps at FF. ``make views-compact NUM_CORES=12`` then wrote and read back the views of that database, 48 of 48 read-backs passed in 11 minutes (setup +8.8 ps at SS and +340.6 ps at FF, hold +6.6 ps at FF in the FF model's own check), and the pin order of the database equalled ``doc/pin_order_compact.csv`` (320 lines) and, along each edge, ``doc/pin_order.csv``.
+
+The stage times of this clone (``/usr/bin/time`` lines of its logs), summed without the waits for the other build's routes and without the second repair that the flow no longer has, come to about 4 hours 35 minutes at 10 threads for the layout and 12 for sign-off, beside the ECO's synthesis: 22 minutes of placement, 23 minutes of tree, collar stage and clock repair, 28 minutes of global routing, 61 minutes of detailed routing, 9 minutes of extraction, shift check and repair, 59 minutes of the repair's route, 4 minutes of threshold repair and its check, 5 minutes of the final stage and 59 minutes of sign-off with the project's scripts beside it, which ran while another build used the machine. That fits one session, though the clone never ran it in one piece.
 
 Open and unchecked
 ------------------
 
-- Setup at SS on the development run's final database, -12.0 ps on 8 endpoints (Sign-off of the development run). The second repair's route and a sign-off run after it have not ended, so no figure after that repair exists.
-- ``runs/signoff.csv`` has no row of the derivative; a record run on a passing database writes it.
-- ``make views-compact`` has not run on a final database of the derivative.
-- The proof of the shared flow files by one ``make signoff`` of releases 1.1 and 1.2. A run of commit 1ce7946 on a clean clone started beside the development run, its route sessions waited while the derivative's ran, and it was stopped in the frozen flow's repair route so that the derivative's second repair could route alone.
+- Release 1.3 is not made: its build from a clean checkout of commit e1a57d8 with an empty build folder started after the record was written, and its verdict, ``make views-compact`` and the release run are still to come.
+- The stage times above are sums of the stages of runs that were stopped and resumed; no single uninterrupted ``make signoff-compact`` of the current flow has been timed.
+- The threshold repair fixes setup only where a path has LVT cells left. A path of SLVT cells alone that misses after the route would stop the check session, and would need a repair with a route again.
+- The proof of the shared flow files by one ``make signoff`` of releases 1.1 and 1.2 (Status of the README).
 - The sequencer's place against its row budget (Floorplan and first placement).

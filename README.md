@@ -25,7 +25,7 @@ The outline is derived in the specification (Floorplan, Size) and frozen: the fl
 
 ## Status
 
-Release 1.2 is **signed off**, and release 1.1 is not. The compact derivative of release 1.3 is in progress and not signed off: its development run missed setup at SS by 12.0 ps and passed every other check but the record, which has no row of it yet (Compact derivative). A release is signed off when the sign-off command passes and the project's own scripts pass in the same run.
+Release 1.2 is **signed off**, and release 1.1 is not. The compact derivative passed sign-off in its development run of commit 387921a (`SIGNOFF PASS skiver_dcu_compact: 28 passed`, with its record written), with every project script passing on its final database, but release 1.3 has not been made: its build from a clean checkout is still to come (Compact derivative). A release is signed off when the sign-off command passes and the project's own scripts pass in the same run.
 
 | Release | Final database | Sign-off command | Project's own scripts | `make signoff` |
 |---|---|---|---|---|
@@ -34,19 +34,19 @@ Release 1.2 is **signed off**, and release 1.1 is not. The compact derivative of
 
 Both rows come from one `make signoff NUM_CORES=12 SIGNOFF_CORES=12` from a clean checkout of commit 1ffbeca with an empty build folder, on a 15-core machine. In 218 minutes it built the frozen design from synthesis to GDS, then the ECO's stages at 10 threads (`ECO_CORES`, the count of the ECO's record run), and ran the sign-off command and the project's scripts on both final databases. It exited with status 2, since the clock check of the release 1.1 database failed its six SRAM lead verdicts (`l0_bank_0` and `l0_bank_1` at FF in each mode), which `signoff/pending` lists for that database. Every step on the release 1.2 database passed. The rebuilt release 1.1 database is equal byte for byte to that of the empty-build run of commit 2863bdf. The clone had no copy of the locked limits beside it, so `lock` was not applicable in the two runs of `make signoff`; the release run compared them (Release 1.2).
 
-| Target | Limit | Release 1.1 | Release 1.2 | Compact, development run | Status |
+| Target | Limit | Release 1.1 | Release 1.2 | Compact, development run of 387921a | Status |
 |---|---|---|---|---|---|
-| Setup, func and mbist | 943 ps at SS, TT, FF | WNS +12.4 ps at SS, +257.8 ps at TT, +331.4 ps at FF, TNS 0 | WNS +12.4 ps at SS, +257.8 ps at TT, +330.6 ps at FF, TNS 0 | WNS -12.0 ps at SS (8 endpoints, `u_seq.pass[1]` to `u_l1_bank_1_collar.mem_wdata[19]`), +233.6 ps at TT, +358.3 ps at FF | met |
+| Setup, func and mbist | 943 ps at SS, TT, FF | WNS +12.4 ps at SS, +257.8 ps at TT, +331.4 ps at FF, TNS 0 | WNS +12.4 ps at SS, +257.8 ps at TT, +330.6 ps at FF, TNS 0 | WNS +8.8 ps at SS, +239.4 ps at TT, +340.5 ps at FF, TNS 0 | met |
 | Setup, shift | 10 ns | WNS +4,802.1 ps at SS | WNS +4,802.2 ps at SS | WNS +4,811.2 ps at SS | met |
-| Hold, func and mbist | 0 | +10.0 ps at SS, +9.8 ps at TT, +6.3 ps at FF, TNS 0 | +10.2 ps at SS, +11.3 ps at TT, +4.8 ps at FF, TNS 0 | +17.1 ps at SS, +13.0 ps at TT, +6.6 ps at FF | met |
-| Hold, shift | 0 | +10.0 ps at SS, +9.8 ps at TT, +6.3 ps at FF | +10.2 ps at SS, +11.3 ps at TT, +4.8 ps at FF | +17.1 ps at SS, +13.0 ps at TT, +6.6 ps at FF | met |
+| Hold, func and mbist | 0 | +10.0 ps at SS, +9.8 ps at TT, +6.3 ps at FF, TNS 0 | +10.2 ps at SS, +11.3 ps at TT, +4.8 ps at FF, TNS 0 | +17.1 ps at SS, +13.0 ps at TT, +6.65 ps at FF, TNS 0 | met |
+| Hold, shift | 0 | +10.0 ps at SS, +9.8 ps at TT, +6.3 ps at FF | +10.2 ps at SS, +11.3 ps at TT, +4.8 ps at FF | +17.1 ps at SS, +13.0 ps at TT, +6.65 ps at FF | met |
 | Removal, shift | 0 | +23.8 ps at SS, +8.1 ps at TT, +3.5 ps at FF (`rst_n` to `u_core_reset_sync`) | +24.1 ps at SS, +9.5 ps at TT, +4.3 ps at FF (`rst_n` to `u_core_reset_sync`) | +50.5 ps at SS, +34.3 ps at TT, +27.2 ps at FF (`rst_n` to `u_core_reset_sync`) | met |
 | Port budget, `pix_` inputs, func and mbist | 380 ps input delay | setup +265.0 ps at SS (`pix_sof`), hold +9.3 ps at FF | setup +265.6 ps at SS (`pix_sof`), hold +10.5 ps at FF | not read out | met |
 | Port budget, `map_` outputs, func and mbist | 470 ps output delay | setup +238.1 ps at SS (`map_data[28]`), hold +65.3 ps at FF | setup +237.7 ps at SS (`map_data[28]`), hold +64.7 ps at FF | setup +247.3 ps at SS (`map_data[32]`); hold not read out | met |
 | Port budget, BIST control, func and mbist | 425 ps input and output delay | setup +303.9 ps at SS on `bist_start` and +348.1 ps on `bist_fail`, hold +15.0 ps at FF | setup +304.2 ps at SS on `bist_start` and +347.7 ps on `bist_fail`, hold +15.8 ps at FF | not read out | met |
 | Port budget, register port, func and mbist | 2.25 ns input and output delay (`ctl_clk`) | setup +2,596.4 ps at SS on the inputs and +2,589.0 ps on `reg_rdata`, hold +8.0 ps at FF | setup +2,596.4 ps at SS on the inputs and +2,589.0 ps on `reg_rdata`, hold +8.1 ps at FF | not read out | met |
 | Port budget, scan pins, shift | 4 ns input and output delay | setup +5,586.4 ps at SS on `scan_in` and +5,647.2 ps on `scan_out`, hold +9.8 ps at TT | setup +5,586.4 ps at SS on `scan_in` and +5,646.6 ps on `scan_out`, hold +10.2 ps at SS | setup +5,624.1 ps at SS on `scan_out`; the rest not read out | met |
-| Port skew, port registers | 5% of the period (47.2 ps) from the mean | 36.3 ps at SS, 31.8 ps at TT, 29.2 ps at FF (`clk`, 0 of 160 over); `ctl_clk` 2.5 ps | 36.4 ps at SS, 31.9 ps at TT, 29.3 ps at FF (`clk`, 0 of 160 over), 2.5 ps on `ctl_clk` | 39.6 ps at SS, 26.5 ps at FF (`clk`) | met |
+| Port skew, port registers | 5% of the period (47.2 ps) from the mean | 36.3 ps at SS, 31.8 ps at TT, 29.2 ps at FF (`clk`, 0 of 160 over); `ctl_clk` 2.5 ps | 36.4 ps at SS, 31.9 ps at TT, 29.3 ps at FF (`clk`, 0 of 160 over), 2.5 ps on `ctl_clk` | 39.7 ps at SS (`clocks`, `clk`) | met |
 | Electrical | 320 ps slew, Liberty capacitance | 0 pins over, worst slew 286.7 ps at SS | 0 pins over, worst slew 286.7 ps at SS | `electrical` 19 of 19 passed | met |
 | Clock slew at the clock pins | 60 ps at TT | 24.5 ps | 24.5 ps | `clocks` 24 of 24 passed, figure not read out | met |
 | Clock spread, `clk` registers (clock check) | 100 ps, aim 60 ps, SS | 58.2 ps at SS, 51.0 ps at FF | 58.4 ps at SS, 51.0 ps at FF | 61.7 ps at SS | met |
@@ -55,7 +55,7 @@ Both rows come from one `make signoff NUM_CORES=12 SIGNOFF_CORES=12` from a clea
 | DRC | no class beyond a stock block's | 0 violations | 0 violations | `drc` passed, 3 of 3 | met |
 | LVS | clean | passed (metal traced to the cells' pins, macros as black boxes) | passed (metal traced to the cells' pins, macros as black boxes) | passed (metal traced to the cells' pins, macros as black boxes) | met |
 | Static IR drop | 2% | 1.61% VDD, 1.66% VSS | 1.62% VDD, 1.63% VSS | 1.18% VDD, 1.61% VSS | met |
-| Power | | 132.4 mW at TT over the workload, 96.3 mW of it macros (estimates) | 132.5 mW at TT over the workload, 96.3 mW of it macros (estimates) | 132.7 mW at TT over the workload (estimate) | measured |
+| Power | | 132.4 mW at TT over the workload, 96.3 mW of it macros (estimates) | 132.5 mW at TT over the workload, 96.3 mW of it macros (estimates) | 132.66 mW at TT over the workload (estimate) | measured |
 | Equivalence | equal | passed | passed | passed | met |
 | RTL against the final netlist | equal | passed, 2 of 37,127 compare points on the random runs (`runs/rtl.rst`) | passed, 2 of 37,127 compare points on the random runs | passed, 2 of 37,127 compare points on the random runs | met |
 | Gate-level bench | every run, four starts | 20 of 20 | 22 of 22 | 22 of 22 | met |
@@ -70,12 +70,12 @@ Both rows come from one `make signoff NUM_CORES=12 SIGNOFF_CORES=12` from a clea
 | Floorplan and scan check, final database | | 13 of 13, outline frozen | 13 of 13, outline frozen | 15 of 15 with the derivative's targets | met |
 | Utilization | 54% at freeze | 55.5% final | 55.5% final | 69.6% final (target 70%) | met |
 | Die area | 76,600 um^2 for the derivative | 95,756 um^2 | 95,756 um^2 | 76,515 um^2 (315.576 x 242.460 um, 1.30:1) | met by the derivative |
-| Cells, SLVT share | at most 25% SLVT | 82,712 cells, 3.8% SLVT | 82,770 cells, 3.8% SLVT | 83,235 cells, 4.6% SLVT | met |
-| Routing | no marker | 0 violations, 508,232 um, 793,290 vias | 0 violations, 508,531 um, 793,907 vias | `routing` 5 of 5 passed, 527,580 um | met |
+| Cells, SLVT share | at most 25% SLVT | 82,712 cells, 3.8% SLVT | 82,770 cells, 3.8% SLVT | 83,235 cells, 3,849 SLVT (4.6%) | met |
+| Routing | no marker | 0 violations, 508,232 um, 793,290 vias | 0 violations, 508,531 um, 793,907 vias | 0 violations, 527,576 um, 798,416 vias | met |
 | ECO changes (frozen comparison) | the ECO's goals | not applicable | 150 cells added, 92 removed, 0 resized, 0 moved and 442 nets rerouted (at most 407, 118, 0, 0 and 4,200) | not applicable | met |
-| Record | `runs/signoff.csv` | written by the record run, 19 of 19 in the rebuild | written by the record run of commit e718b94, 19 of 19 in the release build | no row of the derivative yet (`record` stopped) | met |
+| Record | `runs/signoff.csv` | written by the record run, 19 of 19 in the rebuild | written by the record run of commit e718b94, 19 of 19 in the release build | written by this run with `--record` (commit e1a57d8); not applicable in it | met |
 
-The Compact column comes from the development run of the derivative (commit 1ce7946, before its second repair; Compact derivative): the sign-off run's verdicts and its timing tables, the clock check, the scan flush, the four-state run and the floorplan and scan check on its final database. "Not read out" marks a figure that was not taken from that run, though its check may have passed. The Status column is that of releases 1.1 and 1.2, but for the die area row.
+The Compact column comes from the development run of the derivative at commit 387921a (Compact derivative): the sign-off run's verdicts, figures and timing tables, the clock check, the scan flush, the four-state run and the floorplan and scan check on its final database. "Not read out" marks a figure that was not taken from that run, though its check may have passed. The Status column is that of releases 1.1 and 1.2, but for the die area row.
 
 The Release 1.1 column keeps the figures of the record run of the layout of commit 2863bdf (`build/signoff/skiver_dcu`) and of the project's own checks in its `make signoff` (the clock check in `build/clock_check`, the scan flush and four-state runs in `build/dft`, and the floorplan and scan check). The clean-checkout `make signoff` of commit 1ffbeca rebuilt that database equal byte for byte, ran these again and read the same figures, with `record` 19 of 19.
 
@@ -99,26 +99,25 @@ The CI trial of commit f667a55 on a clean clone with an empty HOME passed in 29.
 
 ![routed layout of the compact derivative](runs/compact_routed_small.png)
 
-Routed layout of the compact derivative from the final GDS of its development run of commit 1ce7946, before its second repair (full size in `runs/compact_routed.png`, colors as above).
+Routed layout of the compact derivative from the final GDS of its development run of commit 1ce7946 (full size in `runs/compact_routed.png`, colors as above). The final database of commit 387921a has the same wires and places, and differs in the threshold flavor of 10 cells, which the picture does not show.
 
-The compact derivative, `skiver_dcu_compact`, is the design of release 1.2 in a die of 315.576 x 242.460 um (76,515 um^2, against the goal of 76,600 um^2 and the 95,756 um^2 of release 1.2), at 1.30 to 1 (specification, Compact derivative). Its netlist is the ECO's resynthesized one, laid out afresh by the stages of the frozen flow under the derivative's own settings (`flow/compact/`), floorplan script, build folder (`build/compact`), sign-off configuration (`signoff/skiver_dcu_compact.toml`, with the locked limits of `signoff/skiver_dcu_compact.limits.toml`) and pin order file (`doc/pin_order_compact.csv`). It is **not signed off** yet, and release 1.3 has not been made.
+The compact derivative, `skiver_dcu_compact`, is the design of release 1.2 in a die of 315.576 x 242.460 um (76,515 um^2, against the goal of 76,600 um^2 and the 95,756 um^2 of release 1.2), at 1.30 to 1 (specification, Compact derivative). Its netlist is the ECO's resynthesized one, laid out afresh by the stages of the frozen flow under the derivative's own settings (`flow/compact/`), floorplan script, build folder (`build/compact`), sign-off configuration (`signoff/skiver_dcu_compact.toml`, with the locked limits of `signoff/skiver_dcu_compact.limits.toml`) and pin order file (`doc/pin_order_compact.csv`). Its development run passed sign-off, and release 1.3 has not been made yet.
 
-The development run was `make signoff-compact NUM_CORES=12 SIGNOFF_CORES=12` on a clean clone of commit 1ce7946 with an empty build folder (`runs/compact.rst`, Repair route by the ECO's route stage). It built the derivative from synthesis to GDS, with the repair's changes routed by the ECO's route stage in one session without a stop, and then ran the sign-off command and the project's scripts on its final database:
+The layout is built by `make signoff-compact`: the stages of the frozen flow up to detailed routing, extraction, the shift check and a repair on the routed database, whose changes the ECO's route stage routes, then a threshold repair that changes no wire, the final stage, the sign-off command and the project's scripts (`runs/compact.rst`). The threshold repair came after two routed repairs had each moved setup at SS on paths they had not touched: the first repair's route by 16 ps, to -12.0 ps in sign-off on the development run of commit 1ce7946, and a second repair's route by 20 ps, to -16.2 ps on another path. The stage swaps cells of the paths that miss 8 ps at SS from LVT to their SLVT twins of the same outline and pin shapes, so the routed wires and their extraction stay valid, and a second session rereads the result and fails unless setup and hold are met.
 
-- `signoff run signoff/skiver_dcu_compact.toml` ended `SIGNOFF FAIL skiver_dcu_compact (not signed off): 27 passed; failed: slack, record; not applicable: frozen, antenna, rebuilt, levels, faults`. `slack` failed on setup at SS in func and mbist: -12.0 ps from `u_seq.pass[1]` to `u_l1_bank_1_collar.mem_wdata[19]`, 8 of 25,210 endpoints. Hold passed at +6.6 ps at FF, and the removal of `rst_n` in shift at +27.2 ps at FF (4.3 ps in release 1.2). `record` stopped since `runs/signoff.csv` has no row of the derivative yet, which a record run on a passing database writes. `drc`, `lvs`, `routing`, `ir` (1.18% on VDD, 1.61% on VSS), `power` (132.7 mW), `clocks` (24 of 24), `electrical`, `goals` and the other 19 checks passed.
+The development run of commit 387921a went on from the first repair's routed database of the clean-clone run of commit 1ce7946, whose route stage had the same inputs (`runs/compact.rst`, Threshold repair). `make signoff-compact NUM_CORES=12 SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record` swapped 10 cells (setup -12.0 to +8.8 ps at SS in the flow's extraction, hold unchanged at +6.6 ps), built the final database and ran the sign-off command and the project's scripts on it:
+
+- `signoff run signoff/skiver_dcu_compact.toml -j 12 --record` ended `SIGNOFF PASS skiver_dcu_compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, and wrote the derivative's rows of `runs/signoff.csv` (commit e1a57d8). Setup was +8.8 ps at SS, hold +6.65 ps at FF, the removal of `rst_n` in shift +27.2 ps at FF (4.3 ps in release 1.2); `drc`, `lvs`, `routing`, `ir` (1.18% on VDD, 1.61% on VSS), `power` (132.66 mW), `clocks` (24 of 24), `electrical` (19 of 19) and `goals` passed.
 - The floorplan and scan check with the derivative's targets passed 15 of 15, the scan flush 19 of 19, the four-state run 9 of 9 and the clock check 159 of 159, with every SRAM lead met (at least 52.1 ps at SS and 26.0 ps at FF) and the `clk` registers spread over 61.7 ps at SS.
-- The pin order of the final database equals `doc/pin_order_compact.csv`, written from it by `make pin-order-compact`, and along each edge the order of `doc/pin_order.csv` (`make compact-pin-order-check`).
-
-The setup miss came with the route of the repair's changes: the repair's own estimate was +3.7 ps, and the flow's extraction of the rerouted database reads -12.0 ps, as sign-off does. Commit f667a55 therefore adds a second repair on the rerouted database, with the ECO's repair and route stages. On the same clone it wrote 31 changes and read setup +4.2 ps and hold +8.0 ps in the flow's estimate; its route, the new final database and the sign-off run on it had not ended when this was written.
+- `make views-compact NUM_CORES=12` wrote and read back the views, 48 of 48 read-backs passed, and the pin order of the final database equals `doc/pin_order_compact.csv` and, along each edge, `doc/pin_order.csv`.
 
 Still open for the derivative and release 1.3:
 
-- Setup at SS on the database of the development run (-12.0 ps, above), which the second repair is for. No sign-off figure of the derivative after that repair exists yet.
-- `runs/signoff.csv` has no row of the derivative: a record run (`signoff run signoff/skiver_dcu_compact.toml --record`) on a passing database must write it before the release build can pass `record`.
-- `make views-compact` has not run on a final database of the derivative.
+- Release 1.3: a `make signoff-compact` from a clean checkout of commit e1a57d8 with an empty build folder is running; its verdict, `make views-compact` and the release run `signoff run signoff/skiver_dcu_compact.toml --release` are still to come.
+- No uninterrupted `make signoff-compact` of the current flow has been timed. The stage times of the development clone add up to about 4 hours 35 minutes at 12 threads (`runs/compact.rst`), within one session.
+- The threshold repair mends setup only on paths that still have LVT cells; a miss on a path of SLVT cells alone would stop its check session.
 - The sequencer sits in a channel, not at the channel mouths of its row budget (`runs/compact.rst`).
-- The shared flow files that releases 1.1 and 1.2 read have changed since commit 1ffbeca: the settings hooks (with the ECO settings' hook of commit 1ce7946), the clock tree's SRAM tap offset (zero for them), the clock repair's input, the shift check's target gap (zero for them), the ECO netlist stage's record of re-clocked registers, the floorplan check and the ECO's frozen comparison, which now names the 51 re-clocked collar registers instead of the two collars. One `make signoff` at their recorded thread counts must prove them: release 1.1 equal byte for byte, release 1.2 at SIGNOFF PASS with `frozen` passing and `record` 19 of 19. A `make signoff NUM_CORES=12 SIGNOFF_CORES=12` of commit 1ce7946 on a clean clone started beside the development run, and was stopped in the frozen flow's repair route so that the derivative's second repair could route alone; the proof is not made.
-- Release 1.3 needs a new `make signoff-compact` from a clean checkout after that proof, then `make views-compact` and the release run.
+- The shared flow files that releases 1.1 and 1.2 read have changed since commit 1ffbeca: the settings hooks (with the ECO settings' hook of commit 1ce7946), the clock tree's SRAM tap offset (zero for them), the clock repair's input, the shift check's target gap (zero for them), the ECO netlist stage's record of re-clocked registers, the floorplan check and the ECO's frozen comparison, which now names the 51 re-clocked collar registers instead of the two collars; none has changed since commit 1ce7946. One `make signoff` at their recorded thread counts must prove them: release 1.1 equal byte for byte, release 1.2 at SIGNOFF PASS with `frozen` passing and `record` 19 of 19. A `make signoff NUM_CORES=12 SIGNOFF_CORES=12` of commit 1ce7946 on a clean clone with an empty build folder was stopped at the end of a session in the frozen flow's repair route, and the same command resumed it in the same clone; its result is not in yet. No database of the release builds is left on this machine, so release 1.1 is being built again from commit 1ffbeca for the byte comparison.
 
 ## Release 1.2
 
