@@ -228,5 +228,5 @@ Open and unchecked
 - Release 1.3 is not made: its build from a clean checkout of commit e1a57d8 with an empty build folder started after the record was written, and its verdict, ``make views-compact`` and the release run are still to come.
 - The stage times above are sums of the stages of runs that were stopped and resumed; no single uninterrupted ``make signoff-compact`` of the current flow has been timed.
 - The threshold repair fixes setup only where a path has LVT cells left. A path of SLVT cells alone that misses after the route would stop the check session, and would need a repair with a route again.
-- The proof of the shared flow files by one ``make signoff`` of releases 1.1 and 1.2 (Status of the README).
+- The proof of the shared flow files by one ``make signoff`` of releases 1.1 and 1.2: the run of commit 1ce7946 was resumed after a session's stop, and had not ended (the README's derivative section gives what had passed).
 - The sequencer's place against its row budget (Floorplan and first placement).

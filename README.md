@@ -117,7 +117,7 @@ Still open for the derivative and release 1.3:
 - No uninterrupted `make signoff-compact` of the current flow has been timed. The stage times of the development clone add up to about 4 hours 35 minutes at 12 threads (`runs/compact.rst`), within one session.
 - The threshold repair mends setup only on paths that still have LVT cells; a miss on a path of SLVT cells alone would stop its check session.
 - The sequencer sits in a channel, not at the channel mouths of its row budget (`runs/compact.rst`).
-- The shared flow files that releases 1.1 and 1.2 read have changed since commit 1ffbeca: the settings hooks (with the ECO settings' hook of commit 1ce7946), the clock tree's SRAM tap offset (zero for them), the clock repair's input, the shift check's target gap (zero for them), the ECO netlist stage's record of re-clocked registers, the floorplan check and the ECO's frozen comparison, which now names the 51 re-clocked collar registers instead of the two collars; none has changed since commit 1ce7946. One `make signoff` at their recorded thread counts must prove them: release 1.1 equal byte for byte, release 1.2 at SIGNOFF PASS with `frozen` passing and `record` 19 of 19. A `make signoff NUM_CORES=12 SIGNOFF_CORES=12` of commit 1ce7946 on a clean clone with an empty build folder was stopped at the end of a session in the frozen flow's repair route, and the same command resumed it in the same clone; its result is not in yet. No database of the release builds is left on this machine, so release 1.1 is being built again from commit 1ffbeca for the byte comparison.
+- The shared flow files that releases 1.1 and 1.2 read have changed since commit 1ffbeca: the settings hooks (with the ECO settings' hook of commit 1ce7946), the clock tree's SRAM tap offset (zero for them), the clock repair's input, the shift check's target gap (zero for them), the ECO netlist stage's record of re-clocked registers, the floorplan check and the ECO's frozen comparison, which now names the 51 re-clocked collar registers instead of the two collars; none has changed since commit 1ce7946. One `make signoff` at their recorded thread counts must prove them: release 1.1 equal byte for byte, release 1.2 at SIGNOFF PASS with `frozen` passing and `record` 19 of 19. A `make signoff NUM_CORES=12 SIGNOFF_CORES=12` of commit 1ce7946 on a clean clone with an empty build folder was stopped at the end of a session in the frozen flow's repair route, and the same command resumed it in the same clone; its result is not in yet. By 09:28 the resumed run had built release 1.2 again from release 1.1's rebuilt database, its ECO route had ended at 0 violations, and in the ECO's sign-off run `frozen` had passed 7 of 7 items. The ECO's clock check passed 159 of 159, and `make eco-except` on the run's change list wrote `signoff/skiver_dcu_eco_except.toml` unchanged. The other checks of both sign-off runs, `slack` and `record` among them, had not ended. No database of the release builds is left on this machine, so release 1.1 is being built again from commit 1ffbeca for the byte comparison; the rebuilt database of commit 1ce7946 has the MD5 sum 9bb936ac6336645e2a51df59c0292a3a.
 
 ## Release 1.2
 
