@@ -414,6 +414,18 @@ Every figure is from the SS corner at 943 ps. Flow figures are the flow's own ti
      - 33 in the ECO
      - 58.4
      - eco.rst
+   * - proof of the shared flow files, clean checkout, ``make signoff`` (release 1.1 equal byte for byte to a rebuild of 1ffbeca)
+     - ea4708a
+     - sign-off of both releases, PASS (29 and 30 checks, ``lock`` compared, ``record`` 19 of 19 in both); release 1.1 clock check fails its six listed SRAM leads
+     - +12.4
+     - 0
+     - +4.8 (hold, FF); removal in shift +3.4 (FF)
+     - 0
+     - 0
+     - 51,671
+     - 33 in the ECO
+     - 58.4
+     - eco.rst
    * - compact derivative, first placement and tree
      - a7c5016
      - clock tree; ``prev_row`` lead 14.5 ps at FF

@@ -32,7 +32,9 @@ Release 1.2 is **signed off**, and release 1.1 is not. The compact derivative pa
 | 1.2 | `build/eco/flow/7_final.odb`, ECO 1 on the database of release 1.1 | `SIGNOFF PASS skiver_dcu_eco: 29 passed` in `make signoff`, record 19 of 19; release run 30 passed, `lock` compared | floorplan and scan check 13 of 13, scan flush 19 of 19, four-state 9 of 9, clock check 159 passed and 0 failed | every step on this database passed |
 | 1.1 | `build/flow/6_final.odb`, the layout of commit 2863bdf | `SIGNOFF PASS skiver_dcu: 28 passed` in `make signoff`, record 19 of 19; release run of 1.1 29 passed | floorplan and scan check 13 of 13, scan flush 19 of 19, four-state 9 of 9, clock check 153 passed and 6 failed | the clock check failed |
 
-Both rows come from one `make signoff NUM_CORES=12 SIGNOFF_CORES=12` from a clean checkout of commit 1ffbeca with an empty build folder, on a 15-core machine. In 218 minutes it built the frozen design from synthesis to GDS, then the ECO's stages at 10 threads (`ECO_CORES`, the count of the ECO's record run), and ran the sign-off command and the project's scripts on both final databases. It exited with status 2, since the clock check of the release 1.1 database failed its six SRAM lead verdicts (`l0_bank_0` and `l0_bank_1` at FF in each mode), which `signoff/pending` lists for that database. Every step on the release 1.2 database passed. The rebuilt release 1.1 database is equal byte for byte to that of the empty-build run of commit 2863bdf. The clone had no copy of the locked limits beside it, so `lock` was not applicable in the two runs of `make signoff`; the release run compared them (Release 1.2).
+The flow files that these builds share with the compact derivative have changed since commit 1ffbeca. One `make signoff NUM_CORES=12 SIGNOFF_CORES=12` from a clean checkout of commit ea4708a with an empty build folder proved them (`runs/eco.rst`, Proof of the shared flow files): it rebuilt the release 1.1 database equal byte for byte to a rebuild of commit 1ffbeca run beside it (MD5 9bb936ac6336645e2a51df59c0292a3a), and gave `SIGNOFF PASS skiver_dcu: 29 passed` and `SIGNOFF PASS skiver_dcu_eco: 30 passed`, with `lock` compared, `record` 19 of 19 in both, `frozen` 7 of 7 and the ECO's allowed-change list written again unchanged by `make eco-except`. The project's scripts gave the same verdicts as in the table, and the run exited with status 2 from the release 1.1 clock check alone. The release 1.2 figures of that run differ from the table's in the ECO's route only: 439 nets rerouted, hold +4.8 ps at FF and the removal of `rst_n` in shift +3.4 ps at FF.
+
+The table's rows come from one `make signoff NUM_CORES=12 SIGNOFF_CORES=12` from a clean checkout of commit 1ffbeca with an empty build folder, on a 15-core machine. In 218 minutes it built the frozen design from synthesis to GDS, then the ECO's stages at 10 threads (`ECO_CORES`, the count of the ECO's record run), and ran the sign-off command and the project's scripts on both final databases. It exited with status 2, since the clock check of the release 1.1 database failed its six SRAM lead verdicts (`l0_bank_0` and `l0_bank_1` at FF in each mode), which `signoff/pending` lists for that database. Every step on the release 1.2 database passed. The rebuilt release 1.1 database is equal byte for byte to that of the empty-build run of commit 2863bdf. The clone had no copy of the locked limits beside it, so `lock` was not applicable in the two runs of `make signoff`; the release run compared them (Release 1.2).
 
 | Target | Limit | Release 1.1 | Release 1.2 | Compact, development run of 387921a | Status |
 |---|---|---|---|---|---|
@@ -113,11 +115,11 @@ The development run of commit 387921a went on from the first repair's routed dat
 
 Still open for the derivative and release 1.3:
 
-- Release 1.3: a `make signoff-compact` from a clean checkout of commit e1a57d8 with an empty build folder is running; its verdict, `make views-compact` and the release run `signoff run signoff/skiver_dcu_compact.toml --release` are still to come.
+- Release 1.3: the build of the release from a clean checkout, `make signoff-compact NUM_CORES=12 SIGNOFF_CORES=12` of commit ea4708a with an empty build folder, followed by `make views-compact` and the release run `signoff run signoff/skiver_dcu_compact.toml --release`, is still to come. One such build started beside the proof of the shared flow files and had reached its detailed route when this was written; it has not ended.
 - No uninterrupted `make signoff-compact` of the current flow has been timed. The stage times of the development clone add up to about 4 hours 35 minutes at 12 threads (`runs/compact.rst`), within one session.
 - The threshold repair mends setup only on paths that still have LVT cells; a miss on a path of SLVT cells alone would stop its check session.
 - The sequencer sits in a channel, not at the channel mouths of its row budget (`runs/compact.rst`).
-- The shared flow files that releases 1.1 and 1.2 read have changed since commit 1ffbeca: the settings hooks (with the ECO settings' hook of commit 1ce7946), the clock tree's SRAM tap offset (zero for them), the clock repair's input, the shift check's target gap (zero for them), the ECO netlist stage's record of re-clocked registers, the floorplan check and the ECO's frozen comparison, which now names the 51 re-clocked collar registers instead of the two collars; none has changed since commit 1ce7946. One `make signoff` at their recorded thread counts must prove them: release 1.1 equal byte for byte, release 1.2 at SIGNOFF PASS with `frozen` passing and `record` 19 of 19. A `make signoff NUM_CORES=12 SIGNOFF_CORES=12` of commit 1ce7946 on a clean clone with an empty build folder was stopped at the end of a session in the frozen flow's repair route, and the same command resumed it in the same clone; its result is not in yet. By 09:28 the resumed run had built release 1.2 again from release 1.1's rebuilt database, its ECO route had ended at 0 violations, and in the ECO's sign-off run `frozen` had passed 7 of 7 items. The ECO's clock check passed 159 of 159, and `make eco-except` on the run's change list wrote `signoff/skiver_dcu_eco_except.toml` unchanged. The other checks of both sign-off runs, `slack` and `record` among them, had not ended. No database of the release builds is left on this machine, so release 1.1 is being built again from commit 1ffbeca for the byte comparison; the rebuilt database of commit 1ce7946 has the MD5 sum 9bb936ac6336645e2a51df59c0292a3a.
+- The shared flow files that releases 1.1 and 1.2 read are proven by the `make signoff` of commit ea4708a (Status; `runs/eco.rst`, Proof of the shared flow files). The record run's change list of the ECO is not kept, so its added lines were compared with that run's by count only (117 each); the removed and re-clocked cells were compared through `signoff/skiver_dcu_eco_except.toml`, which `make eco-except` wrote unchanged.
 
 ## Release 1.2
 
