@@ -115,7 +115,7 @@ The development run of commit 387921a went on from the first repair's routed dat
 
 Still open for the derivative and release 1.3:
 
-- Release 1.3: the build of the release from a clean checkout, `make signoff-compact NUM_CORES=12 SIGNOFF_CORES=12` of commit ea4708a with an empty build folder, followed by `make views-compact` and the release run `signoff run signoff/skiver_dcu_compact.toml --release`, is still to come. One such build started beside the proof of the shared flow files and had reached its detailed route when this was written; it has not ended.
+- Release 1.3: the build of the release from a clean checkout, `make signoff-compact NUM_CORES=12 SIGNOFF_CORES=12` of commit ea4708a with an empty build folder, followed by `make views-compact` and the release run `signoff run signoff/skiver_dcu_compact.toml --release`, is still to come. One such build started beside the proof of the shared flow files and had reached its sign-off run when this was written, with the threshold repair's check at setup +8.8 ps and hold +6.6 ps in the flow's extraction and 3,849 SLVT cells of 83,235, the figures of the development run; it has not ended.
 - No uninterrupted `make signoff-compact` of the current flow has been timed. The stage times of the development clone add up to about 4 hours 35 minutes at 12 threads (`runs/compact.rst`), within one session.
 - The threshold repair mends setup only on paths that still have LVT cells; a miss on a path of SLVT cells alone would stop its check session.
 - The sequencer sits in a channel, not at the channel mouths of its row budget (`runs/compact.rst`).
