@@ -222,11 +222,32 @@ The project's scripts passed on the same final database in the same ``make``: th
 
 The stage times of this clone (``/usr/bin/time`` lines of its logs), summed without the waits for the other build's routes and without the second repair that the flow no longer has, come to about 4 hours 35 minutes at 10 threads for the layout and 12 for sign-off, beside the ECO's synthesis: 22 minutes of placement, 23 minutes of tree, collar stage and clock repair, 28 minutes of global routing, 61 minutes of detailed routing, 9 minutes of extraction, shift check and repair, 59 minutes of the repair's route, 4 minutes of threshold repair and its check, 5 minutes of the final stage and 59 minutes of sign-off with the project's scripts beside it, which ran while another build used the machine. That fits one session, though the clone never ran it in one piece.
 
+Release 1.3 build
+-----------------
+
+``make signoff-compact NUM_CORES=12 SIGNOFF_CORES=12`` ran on a clean checkout of commit ea4708a with an empty build folder and the locked limits beside the clone, on a 15-core machine, beside the proof of the shared flow files (``runs/eco.rst``) and a rebuild of commit 1ffbeca. The three builds took turns in the detailed router as before; the derivative's route ran alone from its start to its end in 38 minutes, and the repair's route in 31. Every stage gave the figures of the development clone: 1,342 hold buffers at clock repair, 20 in shift, 163 at global routing and 316 in the repair, and the threshold repair swapped 10 cells (``5_4_vt_swaps.txt``) with its check at::
+
+    SLVT cells: 3849 of 83235 (4.6%)
+    threshold repair check: setup 8.8 ps, hold 6.6 ps
+
+The end of the session stopped the command 13 minutes into its sign-off run. The same command in the same clone, in the next session, kept every finished stage by its stamps and ran the sign-off command and the project's scripts again in full (22 minutes, status 0)::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  slack        66 of 66 items passed, 806 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS skiver_dcu_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with the floorplan and scan check 15 of 15, the scan flush 19 of 19, the four-state run 9 of 9 and ``clock check: 159 passed, 0 failed, 0 sessions stopped``. The sign-off figures equal the development run's: setup +8.78 ps at SS, hold +6.65 ps at FF, removal of ``rst_n`` in shift +27.2 ps at FF, 527,576 um of wire with 798,416 vias, 1.18% drop on VDD and 1.61% on VSS, 132.66 mW. The development run had gone on from a routed database of commit 1ce7946 with stamps written by hand; the build from an empty folder reached the same figures, so those stamps hid no difference in the stages' inputs.
+
+``make views-compact NUM_CORES=12`` passed 48 of 48 read-backs in 6 minutes, with the pin order equal to ``doc/pin_order_compact.csv`` (320 lines) and, along each edge, to ``doc/pin_order.csv``. The release run, ``signoff run signoff/skiver_dcu_compact.toml -j 12 --release --out build/signoff/release_1_3``, ended in 22 minutes::
+
+    SIGNOFF PASS skiver_dcu_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``make compact-routed-picture`` on the build's GDS drew ``runs/compact_routed.png`` and ``runs/compact_routed_small.png`` equal byte for byte to the committed pictures of commit 1ce7946's run.
+
 Open and unchecked
 ------------------
 
-- Release 1.3 is not made: its build from a clean checkout of commit e1a57d8 with an empty build folder started after the record was written, and its verdict, ``make views-compact`` and the release run are still to come.
-- The stage times above are sums of the stages of runs that were stopped and resumed; no single uninterrupted ``make signoff-compact`` of the current flow has been timed.
+- The stage times above are sums of the stages of runs that were stopped and resumed, and the release build too was stopped once, in its sign-off run; no single uninterrupted ``make signoff-compact`` of the current flow has been timed.
 - The threshold repair fixes setup only where a path has LVT cells left. A path of SLVT cells alone that misses after the route would stop the check session, and would need a repair with a route again.
-- The proof of the shared flow files by one ``make signoff`` of releases 1.1 and 1.2: the run of commit 1ce7946 was resumed after a session's stop, and had not ended (the README's derivative section gives what had passed).
 - The sequencer's place against its row budget (Floorplan and first placement).

@@ -25,10 +25,11 @@ The outline is derived in the specification (Floorplan, Size) and frozen: the fl
 
 ## Status
 
-Release 1.2 is **signed off**, and release 1.1 is not. The compact derivative passed sign-off in its development run of commit 387921a (`SIGNOFF PASS skiver_dcu_compact: 28 passed`, with its record written), with every project script passing on its final database, but release 1.3 has not been made: its build from a clean checkout is still to come (Compact derivative). A release is signed off when the sign-off command passes and the project's own scripts pass in the same run.
+Releases 1.3 and 1.2 are **signed off**, and release 1.1 is not. Release 1.3 is the compact derivative, built from a clean checkout of commit ea4708a: `SIGNOFF PASS skiver_dcu_compact: 29 passed` in `make signoff-compact` and in the release run, with the die area goal met (76,515 um^2 against 76,600 um^2) and every project script passing on its final database (Release 1.3). A release is signed off when the sign-off command passes and the project's own scripts pass in the same run.
 
 | Release | Final database | Sign-off command | Project's own scripts | `make signoff` |
 |---|---|---|---|---|
+| 1.3 | `build/compact/flow/6_final.odb`, the compact derivative | `SIGNOFF PASS skiver_dcu_compact: 29 passed` in `make signoff-compact`, `lock` 3 of 3, record 19 of 19; release run 29 passed | floorplan and scan check 15 of 15, scan flush 19 of 19, four-state 9 of 9, clock check 159 passed and 0 failed | `make signoff-compact`: every step passed |
 | 1.2 | `build/eco/flow/7_final.odb`, ECO 1 on the database of release 1.1 | `SIGNOFF PASS skiver_dcu_eco: 29 passed` in `make signoff`, record 19 of 19; release run 30 passed, `lock` compared | floorplan and scan check 13 of 13, scan flush 19 of 19, four-state 9 of 9, clock check 159 passed and 0 failed | every step on this database passed |
 | 1.1 | `build/flow/6_final.odb`, the layout of commit 2863bdf | `SIGNOFF PASS skiver_dcu: 28 passed` in `make signoff`, record 19 of 19; release run of 1.1 29 passed | floorplan and scan check 13 of 13, scan flush 19 of 19, four-state 9 of 9, clock check 153 passed and 6 failed | the clock check failed |
 
@@ -36,37 +37,37 @@ The flow files that these builds share with the compact derivative have changed 
 
 The table's rows come from one `make signoff NUM_CORES=12 SIGNOFF_CORES=12` from a clean checkout of commit 1ffbeca with an empty build folder, on a 15-core machine. In 218 minutes it built the frozen design from synthesis to GDS, then the ECO's stages at 10 threads (`ECO_CORES`, the count of the ECO's record run), and ran the sign-off command and the project's scripts on both final databases. It exited with status 2, since the clock check of the release 1.1 database failed its six SRAM lead verdicts (`l0_bank_0` and `l0_bank_1` at FF in each mode), which `signoff/pending` lists for that database. Every step on the release 1.2 database passed. The rebuilt release 1.1 database is equal byte for byte to that of the empty-build run of commit 2863bdf. The clone had no copy of the locked limits beside it, so `lock` was not applicable in the two runs of `make signoff`; the release run compared them (Release 1.2).
 
-| Target | Limit | Release 1.1 | Release 1.2 | Compact, development run of 387921a | Status |
+| Target | Limit | Release 1.1 | Release 1.2 | Release 1.3, compact | Status |
 |---|---|---|---|---|---|
 | Setup, func and mbist | 943 ps at SS, TT, FF | WNS +12.4 ps at SS, +257.8 ps at TT, +331.4 ps at FF, TNS 0 | WNS +12.4 ps at SS, +257.8 ps at TT, +330.6 ps at FF, TNS 0 | WNS +8.8 ps at SS, +239.4 ps at TT, +340.5 ps at FF, TNS 0 | met |
 | Setup, shift | 10 ns | WNS +4,802.1 ps at SS | WNS +4,802.2 ps at SS | WNS +4,811.2 ps at SS | met |
 | Hold, func and mbist | 0 | +10.0 ps at SS, +9.8 ps at TT, +6.3 ps at FF, TNS 0 | +10.2 ps at SS, +11.3 ps at TT, +4.8 ps at FF, TNS 0 | +17.1 ps at SS, +13.0 ps at TT, +6.65 ps at FF, TNS 0 | met |
 | Hold, shift | 0 | +10.0 ps at SS, +9.8 ps at TT, +6.3 ps at FF | +10.2 ps at SS, +11.3 ps at TT, +4.8 ps at FF | +17.1 ps at SS, +13.0 ps at TT, +6.65 ps at FF | met |
 | Removal, shift | 0 | +23.8 ps at SS, +8.1 ps at TT, +3.5 ps at FF (`rst_n` to `u_core_reset_sync`) | +24.1 ps at SS, +9.5 ps at TT, +4.3 ps at FF (`rst_n` to `u_core_reset_sync`) | +50.5 ps at SS, +34.3 ps at TT, +27.2 ps at FF (`rst_n` to `u_core_reset_sync`) | met |
-| Port budget, `pix_` inputs, func and mbist | 380 ps input delay | setup +265.0 ps at SS (`pix_sof`), hold +9.3 ps at FF | setup +265.6 ps at SS (`pix_sof`), hold +10.5 ps at FF | not read out | met |
-| Port budget, `map_` outputs, func and mbist | 470 ps output delay | setup +238.1 ps at SS (`map_data[28]`), hold +65.3 ps at FF | setup +237.7 ps at SS (`map_data[28]`), hold +64.7 ps at FF | setup +247.3 ps at SS (`map_data[32]`); hold not read out | met |
-| Port budget, BIST control, func and mbist | 425 ps input and output delay | setup +303.9 ps at SS on `bist_start` and +348.1 ps on `bist_fail`, hold +15.0 ps at FF | setup +304.2 ps at SS on `bist_start` and +347.7 ps on `bist_fail`, hold +15.8 ps at FF | not read out | met |
-| Port budget, register port, func and mbist | 2.25 ns input and output delay (`ctl_clk`) | setup +2,596.4 ps at SS on the inputs and +2,589.0 ps on `reg_rdata`, hold +8.0 ps at FF | setup +2,596.4 ps at SS on the inputs and +2,589.0 ps on `reg_rdata`, hold +8.1 ps at FF | not read out | met |
-| Port budget, scan pins, shift | 4 ns input and output delay | setup +5,586.4 ps at SS on `scan_in` and +5,647.2 ps on `scan_out`, hold +9.8 ps at TT | setup +5,586.4 ps at SS on `scan_in` and +5,646.6 ps on `scan_out`, hold +10.2 ps at SS | setup +5,624.1 ps at SS on `scan_out`; the rest not read out | met |
-| Port skew, port registers | 5% of the period (47.2 ps) from the mean | 36.3 ps at SS, 31.8 ps at TT, 29.2 ps at FF (`clk`, 0 of 160 over); `ctl_clk` 2.5 ps | 36.4 ps at SS, 31.9 ps at TT, 29.3 ps at FF (`clk`, 0 of 160 over), 2.5 ps on `ctl_clk` | 39.7 ps at SS (`clocks`, `clk`) | met |
-| Electrical | 320 ps slew, Liberty capacitance | 0 pins over, worst slew 286.7 ps at SS | 0 pins over, worst slew 286.7 ps at SS | `electrical` 19 of 19 passed | met |
-| Clock slew at the clock pins | 60 ps at TT | 24.5 ps | 24.5 ps | `clocks` 24 of 24 passed, figure not read out | met |
-| Clock spread, `clk` registers (clock check) | 100 ps, aim 60 ps, SS | 58.2 ps at SS, 51.0 ps at FF | 58.4 ps at SS, 51.0 ps at FF | 61.7 ps at SS | met |
+| Port budget, `pix_` inputs, func and mbist | 380 ps input delay | setup +265.0 ps at SS (`pix_sof`), hold +9.3 ps at FF | setup +265.6 ps at SS (`pix_sof`), hold +10.5 ps at FF | setup +332.6 ps at SS (`pix_amp[4]`), hold +10.6 ps at FF | met |
+| Port budget, `map_` outputs, func and mbist | 470 ps output delay | setup +238.1 ps at SS (`map_data[28]`), hold +65.3 ps at FF | setup +237.7 ps at SS (`map_data[28]`), hold +64.7 ps at FF | setup +247.3 ps at SS (`map_data[32]`), hold +54.9 ps at FF | met |
+| Port budget, BIST control, func and mbist | 425 ps input and output delay | setup +303.9 ps at SS on `bist_start` and +348.1 ps on `bist_fail`, hold +15.0 ps at FF | setup +304.2 ps at SS on `bist_start` and +347.7 ps on `bist_fail`, hold +15.8 ps at FF | setup +278.3 ps at SS on `bist_start` and +314.0 ps on `bist_fail`, hold +38.7 ps at FF | met |
+| Port budget, register port, func and mbist | 2.25 ns input and output delay (`ctl_clk`) | setup +2,596.4 ps at SS on the inputs and +2,589.0 ps on `reg_rdata`, hold +8.0 ps at FF | setup +2,596.4 ps at SS on the inputs and +2,589.0 ps on `reg_rdata`, hold +8.1 ps at FF | setup +2,592.2 ps at SS on the inputs and +2,551.9 ps on `reg_rdata`, hold +8.1 ps at FF | met |
+| Port budget, scan pins, shift | 4 ns input and output delay | setup +5,586.4 ps at SS on `scan_in` and +5,647.2 ps on `scan_out`, hold +9.8 ps at TT | setup +5,586.4 ps at SS on `scan_in` and +5,646.6 ps on `scan_out`, hold +10.2 ps at SS | setup +5,572.3 ps at SS on `scan_in` and +5,624.1 ps on `scan_out`, hold +13.0 ps at FF | met |
+| Port skew, port registers | 5% of the period (47.2 ps) from the mean | 36.3 ps at SS, 31.8 ps at TT, 29.2 ps at FF (`clk`, 0 of 160 over); `ctl_clk` 2.5 ps | 36.4 ps at SS, 31.9 ps at TT, 29.3 ps at FF (`clk`, 0 of 160 over), 2.5 ps on `ctl_clk` | 39.7 ps at SS, 30.9 ps at TT, 26.5 ps at FF (`clk`, 0 of 160 over), 2.5 ps on `ctl_clk` | met |
+| Electrical | 320 ps slew, Liberty capacitance | 0 pins over, worst slew 286.7 ps at SS | 0 pins over, worst slew 286.7 ps at SS | 0 pins over, worst slew 285.8 ps at SS | met |
+| Clock slew at the clock pins | 60 ps at TT | 24.5 ps | 24.5 ps | 28.7 ps | met |
+| Clock spread, `clk` registers (clock check) | 100 ps, aim 60 ps, SS | 58.2 ps at SS, 51.0 ps at FF | 58.4 ps at SS, 51.0 ps at FF | 61.7 ps at SS, 40.4 ps at FF | met |
 | SRAM clock lead (clock check) | 40 ps at SS, 25 ps at FF | 19 of 19 macros at SS (at least 43.8 ps), 17 of 19 at FF: `l0_bank_0` 21.0 ps, `l0_bank_1` 18.9 ps | 19 of 19 macros at SS and 19 of 19 at FF, `l0_bank_0` 49.2 ps at SS and 26.6 ps at FF, `l0_bank_1` 52.8 ps at SS and 28.7 ps at FF | 19 of 19 macros at SS and FF, at least 52.1 ps at SS (`l1_bank_2`) and 26.0 ps at FF (`l0_bank_0`) | met |
 | Hold buffers | fewer than 3,000 | 1,525 at clock repair, 8 in shift, 153 at global routing, 276 in the ECO (1,962 in all) | 1,962 of release 1.1 and 33 in the ECO's first repair (1,995 in all) | 1,342 at clock repair, 20 in shift, 163 at global routing, 316 in the first repair (1,841 in all) | met |
-| DRC | no class beyond a stock block's | 0 violations | 0 violations | `drc` passed, 3 of 3 | met |
+| DRC | no class beyond a stock block's | 0 violations | 0 violations | 0 violations | met |
 | LVS | clean | passed (metal traced to the cells' pins, macros as black boxes) | passed (metal traced to the cells' pins, macros as black boxes) | passed (metal traced to the cells' pins, macros as black boxes) | met |
 | Static IR drop | 2% | 1.61% VDD, 1.66% VSS | 1.62% VDD, 1.63% VSS | 1.18% VDD, 1.61% VSS | met |
-| Power | | 132.4 mW at TT over the workload, 96.3 mW of it macros (estimates) | 132.5 mW at TT over the workload, 96.3 mW of it macros (estimates) | 132.66 mW at TT over the workload (estimate) | measured |
+| Power | | 132.4 mW at TT over the workload, 96.3 mW of it macros (estimates) | 132.5 mW at TT over the workload, 96.3 mW of it macros (estimates) | 132.7 mW at TT over the workload, 96.3 mW of it macros (estimates) | measured |
 | Equivalence | equal | passed | passed | passed | met |
 | RTL against the final netlist | equal | passed, 2 of 37,127 compare points on the random runs (`runs/rtl.rst`) | passed, 2 of 37,127 compare points on the random runs | passed, 2 of 37,127 compare points on the random runs | met |
 | Gate-level bench | every run, four starts | 20 of 20 | 22 of 22 | 22 of 22 | met |
-| Frame, first pixel to last word | 105,000 cycles | 93,578 cycles (bench on RTL) | 93,578 cycles (bench on RTL) | the RTL of release 1.2; `bench` 15 of 15 | met |
-| Last pixel to last level-4 word | 14,000 cycles | 3,803 cycles (bench on RTL) | 3,803 cycles (bench on RTL) | the RTL of release 1.2; `bench` 15 of 15 | met |
-| Last pixel to last word | 66,000 cycles | 55,051 cycles (bench on RTL) | 55,051 cycles (bench on RTL) | the RTL of release 1.2; `bench` 15 of 15 | met |
-| MBIST, March C- on all 19 macros | 25,000 cycles | 20,485 cycles from `bist_start` to `bist_done`, a fault in each macro flagged on its own bit (bench on RTL) | 20,485 cycles from `bist_start` to `bist_done`, a fault in each macro flagged on its own bit (bench on RTL) | the RTL of release 1.2; `bench` 15 of 15 | met |
+| Frame, first pixel to last word | 105,000 cycles | 93,578 cycles (bench on RTL) | 93,578 cycles (bench on RTL) | 93,578 cycles (bench on RTL) | met |
+| Last pixel to last level-4 word | 14,000 cycles | 3,803 cycles (bench on RTL) | 3,803 cycles (bench on RTL) | 3,803 cycles (bench on RTL) | met |
+| Last pixel to last word | 66,000 cycles | 55,051 cycles (bench on RTL) | 55,051 cycles (bench on RTL) | 55,051 cycles (bench on RTL) | met |
+| MBIST, March C- on all 19 macros | 25,000 cycles | 20,485 cycles from `bist_start` to `bist_done`, a fault in each macro flagged on its own bit (bench on RTL) | 20,485 cycles from `bist_start` to `bist_done`, a fault in each macro flagged on its own bit (bench on RTL) | 20,485 cycles from `bist_start` to `bist_done` (bench on RTL) | met |
 | Coverage, mutants, crossings, structure, placement, grid, parasitics, corners, size, design, bench, goals, macros, routing, sdc, constrained, exceptions | | passed | passed | passed | met |
-| Scan flush and capture, final netlist | every chain | 19 of 19 verdicts, 11,990 scan flops and 68 lockup latches (`make scan-flush` in the closing `make signoff`) | 19 of 19 verdicts, 11,990 scan flops and 68 lockup latches (`make eco-scan-flush` in the `make signoff` of release 1.2) | 19 of 19 verdicts, 11,990 scan flops | met |
+| Scan flush and capture, final netlist | every chain | 19 of 19 verdicts, 11,990 scan flops and 68 lockup latches (`make scan-flush` in the closing `make signoff`) | 19 of 19 verdicts, 11,990 scan flops and 68 lockup latches (`make eco-scan-flush` in the `make signoff` of release 1.2) | 19 of 19 verdicts, 11,990 scan flops (`make signoff-compact`) | met |
 | Scan chain lengths | 8 chains within 10% of each other | 1,498 to 1,499 flops, 0.07% apart (same run) | 1,498 to 1,499 flops, 0.07% apart (same run) | 1,498 to 1,499 flops | met |
 | Four-state, final netlist | no unknown control output | 9 of 9 verdicts | 9 of 9 verdicts | 9 of 9 verdicts | met |
 | Floorplan and scan check, final database | | 13 of 13, outline frozen | 13 of 13, outline frozen | 15 of 15 with the derivative's targets | met |
@@ -75,9 +76,9 @@ The table's rows come from one `make signoff NUM_CORES=12 SIGNOFF_CORES=12` from
 | Cells, SLVT share | at most 25% SLVT | 82,712 cells, 3.8% SLVT | 82,770 cells, 3.8% SLVT | 83,235 cells, 3,849 SLVT (4.6%) | met |
 | Routing | no marker | 0 violations, 508,232 um, 793,290 vias | 0 violations, 508,531 um, 793,907 vias | 0 violations, 527,576 um, 798,416 vias | met |
 | ECO changes (frozen comparison) | the ECO's goals | not applicable | 150 cells added, 92 removed, 0 resized, 0 moved and 442 nets rerouted (at most 407, 118, 0, 0 and 4,200) | not applicable | met |
-| Record | `runs/signoff.csv` | written by the record run, 19 of 19 in the rebuild | written by the record run of commit e718b94, 19 of 19 in the release build | written by this run with `--record` (commit e1a57d8); not applicable in it | met |
+| Record | `runs/signoff.csv` | written by the record run, 19 of 19 in the rebuild | written by the record run of commit e718b94, 19 of 19 in the release build | written by the development run of 387921a with `--record` (commit e1a57d8), 19 of 19 in the release build and the release run | met |
 
-The Compact column comes from the development run of the derivative at commit 387921a (Compact derivative): the sign-off run's verdicts, figures and timing tables, the clock check, the scan flush, the four-state run and the floorplan and scan check on its final database. "Not read out" marks a figure that was not taken from that run, though its check may have passed. The Status column is that of releases 1.1 and 1.2, but for the die area row.
+The Release 1.3 column comes from the release build of the compact derivative, `make signoff-compact NUM_CORES=12 SIGNOFF_CORES=12` from a clean checkout of commit ea4708a (Release 1.3): the verdicts, figures and timing tables of its sign-off run (`build/signoff/skiver_dcu_compact`), the clock check (`build/compact/clock_check`), the scan flush and four-state runs (`build/compact/dft`), the floorplan and scan check and the flow's logs (hold buffers, SLVT cells). Its port budget rows were read from the timing tables of the release run (`build/signoff/release_1_3/timing`), whose worst setup, hold and removal figures equal those of the build's sign-off run. Every figure that the development run of commit 387921a had read out is the same in the release build. The Status column is that of all three releases, but for the die area row, which only the derivative must meet.
 
 The Release 1.1 column keeps the figures of the record run of the layout of commit 2863bdf (`build/signoff/skiver_dcu`) and of the project's own checks in its `make signoff` (the clock check in `build/clock_check`, the scan flush and four-state runs in `build/dft`, and the floorplan and scan check). The clean-checkout `make signoff` of commit 1ffbeca rebuilt that database equal byte for byte, ran these again and read the same figures, with `record` 19 of 19.
 
@@ -85,7 +86,7 @@ The Release 1.2 column and the Status column come from the release build of that
 
 The record of release 1.2 in `runs/signoff.csv` was written by the record run of the working tree of commit e718b94 (`runs/eco.rst`). Its ECO added and removed the same cells as the release build, but its route differed slightly, since the cone stage lists the changed registers in the order in which the database returns them, and that order differed between the two runs (`runs/eco.rst`, Open and unchecked). Of the 117 figures of the two reports, those that differ are hold at FF (+5.7 ps in the record run, +4.8 ps in the release build), removal in shift at FF (+4.2 and +4.3 ps), nets rerouted (435 and 442), wire length (508,527 and 508,531 um), vias (793,867 and 793,907), the stock DRC markers that the command counts (81,663 and 81,618), and clock arrival, power and wire capacitance by less than 0.01 ps, 0.01 mW and 0.01 pF. The rows of port budgets, hold and removal were reread from the release build's timing tables. The port skew and clock rows keep the figures of the record run, whose reported port skew differs from the release build's by 0.01 ps.
 
-The port budget rows give the worst slack of the paths from or to each group of ports in the timing tables of the record run of release 1.1 and of the release build of release 1.2 (file `sta.tsv` of each mode and corner, in `build/signoff/skiver_dcu/timing` and `build/signoff/skiver_dcu_eco/timing`). Every input port drives a single register or gate, and the table lists the port as the worst start at that endpoint, so each input figure is the port's own path. The scan pins carry the same budget in func and mbist, where `scan_out` is held low, so their row shows the shift mode. The command's `sdc` check found each budget set in the constraints of all three modes in both runs. The frame and MBIST rows are the bench's `FIGURE` lines in each of these runs, which runs the testbench on RTL (tests `workload`, `mbist` and `mbist_b`, in `build/signoff/skiver_dcu/bench` and `build/signoff/skiver_dcu_eco/bench`). For release 1.2 that is the patched RTL, whose testbench has the `counters` test as an eleventh test, so its gate-level bench has 22 runs. The gate-level runs of both releases printed the same counts on the synthesized and the final netlist, from all four starts.
+The port budget rows give the worst slack of the paths from or to each group of ports in the timing tables of the record run of release 1.1, of the release build of release 1.2 and of the release run of release 1.3 (file `sta.tsv` of each mode and corner, in `build/signoff/skiver_dcu/timing`, `build/signoff/skiver_dcu_eco/timing` and `build/signoff/release_1_3/timing`). For release 1.3 they were read with the same grouping from the `slack` lines of those tables, a port being a start or end named by a `port` line; read the same way, the tables of the rebuilt release 1.1 database gave every figure of its column. Every input port drives a single register or gate, and the table lists the port as the worst start at that endpoint, so each input figure is the port's own path. The scan pins carry the same budget in func and mbist, where `scan_out` is held low, so their row shows the shift mode. The command's `sdc` check found each budget set in the constraints of all three modes in each of these runs. The frame and MBIST rows are the bench's `FIGURE` lines in each of these runs, which runs the testbench on RTL (tests `workload`, `mbist` and `mbist_b`, in `build/signoff/skiver_dcu/bench` and `build/signoff/skiver_dcu_eco/bench`). For release 1.2 that is the patched RTL, whose testbench has the `counters` test as an eleventh test, so its gate-level bench has 22 runs. The gate-level runs of both releases printed the same counts on the synthesized and the final netlist, from all four starts.
 
 Still open:
 
@@ -97,13 +98,13 @@ Still open:
 
 The CI trial of commit f667a55 on a clean clone with an empty HOME passed in 29.1 minutes on 15 cores, beside the derivative's second repair route at 10 threads; it runs the derivative's flow through global placement, its floorplan check with its failing cases and `signoff run --early` beside those of the frozen design. Earlier trials of commits 5fbf897, e0cb3b5, 0d525b1 and d688189 took 14.0, 10.5, 10.3 and 16.9 minutes.
 
-## Compact derivative (release 1.3, in progress)
+## Compact derivative (release 1.3)
 
 ![routed layout of the compact derivative](runs/compact_routed_small.png)
 
-Routed layout of the compact derivative from the final GDS of its development run of commit 1ce7946 (full size in `runs/compact_routed.png`, colors as above). The final database of commit 387921a has the same wires and places, and differs in the threshold flavor of 10 cells, which the picture does not show.
+Routed layout of the compact derivative, drawn by `make compact-routed-picture` (full size in `runs/compact_routed.png`, colors as above). The picture was first drawn from the final GDS of the development run of commit 1ce7946; drawn again from the final GDS of the release 1.3 build, it came out equal byte for byte. The threshold flavor of cells, which differs between those two databases in 10 cells, does not show in it.
 
-The compact derivative, `skiver_dcu_compact`, is the design of release 1.2 in a die of 315.576 x 242.460 um (76,515 um^2, against the goal of 76,600 um^2 and the 95,756 um^2 of release 1.2), at 1.30 to 1 (specification, Compact derivative). Its netlist is the ECO's resynthesized one, laid out afresh by the stages of the frozen flow under the derivative's own settings (`flow/compact/`), floorplan script, build folder (`build/compact`), sign-off configuration (`signoff/skiver_dcu_compact.toml`, with the locked limits of `signoff/skiver_dcu_compact.limits.toml`) and pin order file (`doc/pin_order_compact.csv`). Its development run passed sign-off, and release 1.3 has not been made yet.
+The compact derivative, `skiver_dcu_compact`, is the design of release 1.2 in a die of 315.576 x 242.460 um (76,515 um^2, against the goal of 76,600 um^2 and the 95,756 um^2 of release 1.2), at 1.30 to 1 (specification, Compact derivative). Its netlist is the ECO's resynthesized one, laid out afresh by the stages of the frozen flow under the derivative's own settings (`flow/compact/`), floorplan script, build folder (`build/compact`), sign-off configuration (`signoff/skiver_dcu_compact.toml`, with the locked limits of `signoff/skiver_dcu_compact.limits.toml`) and pin order file (`doc/pin_order_compact.csv`). It is released as 1.3 (Release 1.3).
 
 The layout is built by `make signoff-compact`: the stages of the frozen flow up to detailed routing, extraction, the shift check and a repair on the routed database, whose changes the ECO's route stage routes, then a threshold repair that changes no wire, the final stage, the sign-off command and the project's scripts (`runs/compact.rst`). The threshold repair came after two routed repairs had each moved setup at SS on paths they had not touched: the first repair's route by 16 ps, to -12.0 ps in sign-off on the development run of commit 1ce7946, and a second repair's route by 20 ps, to -16.2 ps on another path. The stage swaps cells of the paths that miss 8 ps at SS from LVT to their SLVT twins of the same outline and pin shapes, so the routed wires and their extraction stay valid, and a second session rereads the result and fails unless setup and hold are met.
 
@@ -113,13 +114,28 @@ The development run of commit 387921a went on from the first repair's routed dat
 - The floorplan and scan check with the derivative's targets passed 15 of 15, the scan flush 19 of 19, the four-state run 9 of 9 and the clock check 159 of 159, with every SRAM lead met (at least 52.1 ps at SS and 26.0 ps at FF) and the `clk` registers spread over 61.7 ps at SS.
 - `make views-compact NUM_CORES=12` wrote and read back the views, 48 of 48 read-backs passed, and the pin order of the final database equals `doc/pin_order_compact.csv` and, along each edge, `doc/pin_order.csv`.
 
-Still open for the derivative and release 1.3:
+Still open for the derivative:
 
-- Release 1.3: the build of the release from a clean checkout, `make signoff-compact NUM_CORES=12 SIGNOFF_CORES=12` of commit ea4708a with an empty build folder, followed by `make views-compact` and the release run `signoff run signoff/skiver_dcu_compact.toml --release`, is still to come. One such build started beside the proof of the shared flow files and had reached its sign-off run when this was written, with the threshold repair's check at setup +8.8 ps and hold +6.6 ps in the flow's extraction and 3,849 SLVT cells of 83,235, the figures of the development run; it has not ended.
-- No uninterrupted `make signoff-compact` of the current flow has been timed. The stage times of the development clone add up to about 4 hours 35 minutes at 12 threads (`runs/compact.rst`), within one session.
+- No uninterrupted `make signoff-compact` has been timed. The release build ran its stages in one session, beside the proof of the shared flow files, and took turns with that proof's builds in the detailed router; it was stopped by the end of that session 13 minutes into its sign-off run, and the same command in the same clone ended the sign-off run and the project's scripts in the next session, in 22 minutes (Release 1.3). The stage times of the development clone add up to about 4 hours 35 minutes at 10 threads for the layout and 12 for sign-off (`runs/compact.rst`), within one session.
 - The threshold repair mends setup only on paths that still have LVT cells; a miss on a path of SLVT cells alone would stop its check session.
 - The sequencer sits in a channel, not at the channel mouths of its row budget (`runs/compact.rst`).
 - The shared flow files that releases 1.1 and 1.2 read are proven by the `make signoff` of commit ea4708a (Status; `runs/eco.rst`, Proof of the shared flow files). The record run's change list of the ECO is not kept, so its added lines were compared with that run's by count only (117 each); the removed and re-clocked cells were compared through `signoff/skiver_dcu_eco_except.toml`, which `make eco-except` wrote unchanged.
+
+## Release 1.3
+
+Release 1.3 is the compact derivative, `skiver_dcu_compact`: the design of release 1.2 in a die of 76,515 um^2 (Compact derivative). It is commit ea4708a (`ea4708a0c4a4e656f75dbf9970d0a200bd9c5109`), whose flow, constraints and sign-off configuration are those of the development run of commit 387921a with the record of commit e1a57d8; the commits after it change the README and run records only.
+
+The build, from a clean checkout of commit ea4708a with an empty build folder and the locked limits beside the clone, on a 15-core machine: `make signoff-compact NUM_CORES=12 SIGNOFF_CORES=12` built the ECO's netlist from the patched RTL and the derivative's layout from it to GDS (at 10 threads, `COMPACT_CORES`), beside the proof of the shared flow files (`make signoff` of the same commit) and a rebuild of commit 1ffbeca, taking turns with them in the detailed router (the derivative's route ran alone for 38 minutes and its repair route for 31). The threshold repair swapped 10 cells, and its check gave setup +8.8 ps and hold +6.6 ps in the flow's extraction with 3,849 SLVT cells of 83,235. The end of that session stopped the command 13 minutes into its sign-off run. In the next session the same command in the same clone kept every finished stage (their stamps are the MD5 of their inputs) and ran the sign-off run and the project's scripts again in full, in 22 minutes. It exited with status 0:
+
+    SIGNOFF PASS skiver_dcu_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with `lock` 3 of 3 and `record` 19 of 19, and beside it the floorplan and scan check with the derivative's targets 15 of 15, the scan flush with its capture pulse 19 of 19, the four-state run 9 of 9 and the clock check 159 passed and 0 failed (every SRAM lead met, at least 52.1 ps at SS and 26.0 ps at FF; `clk` registers spread over 61.7 ps at SS).
+
+`make views-compact NUM_CORES=12` then wrote and read back the views (48 of 48 read-backs passed, 6 minutes), and found the pin order of the final database equal to `doc/pin_order_compact.csv` (320 lines) and, along each edge, to `doc/pin_order.csv`. The release run was `signoff run signoff/skiver_dcu_compact.toml -j 12 --release --out build/signoff/release_1_3` on the same final database (22 minutes). It ended:
+
+    SIGNOFF PASS skiver_dcu_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+`lock` compared the locked limits (3 of 3) and `record` passed 19 of 19 figures against `runs/signoff.csv`: setup +8.8 ps at SS, hold +6.65 ps at FF, die 76,515 um^2 against the goal of 76,600 um^2, 132.66 mW. Release 1.3 is therefore **signed off** from a clean checkout. Its figures are the Release 1.3 column of the targets table (Status).
 
 ## Release 1.2
 
