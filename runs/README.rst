@@ -510,6 +510,18 @@ Every figure is from the SS corner at 943 ps. Flow figures are the flow's own ti
      - 1,841 (316 in the repair)
      - 61.7
      - compact.rst
+   * - compact derivative, clean checkout, uninterrupted ``make signoff-compact`` (2 h 30 min; final database equal to release 1.3's)
+     - f1e0320
+     - sign-off, PASS (29 checks, ``lock`` 3 of 3, ``record`` 19 of 19); every project script passes
+     - +8.8
+     - 0
+     - +6.65 (hold, FF); removal in shift +27.2 (FF)
+     - 0
+     - 0
+     - 51,603
+     - 1,841 (316 in the repair)
+     - 61.7
+     - compact.rst
 
 Area is the design area with macros as the flow reports it. Hold buffers are those that the clock repair stage inserted, and the clock spread is that of the ``clk`` registers with placement parasitics (the latest arrival of each register in the first run, the midpoint of early and late arrival from ``make clock-check`` on the final database in the rows of 63a15be and 2863bdf). The CI run of 9701f1a took 28 minutes on 12 cores: 5 for the function checks, 6 for synthesis, 8 for global placement, 4 for scan stitching and 3 for the early sign-off.
 

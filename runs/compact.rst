@@ -245,9 +245,21 @@ with the floorplan and scan check 15 of 15, the scan flush 19 of 19, the four-st
 
 ``make compact-routed-picture`` on the build's GDS drew ``runs/compact_routed.png`` and ``runs/compact_routed_small.png`` equal byte for byte to the committed pictures of commit 1ce7946's run.
 
+Uninterrupted build
+-------------------
+
+``make signoff-compact NUM_CORES=12 SIGNOFF_CORES=12`` on a clean checkout of commit f1e0320 (the flow of ea4708a) with an empty build folder and the locked limits beside the clone, alone on the 15-core machine, under ``/usr/bin/time -v``::
+
+    SIGNOFF PASS skiver_dcu_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    	Command being timed: "make signoff-compact NUM_CORES=12 SIGNOFF_CORES=12"
+    	Elapsed (wall clock) time (h:mm:ss or m:ss): 2:30:03
+    	Maximum resident set size (kbytes): 26541148
+
+The project's scripts passed as in the release build (15 of 15, 19 of 19, 9 of 9, clock check 159 of 159). By the times of the stages' databases: 4 minutes for the ECO's synthesis, 14 for placement, 14 for the tree, collar stage, clock repair and shift hold repair, 17 for global routing, 40 for the detailed route, 36 for the extraction, shift check, repair and the repair's route, 2 for the threshold repair and its check, 3 for the final stage and 20 for sign-off with the project's scripts beside it. ``1_synth.v``, ``5_2_route.odb`` and ``6_final.odb`` are equal byte for byte to those of the release build (``6_final.odb`` MD5 339d608f596e67b2467f4adb305eaca1), with the threshold check again at setup 8.8 ps and hold 6.6 ps.
+
 Open and unchecked
 ------------------
 
-- The stage times above are sums of the stages of runs that were stopped and resumed, and the release build too was stopped once, in its sign-off run; no single uninterrupted ``make signoff-compact`` of the current flow has been timed.
+- The release build was stopped once, in its sign-off run, and resumed; the uninterrupted build above was a second build of the same flow, not the release build.
 - The threshold repair fixes setup only where a path has LVT cells left. A path of SLVT cells alone that misses after the route would stop the check session, and would need a repair with a route again.
 - The sequencer's place against its row budget (Floorplan and first placement).

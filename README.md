@@ -116,7 +116,7 @@ The development run of commit 387921a went on from the first repair's routed dat
 
 Still open for the derivative:
 
-- No uninterrupted `make signoff-compact` has been timed. The release build ran its stages in one session, beside the proof of the shared flow files, and took turns with that proof's builds in the detailed router; it was stopped by the end of that session 13 minutes into its sign-off run, and the same command in the same clone ended the sign-off run and the project's scripts in the next session, in 22 minutes (Release 1.3). The stage times of the development clone add up to about 4 hours 35 minutes at 10 threads for the layout and 12 for sign-off (`runs/compact.rst`), within one session.
+- The release build itself was stopped once, 13 minutes into its sign-off run, and resumed (Release 1.3). A second, uninterrupted `make signoff-compact` of the same flow (commit f1e0320) took 2 hours 30 minutes and rebuilt the same final database byte for byte (Release 1.3), so the build fits one session; it was not the release build.
 - The threshold repair mends setup only on paths that still have LVT cells; a miss on a path of SLVT cells alone would stop its check session.
 - The sequencer sits in a channel, not at the channel mouths of its row budget (`runs/compact.rst`).
 - The shared flow files that releases 1.1 and 1.2 read are proven by the `make signoff` of commit ea4708a (Status; `runs/eco.rst`, Proof of the shared flow files). The record run's change list of the ECO is not kept, so its added lines were compared with that run's by count only (117 each); the removed and re-clocked cells were compared through `signoff/skiver_dcu_eco_except.toml`, which `make eco-except` wrote unchanged.
@@ -136,6 +136,8 @@ with `lock` 3 of 3 and `record` 19 of 19, and beside it the floorplan and scan c
     SIGNOFF PASS skiver_dcu_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 `lock` compared the locked limits (3 of 3) and `record` passed 19 of 19 figures against `runs/signoff.csv`: setup +8.8 ps at SS, hold +6.65 ps at FF, die 76,515 um^2 against the goal of 76,600 um^2, 132.66 mW. Release 1.3 is therefore **signed off** from a clean checkout. Its figures are the Release 1.3 column of the targets table (Status).
+
+Since the release build was resumed once, `make signoff-compact NUM_CORES=12 SIGNOFF_CORES=12` ran once more, uninterrupted and alone on the same machine, on a clean checkout of commit f1e0320 (the flow of ea4708a, with this README's records) with an empty build folder. It took 2 hours 30 minutes of wall time (`/usr/bin/time`, peak 26.5 GB in the detailed router), exited with status 0 with the same verdicts (`SIGNOFF PASS skiver_dcu_compact: 29 passed`, floorplan and scan check 15 of 15, scan flush 19 of 19, four-state 9 of 9, clock check 159 of 159), and its `1_synth.v`, `5_2_route.odb` and `6_final.odb` are equal byte for byte to those of the release build (MD5 of `6_final.odb` 339d608f596e67b2467f4adb305eaca1).
 
 ## Release 1.2
 
