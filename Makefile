@@ -36,6 +36,16 @@ include flow/eco.mk
 include flow/compact.mk
 include flow/compact_views.mk
 
+# SPEED GRADE
+# The grade's targets are in flow/fast.mk, which the builds of the other releases never read.
+FAST_MAKE = $(MAKE) --no-print-directory -f flow/fast.mk
+.PHONY: fast signoff-fast views-fast
+fast signoff-fast views-fast:
+	$(FAST_MAKE) $@
+
+fast-%:
+	$(FAST_MAKE) $@
+
 # The layout picture of runs/ from a placed database
 picture: $(PLACED_ODB)
 	PICTURE_ODB=$(PLACED_ODB) PICTURE_BOXES=build/flow/picture_boxes.txt openroad -exit -no_init flow/picture_boxes.tcl
@@ -100,21 +110,23 @@ four-state-case-%:
 
 # CONTINUOUS INTEGRATION
 # CI takes the flow through global placement and scan stitching, and judges that database, for
-# the frozen design and for the compact derivative. The function checks need only the sources, so
+# the frozen design, the compact derivative and the speed grade. The function checks need only the sources, so
 # they run beside the flow stages, and so do the ECO's testbench on its patched RTL and its
 # counters test on the frozen RTL, where it must fail. The checks of the placed databases then run
 # beside each other. Thread counts add up to the 12 to 15 cores of the runner in each step.
 ci: CI_FLOW_CORES := 6
 ci: CI_COMPACT_CORES := 5
 ci: CI_SIGNOFF_CORES := 4
+ci: CI_FAST_CORES := 4
 ci: CI_EARLY_CORES := 4
 ci:
-	$(MAKE) -j 7 --output-sync=target model-test cases-check function eco-bench eco-counters-frozen-rtl $(GLOBAL_PLACED_ODB) \
-	  $(COMPACT_GLOBAL_PLACED_ODB) NUM_CORES=$(CI_FLOW_CORES) COMPACT_CORES=$(CI_COMPACT_CORES) SIGNOFF_CORES=$(CI_SIGNOFF_CORES)
+	$(MAKE) -j 8 --output-sync=target model-test cases-check function eco-bench eco-counters-frozen-rtl $(GLOBAL_PLACED_ODB) \
+	  $(COMPACT_GLOBAL_PLACED_ODB) fast-global-place NUM_CORES=$(CI_FLOW_CORES) COMPACT_CORES=$(CI_COMPACT_CORES) \
+	  FAST_CORES=$(CI_FAST_CORES) SIGNOFF_CORES=$(CI_SIGNOFF_CORES)
 	$(MAKE) -j 8 --output-sync=target floorplan-check floorplan-check-cases early four-state four-state-cases \
-	  compact-floorplan-check compact-floorplan-check-cases compact-early \
+	  compact-floorplan-check compact-floorplan-check-cases compact-early fast-ci \
 	  PLACED_ODB=$(GLOBAL_PLACED_ODB) NETLIST_ODB=$(GLOBAL_PLACED_ODB) COMPACT_PLACED_ODB=$(COMPACT_GLOBAL_PLACED_ODB) \
-	  NUM_CORES=2 SIGNOFF_CORES=$(CI_EARLY_CORES)
+	  FAST_CORES=$(CI_FAST_CORES) NUM_CORES=2 SIGNOFF_CORES=$(CI_EARLY_CORES)
 
 # FULL SIGN-OFF
 # From the sources to GDS, then every check of the sign-off command and the project's own.

@@ -1,3 +1,12 @@
+# CORE PERIOD
+# The period of clk in func and mbist, in ps. The speed grade names its own period in the
+# environment variable DCU_CLK_PERIOD_PS; without it the period is that of releases 1.1 to 1.3.
+# The bounds of one core period on the crossings and reset inputs follow it.
+set clk_period 943
+if {[info exists ::env(DCU_CLK_PERIOD_PS)]} {
+  set clk_period $::env(DCU_CLK_PERIOD_PS)
+}
+
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5.0 [all_outputs]                 ;# fF, the unit of the ASAP7 cell libraries

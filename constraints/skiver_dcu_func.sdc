@@ -1,7 +1,7 @@
 source constraints/skiver_dcu_common.sdc
 
 # CORE CLOCK
-create_clock -name clk -period 943 [get_ports clk]
+create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
@@ -49,20 +49,20 @@ set_output_delay {*}$core_edge -min 0 $scan_outputs
 
 # With scan_en low no scan flop selects its scan input, so scan_in reaches no state. The
 # libraries' scan-input checks are unconditional, so the 4 ns tester budget is bounded by the
-# control period here rather than timed at 943 ps. Hold stays timed.
+# control period here rather than timed at the core period. Hold stays timed.
 set_max_delay 5000 -ignore_clock_latency -from [get_ports scan_in[*]]
 
 # REGISTER BRIDGE
 # The bridge passes its request and acknowledge levels through two-flop synchronizers, and holds
 # address and data stable while a level is up. Bound every path between the asynchronous clocks
 # to one core period, clock latency aside, and drop the hold check.
-set_max_delay 943 -ignore_clock_latency -from [get_clocks ctl_clk] -to [get_clocks clk]
-set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ctl_clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks ctl_clk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ctl_clk]
 set_false_path -hold -from [get_clocks ctl_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ctl_clk]
 
 # RESETS
 # rst_n and ctl_rst_n are asserted asynchronously and released through each domain's reset
 # synchronizer. Bound their wires to one core period and drop the hold check.
-set_max_delay 943 -ignore_clock_latency -from $reset_inputs
+set_max_delay $clk_period -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs

@@ -433,3 +433,53 @@ Power grid
 ~~~~~~~~~~
 
 The grid keeps the structure and layers of release 1.2. With the same power in 80% of the area, its drop of 1.62% and 1.63% would rise to about 2.0%, at the limit. The M8 and M9 strap pitch is set from a drop computed on the derivative's placed database before routing, with each cell at its power in the sign-off run of release 1.2 and the macros at the estimates above.
+
+Speed grade
+-----------
+
+The speed grade, ``skiver_dcu_fast``, is the design of release 1.2 at 1.2 GHz: ``clk`` at 833 ps in func and mbist, in the outline and floorplan of the compact derivative. Its netlist is the ECO's patched RTL synthesized again for 833 ps, and it is laid out afresh from the floorplan. Top level, ports, pins and pin order, modes, macros and every other limit are those of the compact derivative. ``ctl_clk`` stays at 5 ns and the shift clock at 10 ns. The compact derivative and releases 1.1 and 1.2 keep their period.
+
+Period and budgets
+~~~~~~~~~~~~~~~~~~
+
+The constraints take the period of ``clk`` from one variable, whose default is 943 ps; the grade sets it to 833 ps. The port delays keep their values in ps (interface specification, Port timing), so only the ports on ``clk`` lose room. A port's room is the period less its delay and the 30 ps setup uncertainty.
+
+=================================  ===========  ===========  ===========  ===============
+Ports                              Clock        Delay        Room, 943    Room, 833
+=================================  ===========  ===========  ===========  ===============
+``pix_`` inputs                    ``clk``      380 ps       533 ps       423 ps
+``map_`` outputs                   ``clk``      470 ps       443 ps       333 ps
+``bist_`` inputs and outputs       ``clk``      425 ps       488 ps       378 ps
+``reg_`` inputs and outputs        ``ctl_clk``  2,250 ps     2,720 ps     2,720 ps
+scan pins, shift                   shift        4,000 ps     5,970 ps     5,970 ps
+=================================  ===========  ===========  ===========  ===============
+
+- Port registers. The port budgets count from the mean arrival of all ``clk`` sinks, and every port register must lie within the larger of 5% of the period and 30 ps of that mean, at every corner and in every mode: 41.7 ps at 833 ps, against 47.2 ps at 943 ps. The compact derivative measured 39.7 ps at SS, which leaves 2 ps at the new bar, so the port branches of the tree aim their registers at the mean of all ``clk`` sinks, not only close to each other.
+- Crossings and reset inputs. The bounds of one core period on the register bridge's paths between ``clk`` and ``ctl_clk`` and on ``rst_n`` and ``ctl_rst_n`` become 833 ps. The core samples a handshake word at least one core period after its request leaves the first synchronizer stage, so the bound holds at the shorter period.
+- SRAM read path. Read data leaves the macro 218 ps after its clock, 240 ps with the 10% derate of a typical-only view. With the macro clock at least 40 ps ahead of its collar registers at SS, 30 ps of uncertainty and about 25 ps of the capturing register's setup, the bank select and collar read mux keep about 578 ps (833 - 240 - 30 + 40 - 25).
+- SRAM write path. A collar register launches address, data and enables about 55 ps after its clock at SS; the macro's clock comes at least 40 ps earlier and needs 55 ps of setup with the derate. The write logic keeps about 653 ps (833 - 55 - 40 - 30 - 55). Neither path has an exception, in func or in mbist, and March C- runs at speed at 833 ps.
+
+Threshold and clocks
+~~~~~~~~~~~~~~~~~~~~
+
+Synthesis maps LVT, and timing repair and the last repair on the routed database swap cells to their SLVT twins, which have the same outline and pins. At SS the twins are 15 to 20% faster (NAND2xp5 15%, INVx2 15.5%, AO22x1 18%, NOR2xp33 20%, the scan flop 19%), so a path of about 23 cells that misses by 110 ps needs about 560 ps of its gate delay swapped, and placement must shorten its longest wires as well. SLVT may take at most 25% of the cells of the final netlist. The clock tree keeps the rules of the clock tree section: the ``clk`` registers within 100 ps (aim 60 ps) at SS, every macro's clock pin at least 40 ps at SS and 25 ps at FF ahead of its collar registers.
+
+Power
+~~~~~
+
+The macro power estimates scale with the clock (x 943/833): 3.40 (2048x39), 2.26 (256x128), 1.36 (256x64), 0.91 (128x64) and 0.68 mW (256x32). The standard cells' power rises with the clock and with the SLVT share. The compact derivative's static drop of 1.18% on VDD and 1.61% on VSS would then rise to about 1.35% and 1.85%, within the limit of 2% per rail. The drop is computed on the grade's placed database before detailed routing, with the scaled estimates, and the strap pitch or the count of M9 pins is set from that figure.
+
+Frame time
+~~~~~~~~~~
+
+The cycle counts do not change with the period. In microseconds:
+
+========================================  ============  ===========  ===========
+Interval                                  Cycles        943 ps       833 ps
+========================================  ============  ===========  ===========
+frame, first pixel to last word           93,578        88.2 us      78.0 us
+last pixel to last word                   55,051        51.9 us      45.9 us
+MBIST, ``bist_start`` to ``bist_done``    20,485        19.3 us      17.1 us
+========================================  ============  ===========  ===========
+
+The cycle counts are those of the bench on the RTL, which measured them again with ``clk`` at 0.833 ns.

@@ -10,7 +10,7 @@ set register_spread_corners {slow}
 set control_spread_max 20.0        ;# ctl_clk registers
 set control_spread_corners {slow fast}
 set port_lead_min 0.0              ;# latest port register ahead of the mean of all clk registers
-set port_skew_max 47.15            ;# earliest port register ahead of that mean: 5% of the period
+set port_skew_share 0.05           ;# earliest port register ahead of that mean: 5% of the period
 set port_lead_corners {slow fast}
 set insertion_max 600.0            ;# latest sink of each tree
 set insertion_corners {slow}
@@ -63,6 +63,8 @@ foreach lib $libraries($corner) {
 read_db $odb_file
 set ::clock_tree_built 1
 read_sdc $sdc_file
+# The period of clk in func and mbist, which the constraints set (47.15 ps at 943 ps)
+set port_skew_max [expr {$port_skew_share * $::clk_period}]
 set_propagated_clock [all_clocks]
 
 # CLOCK GATES

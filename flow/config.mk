@@ -21,6 +21,13 @@ export ASAP7_USE_VT = LVT
 export ADDITIONAL_LIBS = $(SRAM_LIBS) $(subst PLACEHOLDER,R,$(WC_NLDM_LIB_FILES_T))
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
+# The platform reads ABC's target period off the first -period of SDC_FILE, which names the
+# constraints' variable. It takes the variable's value instead: DCU_CLK_PERIOD_PS where a grade sets
+# it, else the default of constraints/skiver_dcu_common.sdc.
+export ABC_CLOCK_PERIOD_IN_PS := $(or $(DCU_CLK_PERIOD_PS),$(shell sed -nE 's/^set clk_period ([0-9.]+)$$/\1/p' constraints/skiver_dcu_common.sdc))
+ifeq ($(ABC_CLOCK_PERIOD_IN_PS),)
+  $(error no clk period in constraints/skiver_dcu_common.sdc)
+endif
 
 # CORNERS
 export CORNERS = slow fast

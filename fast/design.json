@@ -1,0 +1,102 @@
+{
+  "top": "skiver_dcu",
+  "files": [
+    "build/eco/src/rtl/dcu_sync.sv",
+    "build/eco/src/rtl/dcu_reset_sync.sv",
+    "build/eco/src/rtl/dcu_clock_gate.sv",
+    "build/eco/src/rtl/dcu_sram_2048x39.sv",
+    "build/eco/src/rtl/dcu_sram_256x64.sv",
+    "build/eco/src/rtl/dcu_sram_128x64.sv",
+    "build/eco/src/rtl/dcu_sram_256x32.sv",
+    "build/eco/src/rtl/dcu_sram_256x128.sv",
+    "build/eco/src/rtl/dcu_bist_collar.sv",
+    "build/eco/src/rtl/dcu_mbist.sv",
+    "build/eco/src/rtl/dcu_reg_bridge.sv",
+    "build/eco/src/rtl/dcu_regs.sv",
+    "build/eco/src/rtl/dcu_pixel_in.sv",
+    "build/eco/src/rtl/dcu_filter.sv",
+    "build/eco/src/rtl/dcu_push.sv",
+    "build/eco/src/rtl/dcu_pull.sv",
+    "build/eco/src/rtl/dcu_seq.sv",
+    "build/eco/src/rtl/dcu_backproj.sv",
+    "build/eco/src/rtl/dcu_normal.sv",
+    "build/eco/src/rtl/dcu_map_out.sv",
+    "build/eco/src/rtl/skiver_dcu.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.833,
+      "target_ns": 0.833
+    },
+    {
+      "port": "ctl_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ctl_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "dcu_tb",
+    "files": [
+      "build/eco/src/tb/dcu_fault_pkg.sv",
+      "build/eco/src/tb/dcu_tb_pkg.sv",
+      "build/eco/src/tb/dcu_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "timescale": "1ns/1ps",
+    "seconds": 20,
+    "plusargs": [
+      "+test=workload",
+      "+test=mbist",
+      "+test=mbist_b",
+      "+test=widths",
+      "+test=odd",
+      "+test=frames",
+      "+test=tables",
+      "+test=registers",
+      "+test=core_reset",
+      "+test=ctl_reset",
+      "+test=counters"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/dcu_model.py",
+  "macros": [
+    "fakeram7_2048x39",
+    "fakeram_256x64",
+    "fakeram7_128x64",
+    "fakeram7_256x32",
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/skiver_dcu_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_frame_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
