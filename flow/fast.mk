@@ -230,3 +230,16 @@ fast-unit-picture:
 	$(PYTHON_EXE) flow/picture.py $(FAST_BUILD)/pictures/unit_boxes.txt runs/fast_placed_units.png \
 	  --units $(FAST_BUILD)/pictures/unit_centroids.tsv --source fast/$(FAST_PICTURE_STAGE).odb --target "make fast-unit-picture"
 	@grep -v "^#" $(FAST_BUILD)/pictures/unit_centroids.tsv | column -t
+
+# SETUP PATH CLASSES
+# The failing setup endpoints of a stage at SS, by the units of their start and end registers
+# (flow/fast/path_classes.tcl). The database is no prerequisite.
+FAST_PATHS_STAGE ?= 3_4_place
+.PHONY: fast-path-classes
+fast-path-classes:
+	@test -f $(FAST_FLOW)/$(FAST_PATHS_STAGE).odb || { echo "no file $(FAST_FLOW)/$(FAST_PATHS_STAGE).odb"; exit 1; }
+	@mkdir -p $(FAST_BUILD)/paths
+	PATHS_ODB=$(FAST_FLOW)/$(FAST_PATHS_STAGE).odb PATHS_OUT=$(FAST_BUILD)/paths/$(FAST_PATHS_STAGE).tsv \
+	  PATHS_CLOCKED=$(if $(filter 4_% 5_% 6_%,$(FAST_PATHS_STAGE)),1,) \
+	  $(FAST_ENV) openroad -exit -no_init -threads 4 flow/fast/path_classes.tcl
+	@column -t -s $$'\t' $(FAST_BUILD)/paths/$(FAST_PATHS_STAGE).tsv | cut -c1-220
