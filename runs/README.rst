@@ -3,6 +3,8 @@ Runs
 
 Every figure is from the SS corner at 943 ps. Flow figures are the flow's own timer with estimated or global-route parasitics; the sign-off run extracts its own.
 
+The releases, their builds and release runs, and the figures of each release are recorded in ``releases.rst``.
+
 .. list-table::
    :header-rows: 1
 

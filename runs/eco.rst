@@ -117,13 +117,13 @@ The cone stage listed the 32 registers in another order than in the record run, 
 Proof of the shared flow files
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The compact derivative changed flow files that the builds of releases 1.1 and 1.2 read (README, Compact derivative). They were proven by one ``make signoff NUM_CORES=12 SIGNOFF_CORES=12`` from a clean checkout of commit ea4708a with an empty build folder and with the locked limits beside the clone, on a 15-core machine. It took 240 minutes (14,424 s) while the machine also rebuilt release 1.1 from commit 1ffbeca and built the derivative; the detailed routes of the three builds took turns, this run's first. The longest stages of the frozen design were the routes (``5_2_route`` 1,880 s, ``5_3_eco`` 1,397 s, ``5_4_eco_finish`` 1,583 s), and of the ECO its route (``7_2_route``, 1,948 s at 10 threads). The run exited with status 2 from the release 1.1 clock check alone, 153 passed and 6 failed, the six SRAM lead verdicts that ``signoff/pending`` lists for that database.
+The compact derivative changed flow files that the builds of releases 1.1 and 1.2 read (releases.rst, Release 1.3). They were proven by one ``make signoff NUM_CORES=12 SIGNOFF_CORES=12`` from a clean checkout of commit ea4708a with an empty build folder and with the locked limits beside the clone, on a 15-core machine. It took 240 minutes (14,424 s) while the machine also rebuilt release 1.1 from commit 1ffbeca and built the derivative; the detailed routes of the three builds took turns, this run's first. The longest stages of the frozen design were the routes (``5_2_route`` 1,880 s, ``5_3_eco`` 1,397 s, ``5_4_eco_finish`` 1,583 s), and of the ECO its route (``7_2_route``, 1,948 s at 10 threads). The run exited with status 2 from the release 1.1 clock check alone, 153 passed and 6 failed, the six SRAM lead verdicts that ``signoff/pending`` lists for that database.
 
 - Release 1.1: ``build/flow/6_final.odb`` has the MD5 sum 9bb936ac6336645e2a51df59c0292a3a, equal to that of ``make layout NUM_CORES=12`` from a clean checkout of commit 1ffbeca with an empty build folder, run beside it on the same machine. ``5_2_route.odb`` and ``1_synth.v`` are equal too. The two ``6_final.gds`` files have the same size and differ in 1,008 bytes, all in the date fields of the library and structure records. ``signoff run signoff/skiver_dcu.toml`` ended ``SIGNOFF PASS skiver_dcu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``, with ``lock`` 3 of 3 and every figure of ``record`` equal to the recorded one (19 of 19). The floorplan and scan check passed 13 of 13, the scan flush 19 of 19 and the four-state run 9 of 9.
 - Release 1.2: ``signoff run signoff/skiver_dcu_eco.toml`` ended ``SIGNOFF PASS skiver_dcu_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults``, with ``lock`` 2 of 2, ``frozen`` 7 of 7 (0 changes outside the allowed list, 0 allowed names that match no change), ``goals`` 10 of 10 (150 cells added, 92 removed, 0 resized, 0 moved, 439 nets rerouted) and ``record`` 19 of 19. Setup was +12.4 ps at SS, hold +4.8 ps at FF (``u_l0_bank_0_collar.mem_wdata[3]`` into its macro), and the removal of ``rst_n`` at ``u_core_reset_sync`` in shift at FF +3.4 ps, against +4.2 ps in the record run and +4.3 ps in the release build (Release build). The clock check passed 159 of 159, the floorplan and scan check 13 of 13, the scan flush 19 of 19 and the four-state run 9 of 9.
 - Change list: ``7_1_changes.txt`` has 117 ``added``, 92 ``removed``, 51 ``reclocked`` and 170 ``net`` lines. ``make eco-except`` wrote ``signoff/skiver_dcu_eco_except.toml`` unchanged (144 names), so the removed and re-clocked cells, sorted, equal those of the record run's list, from which that file was written. The record run's list itself is not kept, so its 117 added lines were compared by count only.
 
-The ECO's route rerouted 439 nets against 435 in the record run and 442 in the release build, since the cone stage's register order still differs from run to run (README, Still open).
+The ECO's route rerouted 439 nets against 435 in the record run and 442 in the release build, since the cone stage's register order still differs from run to run (README, Open items).
 
 What changed
 ------------

@@ -124,7 +124,7 @@ corners         14 of 14      pass
 antenna         n/a           the kit has no antenna rules
 ==============  ============  ==============================================================
 
-The checks that had not reported when this record was written are listed in the README.
+The checks that had not reported when this record was written were listed in the README of that commit.
 
 Timing
 ~~~~~~
