@@ -218,6 +218,23 @@ fast-four-state:
 fast-clock-check:
 	$(FAST_ENV) $(MAKE) -f flow/fast.mk --no-print-directory -j 6 clock-check CLOCK_ODB=$(FAST_ODB) CLOCK_BUILD=$(FAST_BUILD)/clock_check
 
+# VIEWS
+# The hand-off views of the grade's final database, as for the compact derivative, in a folder of
+# their own. Every session reads the constraints at the grade's period. Its pins keep the order of
+# doc/pin_order_compact.csv, which the compact derivative's check compares.
+FAST_VIEWS := $(FAST_BUILD)/views
+.PHONY: fast-pin-order-check
+
+views-fast:
+	@test -f $(FAST_ODB) || { echo "no file $(FAST_ODB)"; exit 1; }
+	$(FAST_ENV) $(MAKE) --no-print-directory -f flow/fast.mk -j$(VIEWS_JOBS) views-files \
+	  VIEWS_ODB=$(FAST_ODB) VIEWS_GDS=$(FAST_FLOW)/6_final.gds VIEWS_BUILD=$(FAST_VIEWS)
+	$(FAST_ENV) VIEWS_LIBERTY=$(FAST_VIEWS)/liberty flow/views/check.sh $(FAST_VIEWS)
+	$(MAKE) --no-print-directory -f flow/fast.mk fast-pin-order-check
+
+fast-pin-order-check:
+	$(MAKE) --no-print-directory -f Makefile compact-pin-order-check COMPACT_ODB=$(FAST_ODB) COMPACT_BUILD=$(FAST_BUILD)
+
 # PICTURES
 # The placed grade with its cells colored by unit, and its routed layout, for runs/. The databases
 # are no prerequisites.
