@@ -126,3 +126,40 @@ The plan of the compact derivative was reviewed against release 1.2's run record
      - that ``make signoff``, in the ECO's run record
 
 The review also found sound the die goal (80% of 95,756 um^2), the core and its utilization (about 74,200 um^2 and 70%), the rows around the macros (35% full), the rows under the small macros, the channel collars, the pin room on each edge, the routing load of the narrower band, the IR drop that calls for a new grid, the clock wire to the west end and the scan chains.
+
+Speed grade
+-----------
+
+The plan of the speed grade was reviewed against the requirements, the grade's limits and the macros' timing views, and its budgets were recomputed. The review added the cases S1 to S4 below, which belong to the grade and are numbered apart from the cases of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The sign-off command starts every bench run with ``+period_ns`` from the first clock of the design description and judges power, and so the IR drop, on a workload at the SDC's period within 1%. With the ECO's design description (``clk`` at 0.943 ns) the workload would run 13.2% slower than the grade's 833 ps, and the power check fails.
+     - serious
+     - The grade has its own design description with ``clk`` at 0.833 ns as period and target, ``ctl_clk`` at 5 ns and the patched RTL. One bench run at 0.833 ns, before the first synthesis, shows that the locked testbench takes its clock from ``+period_ns``.
+     - the bench run at 833 ps in the grade's run record (every run got ``+period_ns=0.833``), and the ``power`` and ``ir`` checks of the grade's sign-off run
+   * - S2
+     - A shared flow change proven for release 1.2 by ``frozen`` and ``record`` alone can pass while the netlist is no longer the released one. ``record`` allows 2% of the period (18.9 ps), and ``frozen`` sees only the frozen region, so an ECO that resizes other cells passes.
+     - moderate
+     - The proof keeps ``record`` at 19 of 19 and the ECO's cells added, removed and resized equal, once sorted, to a list taken from the release 1.2 build, beside release 1.1 equal byte for byte and release 1.3's final database equal byte for byte to its release build's.
+     - one recorded ``make signoff`` and one recorded ``make signoff-compact`` of the release commit
+   * - S3
+     - Only the ports on ``clk`` lose 110 ps of room, not every port: ``pix_`` keeps 423 ps, ``map_`` 333 ps and ``bist_`` 378 ps, while ``reg_`` stays on the 5 ns ``ctl_clk`` and the scan pins on the shift clock. The port-register bar counts from the mean arrival of all sinks of the clock, at every corner and in every mode, so registers close to each other but 45 ps after that mean fail the 41.7 ps bar. Release 1.3's 39.7 ps leaves 2 ps.
+     - moderate
+     - The specification gives the room of each port group per clock and the bar as the command measures it, and the tree aims the port registers at the mean of all ``clk`` sinks. The project's clock check takes its bar as 5% of the period read from the constraints.
+     - the port budget and ``clocks`` checks of the grade's sign-off run, and the project's clock check on its final database
+   * - S4
+     - The SLVT twins are 15 to 20% faster at SS (NAND2xp5 15%, INVx2 15.5%, AO22x1 18%, NOR2xp33 20%, the scan flop 19%), not a fifth, so a path of about 23 cells that misses by 110 ps needs about 560 ps of its gate delay swapped.
+     - minor
+     - The specification states the figures, and the grade's long paths are shortened at their cause, not by threshold alone.
+     - the placed timing at SS with its SLVT share in the grade's run record: threshold and sizing left the first placement at -76.6 to -82.6 ps, and ABC's delay script met it with 0.2% SLVT
+
+The review also found sound the SRAM read path (about 578 ps after the macro's derated 240 ps with a 40 ps lead) and write path (about 653 ps to the macro's setup), the crossing bound of 833 ps, the macro power scaled by 943/833, the drop estimate of about 1.35% and 1.85%, and the grade's limits, which differ from the compact derivative's only in the period and the macro power.

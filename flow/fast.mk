@@ -163,6 +163,24 @@ $(FAST_FLOW)/6_final.gds: $(FAST_FLOW)/6_final.odb
 
 fast: $(FAST_FLOW)/6_final.gds
 
+# STATIC DROP BEFORE ROUTING
+# The compact derivative's estimate (flow/compact/ir_estimate.tcl) with the grade's macro estimates,
+# and instance powers from the timer until a routed sign-off run of the grade gives them
+# (flow/fast/power_estimate.tcl). The database is no prerequisite.
+FAST_IR_STAGE ?= 4_4_shift_hold
+FAST_IR_OUT = $(FAST_BUILD)/ir_estimate/$(FAST_IR_STAGE)
+FAST_IR_POWER ?= $(FAST_IR_OUT)/instances.tsv
+# mW, raised with the clock by 943/833
+FAST_MACRO_MW := fakeram7_2048x39 3.40 fakeram_256x128 2.26 fakeram_256x64 1.36 fakeram7_128x64 0.91 fakeram7_256x32 0.68
+.PHONY: fast-ir-estimate
+fast-ir-estimate:
+	@test -f $(FAST_FLOW)/$(FAST_IR_STAGE).odb || { echo "no file $(FAST_FLOW)/$(FAST_IR_STAGE).odb"; exit 1; }
+	@mkdir -p $(FAST_IR_OUT)
+	$(if $(filter $(FAST_IR_OUT)/instances.tsv,$(FAST_IR_POWER)),POWER_ODB=$(FAST_FLOW)/$(FAST_IR_STAGE).odb POWER_OUT=$(FAST_IR_POWER) \
+	  $(FAST_ENV) openroad -exit -no_init -threads 2 flow/fast/power_estimate.tcl,@echo "powers from $(FAST_IR_POWER)")
+	IR_ODB=$(FAST_FLOW)/$(FAST_IR_STAGE).odb IR_POWER=$(FAST_IR_POWER) IR_OUT=$(FAST_IR_OUT) IR_MACRO_MW='$(FAST_MACRO_MW)' \
+	  $(FAST_ENV) openroad -exit -no_init -threads 2 flow/compact/ir_estimate.tcl
+
 # CHECKS
 # The floorplan and scan check with the compact derivative's targets, on the placed database, and
 # the early sign-off run on it, as CI runs them

@@ -10,8 +10,13 @@ set power_file $::env(IR_POWER)
 read_db $odb_file
 
 # POWERS
-# The specification's estimate of each macro's own power comes on top of its Liberty power.
-set macro_estimate_mw {fakeram7_2048x39 3.0 fakeram_256x128 2.0 fakeram_256x64 1.2 fakeram7_128x64 0.8 fakeram7_256x32 0.6}
+# The specification's estimate of each macro's own power comes on top of its Liberty power. A
+# grade at another clock gives its own in IR_MACRO_MW.
+if {[info exists ::env(IR_MACRO_MW)]} {
+  set macro_estimate_mw $::env(IR_MACRO_MW)
+} else {
+  set macro_estimate_mw {fakeram7_2048x39 3.0 fakeram_256x128 2.0 fakeram_256x64 1.2 fakeram7_128x64 0.8 fakeram7_256x32 0.6}
+}
 set file [open $power_file]
 gets $file header
 while {[gets $file line] >= 0} {
