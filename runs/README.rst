@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every figure is from the SS corner at 943 ps. Flow figures are the flow's own timer with estimated or global-route parasitics; the sign-off run extracts its own.
+Every figure is from the SS corner at 943 ps, except in the rows of the speed grade, which runs at 833 ps. Flow figures are the flow's own timer with estimated or global-route parasitics; the sign-off run extracts its own.
 
 The releases, their builds and release runs, and the figures of each release are recorded in ``releases.rst``.
 
@@ -524,6 +524,42 @@ The releases, their builds and release runs, and the figures of each release are
      - 1,841 (316 in the repair)
      - 61.7
      - compact.rst
+   * - speed grade at 833 ps, first placement with the frozen synthesis settings
+     - 24dfcc9
+     - placement
+     - -107.5
+     - -47,658
+     - 
+     - 
+     - 
+     - 51,203
+     - 
+     - 
+     - fast.rst
+   * - speed grade at 833 ps, synthesis with ABC's delay script, placement
+     - e785f06
+     - placement
+     - -0.03
+     - -0.03
+     - 
+     - 
+     - 
+     - 50,636
+     - 
+     - 
+     - fast.rst
+   * - speed grade at 833 ps, tree and global route
+     - e785f06
+     - global route
+     - -2.11
+     - -4.54
+     - +3.85 (FF)
+     - 0
+     - 
+     - 51,243
+     - 1,726 (and 21 in shift, 168 at global route)
+     - 94.7
+     - fast.rst
 
 Area is the design area with macros as the flow reports it. Hold buffers are those that the clock repair stage inserted, and the clock spread is that of the ``clk`` registers with placement parasitics (the latest arrival of each register in the first run, the midpoint of early and late arrival from ``make clock-check`` on the final database in the rows of 63a15be and 2863bdf). The CI run of 9701f1a took 28 minutes on 12 cores: 5 for the function checks, 6 for synthesis, 8 for global placement, 4 for scan stitching and 3 for the early sign-off.
 

@@ -86,3 +86,35 @@ SLVT cells                  4,241 (5.2%)      167 (0.2%)
 cells after repair          81,437            77,343
 utilization                 69%               68%
 ==========================  ================  ================
+
+Clock tree
+----------
+
+The tree stages of the compact derivative ran unchanged on that placement (``make fast-global-route``, commit e785f06). The collar stage had more to do at 833 ps than at 943 ps. It put 62 clock buffers ahead of collar registers on 49 leaves (8 in the compact derivative), most of them for ``prev_row``, ``l1_bank[1]`` and ``l1_bank[2]``, whose clock pins arrive at 222.7 to 246.5 ps at FF. The clock repair stage started from -49.73 ps of setup and -54.95 ps of hold and ended at +1.61 ps and +3.10 ps, with 1,726 hold buffers and 863 SLVT cells (1.1%). The shift hold stage added 21 hold buffers (+5.04 ps).
+
+The project's clock check on ``4_4_shift_hold.odb`` (``make -f flow/fast.mk clock-check`` with ``CLOCK_ODB`` set to that stage) passed 153 of 159 verdicts. The six failures were the parasitics verdicts of an unrouted database::
+
+   PASS register_spread func SS: 94.7 ps (348.2 to 442.8 ps), at most 100.0 ps
+   PASS port_skew func SS: earliest port register 36.3 ps ahead of the mean 384.1 ps, at most 41.7 ps
+   PASS port_skew func FF: earliest port register 27.4 ps ahead of the mean 245.7 ps, at most 41.7 ps
+   PASS sram_lead u_prev_row.u_macro mbist FF: 33.9 ps (clock pin 246.5 ps, 131 collar registers 280.5 to 290.0 ps), 25.0 to 200.0 ps
+
+Every SRAM lead passed at SS and FF, and the port registers stand 36.3 ps from the mean at SS, inside the bar of 41.7 ps. The register spread of 94.7 ps is inside 100 ps but above the aim of 60 ps, because the collar stage holds back the collar registers of the late macros.
+
+Static IR drop before routing
+-----------------------------
+
+No routed sign-off run of the grade exists before detailed routing, so ``make fast-ir-estimate`` takes the instance powers from the timer at TT with a toggle rate of 0.1 on every data net, scaled to release 1.1's workload power with its dynamic part raised by 943/833 (``flow/fast/power_estimate.tcl``), and adds the grade's macro estimates. The drop is then computed as for the compact derivative (``flow/compact/ir_estimate.tcl``), each rail fed over its M9 pins. On ``4_4_shift_hold.odb``::
+
+   timer at TT: macros 63.93 mW, cells 46.82 mW dynamic and 0.090 mW leakage
+   scaled to macros 64.2 mW, cells 37.9 mW dynamic and 2.6 mW leakage
+   power 149.6 mW, macros 109.1 mW, 81600 cells by name
+   VDD  Percentage drop  : 0.95 %
+   VSS  Percentage drop  : 1.14 %
+
+The worst nodes are the clock buffers in the channel between ``l0_bank[2]`` and ``l0_bank[3]``. On ``3_4_place.odb`` the same estimate read 15.36% at ``u_normal.u_clock_gate.u_icg``, whose output drove the whole unbuffered gated clock of the normal unit before the tree, so only the tree stage is a fair input. The timer's uniform toggle rate spreads the power more evenly than the workload does. The compact derivative's estimate on its tree stage read 1.13% on each rail, and its sign-off gave 1.18% and 1.61%, so we expect up to about 1.6% on VSS at sign-off, under the limit of 2%. The grid of the compact derivative (M7 to M9 at 10.8 um) is kept.
+
+Global route
+------------
+
+Global routing of the tree stage (``5_1_global_route``) had no overflow on any layer (12.45% of the resources used, 637,954 um of wire). Its repair started at -43.42 ps with global-route parasitics and ended at -2.11 ps, TNS -4.54 ps, hold +3.85 ps, with 168 more hold buffers and 985 SLVT cells (1.2%). The miss is 0.25% of the period, inside the bar of about 2% for detailed routing, so the route started from this database.
