@@ -241,3 +241,51 @@ eco-collar-paths:
 	      | grep -E '^(slow|fast) |Error' | sed "s/^/$$side /"; \
 	  done; \
 	done
+
+# CELL CHANGES
+# The cells that the ECO added, removed and resized against the frozen design's final database,
+# sorted, and their comparison with the list taken from the release 1.2 build. The databases are
+# no prerequisites.
+ECO_CELL_CHANGES := $(ECO_BUILD)/cell_changes.txt
+ECO_CELL_CHANGES_EXPECTED ?= eco/cell_changes_release_1_2.txt
+ECO_CELL_CHANGES_CASES := $(wildcard tests/cases/eco_cell_changes/*.txt)
+.PHONY: eco-cell-changes eco-cell-changes-expected eco-cell-changes-check eco-cell-changes-cases
+
+eco-cell-changes:
+	@test -f $(FLOW_BUILD)/6_final.odb || { echo "no file $(FLOW_BUILD)/6_final.odb"; exit 1; }
+	@test -f $(ECO_ODB) || { echo "no file $(ECO_ODB)"; exit 1; }
+	@mkdir -p $(ECO_BUILD)
+	CELL_ODB=$(FLOW_BUILD)/6_final.odb CELL_LIST=$(ECO_BUILD)/cells_frozen.txt openroad -exit -no_init -threads 1 flow/cell_list.tcl
+	CELL_ODB=$(ECO_ODB) CELL_LIST=$(ECO_BUILD)/cells_eco.txt openroad -exit -no_init -threads 1 flow/cell_list.tcl
+	LC_ALL=C join -a 1 -a 2 -e - -o 0,1.2,2.2 <(LC_ALL=C sort $(ECO_BUILD)/cells_frozen.txt) <(LC_ALL=C sort $(ECO_BUILD)/cells_eco.txt) \
+	  | awk '$$2 == "-" { print "added", $$1, $$3; next } $$3 == "-" { print "removed", $$1, $$2; next } \
+	    $$2 != $$3 { print "resized", $$1, $$2, $$3 }' | LC_ALL=C sort > $(ECO_CELL_CHANGES)
+	@echo "$$(grep -c '^added' $(ECO_CELL_CHANGES)) added, $$(grep -c '^removed' $(ECO_CELL_CHANGES)) removed, $$(grep -c '^resized' $(ECO_CELL_CHANGES)) resized, in $(ECO_CELL_CHANGES)"
+
+# Writes the expected list from the cell changes of a build, with its source in the first line.
+eco-cell-changes-expected:
+	@test -s $(ECO_CELL_CHANGES) || { echo "no file $(ECO_CELL_CHANGES); make eco-cell-changes first"; exit 1; }
+	{ echo "# Written by make eco-cell-changes-expected from the cell changes of $(CELL_CHANGES_SOURCE)"; cat $(ECO_CELL_CHANGES); } > $(ECO_CELL_CHANGES_EXPECTED)
+
+eco-cell-changes-check:
+	@test -f $(ECO_CELL_CHANGES_EXPECTED) || { echo "FAIL eco cell changes: no file $(ECO_CELL_CHANGES_EXPECTED)"; exit 1; }
+	@test -s $(ECO_CELL_CHANGES) || { echo "FAIL eco cell changes: no file $(ECO_CELL_CHANGES); make eco-cell-changes first"; exit 1; }
+	@if diff <(grep -v '^#' $(ECO_CELL_CHANGES_EXPECTED)) $(ECO_CELL_CHANGES) > $(ECO_BUILD)/cell_changes.diff; then \
+	  echo "PASS eco cell changes equal $(ECO_CELL_CHANGES_EXPECTED), $$(grep -vc '^#' $(ECO_CELL_CHANGES_EXPECTED)) lines"; \
+	else \
+	  echo "FAIL eco cell changes differ from $(ECO_CELL_CHANGES_EXPECTED): $$(grep -c '^<' $(ECO_BUILD)/cell_changes.diff) lines only there, $$(grep -c '^>' $(ECO_BUILD)/cell_changes.diff) only in $(ECO_CELL_CHANGES), see $(ECO_BUILD)/cell_changes.diff"; \
+	  exit 1; \
+	fi
+
+# Each case is a spoiled copy of the expected list, and the check must fail on it by its verdict.
+eco-cell-changes-cases:
+	@test -n "$(ECO_CELL_CHANGES_CASES)" || { echo "no cases in tests/cases/eco_cell_changes"; exit 1; }
+	@for case in $(ECO_CELL_CHANGES_CASES); do \
+	  if $(MAKE) --no-print-directory eco-cell-changes-check ECO_CELL_CHANGES_EXPECTED=$$case > $(ECO_BUILD)/cell_changes_case.log 2>&1; then \
+	    echo "$$case: check passed, see $(ECO_BUILD)/cell_changes_case.log"; exit 1; \
+	  elif grep -q '^FAIL eco cell changes differ' $(ECO_BUILD)/cell_changes_case.log; then \
+	    echo "$$case: check fails as it must"; sed 's/^/  /' $(ECO_BUILD)/cell_changes_case.log | grep FAIL; \
+	  else \
+	    echo "$$case: check stopped before its verdict, see $(ECO_BUILD)/cell_changes_case.log"; exit 1; \
+	  fi; \
+	done

@@ -278,3 +278,8 @@ fast-path-classes:
 	  PATHS_CLOCKED=$(if $(filter 4_% 5_% 6_%,$(FAST_PATHS_STAGE)),1,) \
 	  $(FAST_ENV) openroad -exit -no_init -threads 4 flow/fast/path_classes.tcl
 	@column -t -s $$'\t' $(FAST_BUILD)/paths/$(FAST_PATHS_STAGE).tsv | cut -c1-220
+
+fast-routed-picture:
+	@test -f $(FAST_FLOW)/6_final.gds || { echo "no file $(FAST_FLOW)/6_final.gds"; exit 1; }
+	$(MAKE) --no-print-directory -f Makefile routed-picture ROUTED_GDS=$(FAST_FLOW)/6_final.gds \
+	  ROUTED_PICTURE=runs/fast_routed.png ROUTED_PICTURE_SMALL=runs/fast_routed_small.png
