@@ -118,3 +118,30 @@ Global route
 ------------
 
 Global routing of the tree stage (``5_1_global_route``) had no overflow on any layer (12.45% of the resources used, 637,954 um of wire). Its repair started at -43.42 ps with global-route parasitics and ended at -2.11 ps, TNS -4.54 ps, hold +3.85 ps, with 168 more hold buffers and 985 SLVT cells (1.2%). The miss is 0.25% of the period, inside the bar of about 2% for detailed routing, so the route started from this database.
+
+Detailed route and repair
+-------------------------
+
+The first route (``make -f flow/fast.mk fast``, the flow of e785f06) took 32 minutes in the detailed router (25.4 GB) and ended with no violation and 509,517 um of wire. In the flow's own extraction the routed database had +6.9 ps of setup and -3.3 ps of hold at SS. The repair on the routed database added 382 hold buffers, and the ECO route of its changes (28 minutes, 27.8 GB) ended clean. The threshold repair then swapped 4 cells and moved setup from +7.0 ps to +8.0 ps, with hold at +4.1 ps::
+
+   swap _117569_ AND5x1_ASAP7_75t_L to AND5x1_ASAP7_75t_SL (106.5 ps on the path), setup 7.7 ps before
+   threshold repair: 4 cells swapped, setup 7.0 ps to 8.0 ps, hold 4.1 ps to 4.1 ps
+   threshold repair check: setup 8.0 ps, hold 4.1 ps
+
+No path made of SLVT cells alone missed the repair's margin, because the design carries 1.2% SLVT cells and the worst paths still had LVT cells to swap. The repair of release 1.3, which swaps LVT cells only, was therefore enough, and no new repair for SLVT-only paths was written.
+
+Sign-off of the first route
+---------------------------
+
+``make signoff-fast NUM_CORES=8 SIGNOFF_CORES=8`` on that database ran the sign-off command and the project's scripts::
+
+   SIGNOFF FAIL skiver_dcu_fast (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+   error run: runs/signoff.csv has no row for skiver_dcu_fast: run once with --record, and commit it
+
+Every check but ``record`` passed, and ``record`` fails only because the grade has no row yet; the release build writes it. The figures were setup +8.0 ps at SS, hold +4.1 ps at FF, removal of ``rst_n`` in shift +26.2 ps at FF, the port registers of ``clk`` 31.4 ps from the mean at SS (bar 41.7 ps), 148.7 mW on the workload at 833 ps, and a static drop of 1.34% on VDD and 1.53% on VSS at the root buffer. The drop is between the estimate on the tree stage (1.14% on VSS) and the specification's expectation (1.85%). SLVT came to 989 of 82,225 cells (1.2%). The floorplan and scan check passed 15 of 15, the scan flush every chain with capture, and the four-state run 9 of 9. ``make views-fast`` wrote and read back the views (48 of 48) and found the pin order equal to ``doc/pin_order_compact.csv`` (320 lines) and, along each edge, to ``doc/pin_order.csv``.
+
+The project's clock check failed 3 of 159 verdicts, the same lead in each mode::
+
+   FAIL sram_lead u_l1_bank_2.u_macro func FF: 22.5 ps (clock pin 200.2 ps, 52 collar registers 222.8 to 235.3 ps), 25.0 to 200.0 ps
+
+On the tree stage this lead was 34.1 ps with placement parasitics, so it lost 11.6 ps to the routed wires, and ``ray_row`` lost 12.6 ps (42.1 to 29.5 ps). The collar stage aims at 25 ps plus a margin of 8 ps for that change, which the compact derivative measured. The grade's tree is faster and its collar registers are held back further, so the margin was too small. The grade now sets a margin of 16 ps (``flow/fast/closure.tcl``), and the layout is built again from the tree stage.
