@@ -560,6 +560,30 @@ The releases, their builds and release runs, and the figures of each release are
      - 1,726 (and 21 in shift, 168 at global route)
      - 94.7
      - fast.rst
+   * - speed grade at 833 ps, first route, ``make signoff-fast`` and ``make views-fast`` on the development build
+     - e785f06
+     - sign-off, FAIL (28 of 29 checks pass, ``record`` has no row); clock check misses the lead of ``l1_bank[2]`` at FF (22.5 ps); views 48 of 48
+     - +8.0
+     - 0
+     - +4.1 (hold, FF); removal in shift +26.2 (FF)
+     - 0
+     - 0
+     - 
+     - 1,726 (2,297 with the later stages)
+     - 86.2
+     - fast.rst
+   * - speed grade at 833 ps, collar margin 16 ps, second route, ``make signoff-fast`` and ``make views-fast`` on the development build
+     - 9984d42
+     - sign-off, FAIL (28 of 29 checks pass, ``record`` has no row); clock check misses the register spread (103.7 ps) and the port lead (-2.6 ps); views 48 of 48
+     - +8.1
+     - 0
+     - +3.5 (hold, FF); removal in shift +32.1 (FF)
+     - 0
+     - 0
+     - 
+     - 1,811 (2,325 with the later stages)
+     - 103.7
+     - fast.rst
 
 Area is the design area with macros as the flow reports it. Hold buffers are those that the clock repair stage inserted, and the clock spread is that of the ``clk`` registers with placement parasitics (the latest arrival of each register in the first run, the midpoint of early and late arrival from ``make clock-check`` on the final database in the rows of 63a15be and 2863bdf). The CI run of 9701f1a took 28 minutes on 12 cores: 5 for the function checks, 6 for synthesis, 8 for global placement, 4 for scan stitching and 3 for the early sign-off.
 

@@ -145,3 +145,25 @@ The project's clock check failed 3 of 159 verdicts, the same lead in each mode::
    FAIL sram_lead u_l1_bank_2.u_macro func FF: 22.5 ps (clock pin 200.2 ps, 52 collar registers 222.8 to 235.3 ps), 25.0 to 200.0 ps
 
 On the tree stage this lead was 34.1 ps with placement parasitics, so it lost 11.6 ps to the routed wires, and ``ray_row`` lost 12.6 ps (42.1 to 29.5 ps). The collar stage aims at 25 ps plus a margin of 8 ps for that change, which the compact derivative measured. The grade's tree is faster and its collar registers are held back further, so the margin was too small. The grade now sets a margin of 16 ps (``flow/fast/closure.tcl``), and the layout is built again from the tree stage.
+
+Second route, collar margin of 16 ps
+------------------------------------
+
+The layout was built again from the tree stage with the margin of 16 ps (commit 9984d42). The collar stage added 103 clock buffers (62 before). The clock repair ended at +2.04 ps and +3.84 ps with 1,811 hold buffers, global routing again had no overflow and ended at -0.63 ps, and the detailed route (36 minutes) and the ECO route of 318 hold buffers ended clean. The threshold repair swapped one cell (setup +3.6 to +8.1 ps, hold +3.5 ps).
+
+``make signoff-fast`` on this database gave the same verdict as on the first route, ``SIGNOFF FAIL skiver_dcu_fast: 28 passed; failed: record``, with setup +8.1 ps at SS, hold +3.5 ps at FF, removal in shift +32.1 ps at FF, the port registers of ``clk`` 31.8 ps from the mean at SS, 148.9 mW, a drop of 1.34% on VDD and 1.53% on VSS, 907 SLVT cells of 82,277 (1.1%) and 508,986 um of wire. The floorplan and scan check passed 15 of 15, the scan flush 19 of 19, the four-state run 9 of 9, and ``make views-fast`` 48 of 48 read-backs with the pin order equal to ``doc/pin_order_compact.csv``. The hold buffers of the flow add up to 2,325 (1,811, 22, 174 and 318).
+
+Every SRAM lead now passes (``l1_bank[2]`` 30.0 ps at FF and 46.9 ps at SS), but the project's clock check failed 9 of 159 verdicts in two new items::
+
+   FAIL register_spread func SS: 103.7 ps (301.1 to 404.8 ps), at most 100.0 ps
+   FAIL port_lead func SS: latest port register -2.6 ps ahead of the mean 336.3 ps, at least 0.0 ps
+   FAIL port_lead func FF: latest port register -0.7 ps ahead of the mean 215.3 ps, at least 0.0 ps
+
+The latest arrival is a collar register of ``prev_row`` (404.8 ps), which the larger margin holds back by 16 ps more, so the spread grew from 86.2 ps to 103.7 ps. The port lead was thin from the start. The tree stage aims the latest port register 15 ps ahead of the mean at SS (``port_clock_lead``), but on the tree stage of the first route it stood only 6.4 ps ahead, because two ``pix_`` branches arrived 7.4 and 9.7 ps after their target (``port_2 ... arrival 393.7 ps, target 384.0 ps``). The routed wires then moved it by a few ps either way: +3.5 ps in the first route and -2.6 ps in the second.
+
+The three clock items therefore pull against each other at 833 ps. A later lead for the late macros raises the spread, and the port registers have about 7 ps of room between the port lead (at or ahead of the mean) and the port skew bar (at most 41.7 ps ahead). The next attempt keeps a collar margin that holds the lead of ``l1_bank[2]`` (about 12 ps, taken from the loss of 11.6 ps measured above), brings the ``pix_`` port branches to their target on the tree stage so that the port lead has its 15 ps, and is judged by the clock check on the routed database. It was not run in this session.
+
+Proofs of the shared flow files
+-------------------------------
+
+The constraints, ``flow/config.mk`` and ``flow/clock_check.tcl`` are read by the builds of releases 1.1 to 1.3, so they must be proven by one ``make signoff`` and one ``make signoff-compact``. The reference list of the ECO's cell changes must come from a build of release 1.2. In this session a clean checkout of commit 1ffbeca (release 1.2) was started to give that list (``make eco-cell-changes``), and ``make signoff`` of commit 43e66e6 was started beside the grade's second route. With three detailed routers in 47 GB the machine ran out of memory, and ``make signoff`` was stopped in the frozen design's detailed route. Neither run had finished when this record was written, so neither proof has been made.

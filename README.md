@@ -4,7 +4,7 @@ Skiver-DCU (`skiver_dcu`) is the time-of-flight depth conditioning unit of the d
 
 ![routed layout of release 1.3](runs/compact_routed_small.png)
 
-Routed layout of release 1.3, the compact derivative, drawn from its final GDS. The macros are grey, the standard cells tan, and the signal wires of M3 to M7 green, orange, purple, red and blue. The kit has no layout for the macros, so their outlines come from their LEF files.
+Routed layout of release 1.3 from its final GDS. Macros are grey, with outlines from their LEF files, and the wires of M3 to M7 green, orange, purple, red and blue.
 
 The design is given in the [specification](doc/spec.rst) and the [interface specification](doc/interface.rst), with the [design review](doc/design_review.rst) and [integration notes](doc/integration.rst) beside them.
 
@@ -18,7 +18,7 @@ Releases 1.2 and 1.3 are signed off, and releases 1.0 and 1.1 are not. We count 
 | 1.1 | `skiver_dcu` | da1ba66, layout of 2863bdf | `make signoff`, release run | not signed off, `SIGNOFF PASS skiver_dcu: 29 passed`, but the clock check fails six SRAM lead verdicts at FF |
 | 1.2 | `skiver_dcu_eco` | 1ffbeca | `make signoff` from a clean checkout, release run | signed off, `SIGNOFF PASS skiver_dcu_eco: 30 passed` |
 | 1.3 | `skiver_dcu_compact` | ea4708a | `make signoff-compact` from a clean checkout, release run | signed off, `SIGNOFF PASS skiver_dcu_compact: 29 passed` |
-| 1.4 | `skiver_dcu_fast` | not released | placed trial at 833 ps | in progress, not signed off |
+| 1.4 | `skiver_dcu_fast` | not released | `make signoff-fast`, development build of 9984d42 | not signed off, 28 of 29 checks pass (`record` has no row), clock check misses the register spread and the port lead |
 
 ## Targets
 
@@ -26,54 +26,60 @@ Slack is in ps at SS / TT / FF unless a corner is named, and a port row gives th
 
 | Target | Limit | 1.1 | 1.2 | 1.3 | 1.4 |
 |---|---|---|---|---|---|
-| Run | | `make signoff`, 2863bdf | `make signoff`, 1ffbeca | `make signoff-compact`, ea4708a | open |
+| Run | | `make signoff`, 2863bdf | `make signoff`, 1ffbeca | `make signoff-compact`, ea4708a | development build of 9984d42, `make signoff-fast` |
 | `clk` period | | 943 ps | 943 ps | 943 ps | 833 ps, 1.2 GHz |
-| Setup, func and mbist (TNS 0) | 0 | +12.4 / +257.8 / +331.4 | +12.4 / +257.8 / +330.6 | +8.8 / +239.4 / +340.5 | open |
-| Setup, shift, SS | 0 at 10 ns | +4,802.1 | +4,802.2 | +4,811.2 | open |
-| Hold, every mode | 0 | +10.0 / +9.8 / +6.3 | +10.2 / +11.3 / +4.8 | +17.1 / +13.0 / +6.65 | open |
-| Removal of `rst_n`, shift | 0 | +23.8 / +8.1 / +3.5 | +24.1 / +9.5 / +4.3 | +50.5 / +34.3 / +27.2 | open |
-| `pix_` inputs, setup SS / hold FF | 380 ps delay | +265.0 / +9.3 | +265.6 / +10.5 | +332.6 / +10.6 | open |
-| `map_` outputs, setup SS / hold FF | 470 ps delay | +238.1 / +65.3 | +237.7 / +64.7 | +247.3 / +54.9 | open |
-| BIST control, setup SS / hold FF | 425 ps delay | +303.9 / +15.0 | +304.2 / +15.8 | +278.3 / +38.7 | open |
-| Register port, setup SS / hold FF | 2.25 ns delay | +2,589.0 / +8.0 | +2,589.0 / +8.1 | +2,551.9 / +8.1 | open |
-| Scan pins, shift, setup SS / hold | 4 ns delay | +5,586.4 / +9.8 (TT) | +5,586.4 / +10.2 (SS) | +5,572.3 / +13.0 (FF) | open |
-| Port skew, `clk` | 47.2 ps | 36.3 / 31.8 / 29.2 | 36.4 / 31.9 / 29.3 | 39.7 / 30.9 / 26.5 | open |
-| Worst slew, SS | 320 ps | 286.7 ps | 286.7 ps | 285.8 ps | open |
-| Clock slew at clock pins, TT | 60 ps | 24.5 ps | 24.5 ps | 28.7 ps | open |
-| `clk` register spread, SS / FF | 100 ps | 58.2 / 51.0 | 58.4 / 51.0 | 61.7 / 40.4 | open |
-| SRAM clock lead, macros met at SS / FF | 40 ps SS, 25 ps FF | 19 / 17 | 19 / 19 | 19 / 19 | open |
-| Hold buffers | < 3,000 | 1,962 | 1,995 | 1,841 | open |
-| DRC violations, LVS | stock classes, clean | 0, passed | 0, passed | 0, passed | open |
-| Static IR drop, VDD / VSS | 2% | 1.61% / 1.66% | 1.62% / 1.63% | 1.18% / 1.61% | open |
-| Power at TT, workload | | 132.4 mW | 132.5 mW | 132.7 mW | open |
-| Equivalence, RTL check on final netlist | equal | passed | passed | passed | open |
-| Gate-level bench | every run | 20 of 20 | 22 of 22 | 22 of 22 | open |
+| Setup, func and mbist (TNS 0) | 0 | +12.4 / +257.8 / +331.4 | +12.4 / +257.8 / +330.6 | +8.8 / +239.4 / +340.5 | +8.1 / +203.4 / +234.6 |
+| Setup, shift, SS | 0 at 10 ns | +4,802.1 | +4,802.2 | +4,811.2 | +4,806.2 |
+| Hold, every mode | 0 | +10.0 / +9.8 / +6.3 | +10.2 / +11.3 / +4.8 | +17.1 / +13.0 / +6.65 | +22.6 / +14.5 / +3.5 |
+| Removal of `rst_n`, shift | 0 | +23.8 / +8.1 / +3.5 | +24.1 / +9.5 / +4.3 | +50.5 / +34.3 / +27.2 | +69.0 / +45.2 / +32.1 (worst, `ctl_rst_n`) |
+| `pix_` inputs, setup SS / hold FF | 380 ps delay | +265.0 / +9.3 | +265.6 / +10.5 | +332.6 / +10.6 | met |
+| `map_` outputs, setup SS / hold FF | 470 ps delay | +238.1 / +65.3 | +237.7 / +64.7 | +247.3 / +54.9 | met |
+| BIST control, setup SS / hold FF | 425 ps delay | +303.9 / +15.0 | +304.2 / +15.8 | +278.3 / +38.7 | +128.0 (setup SS) / met |
+| Register port, setup SS / hold FF | 2.25 ns delay | +2,589.0 / +8.0 | +2,589.0 / +8.1 | +2,551.9 / +8.1 | met / +42.5 |
+| Scan pins, shift, setup SS / hold | 4 ns delay | +5,586.4 / +9.8 (TT) | +5,586.4 / +10.2 (SS) | +5,572.3 / +13.0 (FF) | +5,618.4 / met |
+| Port skew, `clk` | 47.2 ps | 36.3 / 31.8 / 29.2 | 36.4 / 31.9 / 29.3 | 39.7 / 30.9 / 26.5 | 31.8 / 26.3 / 23.4 (bar 41.7) |
+| Worst slew, SS | 320 ps | 286.7 ps | 286.7 ps | 285.8 ps | 290.1 ps |
+| Clock slew at clock pins, TT | 60 ps | 24.5 ps | 24.5 ps | 28.7 ps | 34.1 ps |
+| `clk` register spread, SS / FF | 100 ps | 58.2 / 51.0 | 58.4 / 51.0 | 61.7 / 40.4 | 103.7 (miss) / met |
+| SRAM clock lead, macros met at SS / FF | 40 ps SS, 25 ps FF | 19 / 17 | 19 / 19 | 19 / 19 | 19 / 19 |
+| Hold buffers | < 3,000 | 1,962 | 1,995 | 1,841 | 2,325 |
+| DRC violations, LVS | stock classes, clean | 0, passed | 0, passed | 0, passed | 0, passed |
+| Static IR drop, VDD / VSS | 2% | 1.61% / 1.66% | 1.62% / 1.63% | 1.18% / 1.61% | 1.34% / 1.53% |
+| Power at TT, workload | | 132.4 mW | 132.5 mW | 132.7 mW | 148.9 mW |
+| Equivalence, RTL check on final netlist | equal | passed | passed | passed | passed |
+| Gate-level bench | every run | 20 of 20 | 22 of 22 | 22 of 22 | 22 of 22 |
 | Frame, first pixel to last word | 105,000 cycles | 93,578 | 93,578 | 93,578 | 78.0 us |
-| Last pixel to last level-4 word | 14,000 cycles | 3,803 | 3,803 | 3,803 | open |
+| Last pixel to last level-4 word | 14,000 cycles | 3,803 | 3,803 | 3,803 | 3,803 (3.2 us) |
 | Last pixel to last word | 66,000 cycles | 55,051 | 55,051 | 55,051 | 45.9 us |
 | MBIST, March C- on 19 macros | 25,000 cycles | 20,485 | 20,485 | 20,485 | 17.1 us |
-| Scan flush, four-state | every chain, no unknown output | 19 of 19, 9 of 9 | 19 of 19, 9 of 9 | 19 of 19, 9 of 9 | open |
-| Scan chain lengths (flops) | within 10% | 1,498 to 1,499 | 1,498 to 1,499 | 1,498 to 1,499 | open |
-| Floorplan and scan check | | 13 of 13 | 13 of 13 | 15 of 15 | open |
-| Utilization | 54% at freeze | 55.5% | 55.5% | 69.6% | open |
-| Die area (um^2) | 76,600 for 1.3 | 95,756 | 95,756 | 76,515 | open |
-| Cells, SLVT | SLVT at most 25% | 82,712, 3.8% | 82,770, 3.8% | 83,235, 4.6% | open |
-| Routing, wire length (um) | no marker | 0, 508,232 | 0, 508,531 | 0, 527,576 | open |
-| Record, `runs/signoff.csv` | | 19 of 19 | 19 of 19 | 19 of 19 | open |
+| Scan flush, four-state | every chain, no unknown output | 19 of 19, 9 of 9 | 19 of 19, 9 of 9 | 19 of 19, 9 of 9 | 19 of 19, 9 of 9 |
+| Scan chain lengths (flops) | within 10% | 1,498 to 1,499 | 1,498 to 1,499 | 1,498 to 1,499 | 1,498 to 1,499 |
+| Floorplan and scan check | | 13 of 13 | 13 of 13 | 15 of 15 | 15 of 15 |
+| Utilization | 54% at freeze | 55.5% | 55.5% | 69.6% | 69.2% |
+| Die area (um^2) | 76,600 for 1.3 | 95,756 | 95,756 | 76,515 | 76,515 |
+| Cells, SLVT | SLVT at most 25% | 82,712, 3.8% | 82,770, 3.8% | 83,235, 4.6% | 82,277, 1.1% |
+| Routing, wire length (um) | no marker | 0, 508,232 | 0, 508,531 | 0, 527,576 | 0, 508,986 |
+| Record, `runs/signoff.csv` | | 19 of 19 | 19 of 19 | 19 of 19 | no row yet |
 
 The remaining checks of the sign-off command that applied passed in each run.
 
+## Speed grade
+
+![routed layout of the speed grade](runs/fast_routed_small.png)
+
+The speed grade, `skiver_dcu_fast`, is the design of release 1.2 with `clk` at 833 ps (1.2 GHz) in the outline, floorplan, pins and grid of release 1.3 (specification, section Speed grade). It is synthesized with ABC's delay script, which met the period at placement with 0.2% SLVT where the frozen script missed it by 107.5 ps. A frame takes 78.0 us from first pixel to last word (88.2 us at 943 ps), and March C- 17.1 us. The development build of commit 9984d42 passes every check of the sign-off command except `record`, which its release build writes, and every project script except two items of the clock check ([runs/fast.rst](runs/fast.rst)).
+
 ## Build and sign-off
 
-Every level builds from a clean checkout with the installed tools. `make ci` is the test command that CI runs. It runs the model tests, the vector check and `signoff run --only lock,design,bench,coverage,mutants`, and beside them the flow through global placement and scan stitching of the frozen design, the compact derivative and the speed grade. On each placed database it then runs the floorplan and scan check with its failing cases and `signoff run --early`, and the four-state run with its failing case.
+Every level builds from a clean checkout. `make ci` is the test command that CI runs. It runs the model tests, the vector check and `signoff run --only lock,design,bench,coverage,mutants`, and beside them the flow through global placement and scan stitching of the frozen design, the compact derivative and the speed grade. On each placed database it then runs the floorplan and scan check with its failing cases and `signoff run --early`, and the four-state run with its failing case.
 
 | Release | Build and sign-off | Views | Release run |
 |---|---|---|---|
 | 1.1, 1.2 | `make signoff` | `make views` | `signoff run signoff/skiver_dcu_eco.toml --release` (`skiver_dcu.toml` for 1.1) |
 | 1.3 | `make signoff-compact` | `make views-compact` | `signoff run signoff/skiver_dcu_compact.toml --release` |
-| 1.4 | `make signoff-fast` | `make views-fast` (not yet run) | `signoff run signoff/skiver_dcu_fast.toml --release` |
+| 1.4 | `make signoff-fast` | `make views-fast` | `signoff run signoff/skiver_dcu_fast.toml --release` |
 
-Each sign-off target builds its levels from the sources to GDS (into `build/flow` and `build/eco`, `build/compact` or `build/fast`), runs the sign-off command beside the project's floorplan and scan check, scan flush, four-state run and clock check on each final database, and fails if any of them fails. `NUM_CORES` and `SIGNOFF_CORES` set the threads, and `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`. The views targets write GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF at SS and FF and the SDC of each mode, read each back and check the pin order against `doc/pin_order.csv` (and `doc/pin_order_compact.csv` for 1.3). Other targets cover single stages (`make synth` to `make layout`), the project's checks and their failing cases (`make clock-check`, `make scan-flush` and `make four-state`, each with `-cases`), the testbench (`make bench`), the vectors (`make cases`), ECO 1 (`make eco`, `make eco-except`), the derivative's stages (`make compact-route` and so on) and the pictures (`make routed-picture`).
+Each sign-off target builds its levels from the sources to GDS (into `build/flow` and `build/eco`, `build/compact` or `build/fast`), runs the sign-off command beside the project's floorplan and scan check, scan flush, four-state run and clock check on each final database, and fails if any of them fails. `NUM_CORES` and `SIGNOFF_CORES` set the threads, and `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`. The views targets write GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF at SS and FF and the SDC of each mode, read each back and check the pin order against `doc/pin_order.csv` (and `doc/pin_order_compact.csv` for 1.3). Single stages, the project's checks with their failing cases, the testbench and the pictures have targets of their own in the `Makefile` and `flow/*.mk`.
 
 ## Tools
 
@@ -83,17 +89,17 @@ Each sign-off target builds its levels from the sources to GDS (into `build/flow
 - Verilator, and Icarus Verilog for the scan flush and four-state runs
 - Python 3 with numpy, and pytest, which CI installs from PyPI
 
-The repository holds `rtl/`, `tb/`, SRAM models (`models/`), the reference model (`model/`), `tests/`, `constraints/` by mode, the flow's settings and Tcl stages (`flow/`), `signoff/`, `runs/` and `doc/`.
+The repository holds `rtl/`, `tb/`, `models/`, `model/`, `tests/`, `constraints/`, `flow/`, `signoff/`, `runs/` and `doc/`.
 
 ## Open items
 
-- The speed grade `skiver_dcu_fast` (release 1.4) is not signed off. Synthesized with ABC's delay script, it met 833 ps at placement with 0.2% SLVT (-0.03 ps at SS, [runs/fast.rst](runs/fast.rst)). Its tree, routing, closure, views and sign-off are still to come, as are the two builds that prove the flow files shared with releases 1.1 to 1.3.
+- The speed grade (release 1.4) is not signed off. On its development build the project's clock check misses the `clk` register spread at SS (103.7 ps against 100 ps) and the port lead (the latest port register 2.6 ps after the mean). With the collar margin of release 1.3 the spread and lead passed and the SRAM lead of `l1_bank[2]` missed at FF (22.5 ps against 25 ps). Both rows stand in `signoff/pending`, and the next tree attempt is planned in [runs/fast.rst](runs/fast.rst).
+- The two builds that prove the flow files shared with releases 1.1 to 1.3 (constraints, `flow/config.mk`, `flow/clock_check.tcl`) have not run to the end, nor has the rebuild of release 1.2 that gives the reference list of the ECO's cell changes (`make eco-cell-changes`). The release build of 1.4 from a clean checkout has not run either.
 - Release 1.1 misses the SRAM clock lead of `l0_bank_0` and `l0_bank_1` at FF, 21.0 and 18.9 ps against 25 ps, after five tree attempts ([runs/clock_tree.rst](runs/clock_tree.rst)). Release 1.2 meets it with at least 26.6 ps ([runs/eco.rst](runs/eco.rst)).
 - The removal of `rst_n` in shift at FF passes by 3.5 ps in release 1.1 and 4.3 ps in release 1.2.
 - The ECO's cone stage lists the changed registers in database order, which differs from run to run. The same cells are added and removed, but the new nets are numbered differently, so the routes differ slightly (435, 442 and 439 nets rerouted). Sorting the registers by name would make the stage repeatable. The released scripts keep it as it is.
 - The frozen flow's own ECO route stops on a pin without access point in every run, and its finish stage routes the ECO's nets again ([runs/route.rst](runs/route.rst)). The cause is a wire that runs along its pin across a gcell line, away from the access point ([runs/eco.rst](runs/eco.rst), Route and DRT-1231). The route of ECO 1 drops such wires and did not stop. The frozen flow keeps its stage.
 - The detailed router's first two passes visit the whole die, so the ECO's route takes about 30 minutes however few nets it routes.
-- The release 1.3 build was stopped once in its sign-off run and resumed. A second, uninterrupted build of the same flow (commit f1e0320, 2 hours 30 minutes) rebuilt the same final database byte for byte, but it was not the release build.
-- The threshold repair of release 1.3 mends setup only on paths that still have LVT cells. A miss on a path of SLVT cells alone would stop its check session.
-- In release 1.3 the sequencer sits in a channel, not at the channel mouths of its row budget ([runs/compact.rst](runs/compact.rst)).
-- The record run's change list of ECO 1 is not kept, so the proof of the shared flow files compared its added lines by count only.
+- The threshold repair of release 1.3 mends setup only on paths that still have LVT cells. The speed grade reused it, since with 1.1% SLVT no path of SLVT cells alone missed ([runs/fast.rst](runs/fast.rst)).
+- In release 1.3 and in the speed grade the sequencer sits in a channel, not at the channel mouths of its row budget, and its paths meet timing ([runs/compact.rst](runs/compact.rst), [runs/fast.rst](runs/fast.rst)).
+- The record run's change list of ECO 1 is not kept, so the proof for release 1.3 compared its added lines by count only. `make eco-cell-changes-check` now compares the sorted cell changes with a list from a build of release 1.2, which is still to be written.
