@@ -114,12 +114,15 @@ four-state-case-%:
 # they run beside the flow stages, and so do the ECO's testbench on its patched RTL and its
 # counters test on the frozen RTL, where it must fail. The checks of the placed databases then run
 # beside each other. Thread counts add up to the 12 to 15 cores of the runner in each step.
+# The patched sources come first, because the grade's targets run in a make of their own, which
+# would otherwise copy them while the other make reads them.
 ci: CI_FLOW_CORES := 6
 ci: CI_COMPACT_CORES := 5
 ci: CI_SIGNOFF_CORES := 4
 ci: CI_FAST_CORES := 4
 ci: CI_EARLY_CORES := 4
 ci:
+	$(MAKE) eco-src
 	$(MAKE) -j 8 --output-sync=target model-test cases-check function eco-bench eco-counters-frozen-rtl $(GLOBAL_PLACED_ODB) \
 	  $(COMPACT_GLOBAL_PLACED_ODB) fast-global-place NUM_CORES=$(CI_FLOW_CORES) COMPACT_CORES=$(CI_COMPACT_CORES) \
 	  FAST_CORES=$(CI_FAST_CORES) SIGNOFF_CORES=$(CI_SIGNOFF_CORES)
