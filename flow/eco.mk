@@ -14,11 +14,11 @@ ECO_TB := $(addprefix $(ECO_SRC)/,$(sort $(wildcard tb/*.sv)))
 
 .PHONY: eco-src eco-synth
 
+# The speed grade's make reads these stamps too, so each make writes a file of its own first.
 define eco_stamp
 $(ECO_STAMPS)/$(1).md5: $(2) FORCE_FLOW_STAMP
 	@mkdir -p $$(@D) $(ECO_FLOW)/logs
-	@md5sum $(2) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.$$$$$$$$.new; md5sum $(2) > $$$$new && if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
 # PATCHED SOURCES
