@@ -166,4 +166,14 @@ The three clock items therefore pull against each other at 833 ps. A later lead 
 Proofs of the shared flow files
 -------------------------------
 
-The constraints, ``flow/config.mk`` and ``flow/clock_check.tcl`` are read by the builds of releases 1.1 to 1.3, so they must be proven by one ``make signoff`` and one ``make signoff-compact``. The reference list of the ECO's cell changes must come from a build of release 1.2. In this session a clean checkout of commit 1ffbeca (release 1.2) was started to give that list (``make eco-cell-changes``), and ``make signoff`` of commit 43e66e6 was started beside the grade's second route. With three detailed routers in 47 GB the machine ran out of memory, and ``make signoff`` was stopped in the frozen design's detailed route. Neither run had finished when this record was written, so neither proof has been made.
+The constraints, ``flow/config.mk``, ``flow/clock_check.tcl``, ``flow/eco.mk`` and the ``Makefile`` are read by the builds of releases 1.1 to 1.3, so they must be proven by one ``make signoff`` and one ``make signoff-compact``. The reference list of the ECO's cell changes must come from a build of release 1.2. In this session a clean checkout of commit 1ffbeca (release 1.2) was started to give that list (``make eco-cell-changes``), and ``make signoff`` of commit 43e66e6 was started beside the grade's second route. With three detailed routers in 47 GB the machine ran out of memory, and ``make signoff`` was stopped in the frozen design's detailed route. Neither run had finished when this record was written, so neither proof has been made.
+
+CI
+--
+
+``make ci`` now runs the grade's synthesis and flow through scan stitching, its floorplan and scan check with the compact derivative's failing cases, and ``signoff run --early`` on its placed database, beside those of the frozen design and the compact derivative. The trial of e785f06 on a clean clone with an empty HOME passed in 11.9 minutes (``SIGNOFF PARTIAL skiver_dcu_fast: 4 passed``, floorplan check 15 of 15), and that of 9984d42 in 16.2 minutes beside the grade's sign-off run. The trial of b5641dd failed in its first minute::
+
+   md5sum: build/eco/src/rtl/dcu_backproj.sv: No such file or directory
+   make[1]: *** [flow/eco.mk:47: build/eco/flow/stamps/synth.md5] Error 1
+
+The grade's targets run in a make of their own, and both makes copied the ECO's patched sources at once. The CI target now copies them before its parallel step, and the ECO's stamps are written through a file of each make's own. The trial of 19b41d7 then passed in 10.9 minutes.

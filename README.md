@@ -94,7 +94,7 @@ The repository holds `rtl/`, `tb/`, `models/`, `model/`, `tests/`, `constraints/
 ## Open items
 
 - The speed grade (release 1.4) is not signed off. On its development build the project's clock check misses the `clk` register spread at SS (103.7 ps against 100 ps) and the port lead (the latest port register 2.6 ps after the mean). With the collar margin of release 1.3 the spread and lead passed and the SRAM lead of `l1_bank[2]` missed at FF (22.5 ps against 25 ps). Both rows stand in `signoff/pending`, and the next tree attempt is planned in [runs/fast.rst](runs/fast.rst).
-- The two builds that prove the flow files shared with releases 1.1 to 1.3 (constraints, `flow/config.mk`, `flow/clock_check.tcl`) have not run to the end, nor has the rebuild of release 1.2 that gives the reference list of the ECO's cell changes (`make eco-cell-changes`). The release build of 1.4 from a clean checkout has not run either.
+- The two builds that prove the flow files shared with releases 1.1 to 1.3 (constraints, `flow/config.mk`, `flow/clock_check.tcl`, `flow/eco.mk`, `Makefile`) have not run to the end, nor has the rebuild of release 1.2 that gives the reference list of the ECO's cell changes (`make eco-cell-changes`). Nor has the release build of 1.4.
 - Release 1.1 misses the SRAM clock lead of `l0_bank_0` and `l0_bank_1` at FF, 21.0 and 18.9 ps against 25 ps, after five tree attempts ([runs/clock_tree.rst](runs/clock_tree.rst)). Release 1.2 meets it with at least 26.6 ps ([runs/eco.rst](runs/eco.rst)).
 - The removal of `rst_n` in shift at FF passes by 3.5 ps in release 1.1 and 4.3 ps in release 1.2.
 - The ECO's cone stage lists the changed registers in database order, which differs from run to run. The same cells are added and removed, but the new nets are numbered differently, so the routes differ slightly (435, 442 and 439 nets rerouted). Sorting the registers by name would make the stage repeatable. The released scripts keep it as it is.
