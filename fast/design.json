@@ -1,27 +1,27 @@
 {
   "top": "skiver_dcu",
   "files": [
-    "build/eco/src/rtl/dcu_sync.sv",
-    "build/eco/src/rtl/dcu_reset_sync.sv",
-    "build/eco/src/rtl/dcu_clock_gate.sv",
-    "build/eco/src/rtl/dcu_sram_2048x39.sv",
-    "build/eco/src/rtl/dcu_sram_256x64.sv",
-    "build/eco/src/rtl/dcu_sram_128x64.sv",
-    "build/eco/src/rtl/dcu_sram_256x32.sv",
-    "build/eco/src/rtl/dcu_sram_256x128.sv",
-    "build/eco/src/rtl/dcu_bist_collar.sv",
-    "build/eco/src/rtl/dcu_mbist.sv",
-    "build/eco/src/rtl/dcu_reg_bridge.sv",
-    "build/eco/src/rtl/dcu_regs.sv",
-    "build/eco/src/rtl/dcu_pixel_in.sv",
-    "build/eco/src/rtl/dcu_filter.sv",
-    "build/eco/src/rtl/dcu_push.sv",
-    "build/eco/src/rtl/dcu_pull.sv",
-    "build/eco/src/rtl/dcu_seq.sv",
-    "build/eco/src/rtl/dcu_backproj.sv",
-    "build/eco/src/rtl/dcu_normal.sv",
-    "build/eco/src/rtl/dcu_map_out.sv",
-    "build/eco/src/rtl/skiver_dcu.sv"
+    "build/repair/src/rtl/dcu_sync.sv",
+    "build/repair/src/rtl/dcu_reset_sync.sv",
+    "build/repair/src/rtl/dcu_clock_gate.sv",
+    "build/repair/src/rtl/dcu_sram_2048x39.sv",
+    "build/repair/src/rtl/dcu_sram_256x64.sv",
+    "build/repair/src/rtl/dcu_sram_128x64.sv",
+    "build/repair/src/rtl/dcu_sram_256x32.sv",
+    "build/repair/src/rtl/dcu_sram_256x128.sv",
+    "build/repair/src/rtl/dcu_bist_collar.sv",
+    "build/repair/src/rtl/dcu_mbist.sv",
+    "build/repair/src/rtl/dcu_reg_bridge.sv",
+    "build/repair/src/rtl/dcu_regs.sv",
+    "build/repair/src/rtl/dcu_pixel_in.sv",
+    "build/repair/src/rtl/dcu_filter.sv",
+    "build/repair/src/rtl/dcu_push.sv",
+    "build/repair/src/rtl/dcu_pull.sv",
+    "build/repair/src/rtl/dcu_seq.sv",
+    "build/repair/src/rtl/dcu_backproj.sv",
+    "build/repair/src/rtl/dcu_normal.sv",
+    "build/repair/src/rtl/dcu_map_out.sv",
+    "build/repair/src/rtl/skiver_dcu.sv"
   ],
   "inc": [],
   "clocks": [
@@ -51,9 +51,9 @@
   "bench": {
     "top": "dcu_tb",
     "files": [
-      "build/eco/src/tb/dcu_fault_pkg.sv",
-      "build/eco/src/tb/dcu_tb_pkg.sv",
-      "build/eco/src/tb/dcu_tb.sv"
+      "build/repair/src/tb/dcu_fault_pkg.sv",
+      "build/repair/src/tb/dcu_tb_pkg.sv",
+      "build/repair/src/tb/dcu_tb.sv"
     ],
     "inc": [],
     "data": [

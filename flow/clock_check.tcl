@@ -27,7 +27,7 @@ set odb_file [setting CLOCK_ODB $build_dir/6_final.odb]
 set mode [setting CLOCK_MODE func]
 set corner [setting CLOCK_CORNER slow]
 set out_dir [setting CLOCK_OUT build/clock_check/sessions]
-set sdc_file constraints/skiver_dcu_$mode.sdc
+set sdc_file $constraints_dir/skiver_dcu_$mode.sdc
 set rules_file $platform_dir/rcx_patterns.rules
 set started [clock seconds]
 

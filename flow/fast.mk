@@ -17,6 +17,7 @@ include flow/flow.mk
 include flow/clock.mk
 include flow/views.mk
 include flow/eco.mk
+include flow/repair.mk
 
 # The grade's period in ps. flow/fast/settings.tcl states it for the layout sessions, and
 # signoff/skiver_dcu_fast.toml and fast/design.json for the sign-off command.
@@ -67,8 +68,8 @@ $(FAST_STAMPS)/synth_command.txt: FORCE_FLOW_STAMP
 	@echo 'DONT_USE_CELLS=$(SYNTH_DONT_USE) $(FAST_ENV)' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(eval $(call fast_stamp,synth,$(ECO_RTL) flow/config.mk flow/eco_config.mk flow/fast/config.mk flow/synth_canonicalize.tcl \
-  flow/synth_keep_d.v $(FAST_STAMPS)/synth_command.txt $(FLOW_SDC)))
+$(eval $(call fast_stamp,synth,$(REPAIR_RTL) flow/config.mk flow/eco_config.mk flow/fast/config.mk flow/synth_canonicalize.tcl \
+  flow/synth_keep_d.v $(FAST_STAMPS)/synth_command.txt $(REPAIR_SDC)))
 $(FAST_FLOW)/1_synth.v: $(FAST_STAMPS)/synth.md5
 	$(FAST_ORFS) clean_synth
 	$(FAST_ORFS) synth
@@ -86,16 +87,16 @@ $(eval $(call fast_stage,2_2_floorplan,flow/compact/floorplan.tcl,2_1_scan.odb))
 $(eval $(call fast_stage,2_3_pins,flow/pins.tcl,2_2_floorplan.odb))
 $(eval $(call fast_stage,2_4_taps,flow/taps.tcl,2_3_pins.odb))
 $(eval $(call fast_stage,2_5_pdn,flow/pdn.tcl,2_4_taps.odb))
-$(eval $(call fast_stage,3_1_global_place,flow/global_place.tcl,2_5_pdn.odb,$(FLOW_SDC)))
+$(eval $(call fast_stage,3_1_global_place,flow/global_place.tcl,2_5_pdn.odb,$(REPAIR_SDC)))
 $(eval $(call fast_stage,3_2_scan_chains,flow/scan_chains.tcl,3_1_global_place.odb))
-$(eval $(call fast_stage,3_3_repair,flow/repair.tcl,3_2_scan_chains.odb,$(FLOW_SDC)))
-$(eval $(call fast_stage,3_4_place,flow/detail_place.tcl,3_3_repair.odb,$(FLOW_SDC)))
-$(eval $(call fast_stage,4_1_tree,flow/clock_tree.tcl,3_4_place.odb,$(FLOW_SDC) $(FAST_CLOSURE)))
-$(eval $(call fast_stage,4_2_scan_order,flow/scan_order.tcl,4_1_tree.odb,$(FLOW_SDC) $(FAST_CLOSURE)))
-$(eval $(call fast_stage,4_2_collar,flow/compact/collar_delay.tcl,4_2_scan_order.odb,$(FLOW_SDC) $(FAST_CLOSURE)))
-$(eval $(call fast_stage,4_3_cts,flow/clock_repair.tcl,4_2_collar.odb,$(FLOW_SDC) $(FAST_CLOSURE)))
-$(eval $(call fast_stage,4_4_shift_hold,flow/shift_hold.tcl,4_3_cts.odb,$(FLOW_SDC) constraints/skiver_dcu_shift.sdc $(FAST_CLOSURE)))
-$(eval $(call fast_stage,5_1_global_route,flow/global_route.tcl,4_4_shift_hold.odb,$(FLOW_SDC) $(FAST_CLOSURE)))
+$(eval $(call fast_stage,3_3_repair,flow/repair.tcl,3_2_scan_chains.odb,$(REPAIR_SDC)))
+$(eval $(call fast_stage,3_4_place,flow/detail_place.tcl,3_3_repair.odb,$(REPAIR_SDC)))
+$(eval $(call fast_stage,4_1_tree,flow/clock_tree.tcl,3_4_place.odb,$(REPAIR_SDC) $(FAST_CLOSURE)))
+$(eval $(call fast_stage,4_2_scan_order,flow/scan_order.tcl,4_1_tree.odb,$(REPAIR_SDC) $(FAST_CLOSURE)))
+$(eval $(call fast_stage,4_2_collar,flow/compact/collar_delay.tcl,4_2_scan_order.odb,$(REPAIR_SDC) $(FAST_CLOSURE)))
+$(eval $(call fast_stage,4_3_cts,flow/clock_repair.tcl,4_2_collar.odb,$(REPAIR_SDC) $(FAST_CLOSURE)))
+$(eval $(call fast_stage,4_4_shift_hold,flow/shift_hold.tcl,4_3_cts.odb,$(REPAIR_SDC) $(REPAIR_SHIFT_SDC) $(FAST_CLOSURE)))
+$(eval $(call fast_stage,5_1_global_route,flow/global_route.tcl,4_4_shift_hold.odb,$(REPAIR_SDC) $(FAST_CLOSURE)))
 $(eval $(call fast_stage,5_2_route,flow/detail_route.tcl,5_1_global_route.odb,$(FAST_CLOSURE)))
 
 fast-floorplan: $(FAST_FLOW)/2_5_pdn.odb
@@ -112,11 +113,11 @@ $(eval $(call fast_stamp,5_2_extract,$(FAST_FLOW)/5_2_route.odb flow/extract.tcl
 $(FAST_FLOW)/5_2_route.spef: $(FAST_STAMPS)/5_2_extract.md5
 	$(call FAST_STAGE,5_2_extract,flow/extract.tcl)
 
-$(eval $(call fast_stamp,5_3_shift_check,$(FAST_FLOW)/5_2_route.odb $(FAST_FLOW)/5_2_route.spef flow/eco_shift_check.tcl $(FAST_ECO) $(FAST_COMMON) constraints/skiver_dcu_shift.sdc $(FAST_CLOSURE)))
+$(eval $(call fast_stamp,5_3_shift_check,$(FAST_FLOW)/5_2_route.odb $(FAST_FLOW)/5_2_route.spef flow/eco_shift_check.tcl $(FAST_ECO) $(FAST_COMMON) $(REPAIR_SHIFT_SDC) $(FAST_CLOSURE)))
 $(FAST_FLOW)/5_3_shift_misses.tsv: $(FAST_STAMPS)/5_3_shift_check.md5
 	$(call FAST_STAGE,5_3_shift_check,flow/eco_shift_check.tcl)
 
-$(eval $(call fast_stamp,5_3_eco_repair,$(FAST_FLOW)/5_2_route.odb $(FAST_FLOW)/5_2_route.spef $(FAST_FLOW)/5_3_shift_misses.tsv flow/eco_repair.tcl $(FAST_ECO) $(FAST_COMMON) $(FLOW_SDC) $(FAST_CLOSURE)))
+$(eval $(call fast_stamp,5_3_eco_repair,$(FAST_FLOW)/5_2_route.odb $(FAST_FLOW)/5_2_route.spef $(FAST_FLOW)/5_3_shift_misses.tsv flow/eco_repair.tcl $(FAST_ECO) $(FAST_COMMON) $(REPAIR_SDC) $(FAST_CLOSURE)))
 $(FAST_FLOW)/5_3_eco_changes.tcl: $(FAST_STAMPS)/5_3_eco_repair.md5
 	$(call FAST_STAGE,5_3_eco_repair,flow/eco_repair.tcl)
 
@@ -142,7 +143,7 @@ $(FAST_FLOW)/5_3_eco.spef: $(FAST_STAMPS)/5_4_extract.md5
 	EXTRACT_ODB=$(FAST_FLOW)/5_3_eco.odb EXTRACT_SPEF=$@ $(call FAST_STAGE,5_4_extract,flow/eco1_extract.tcl)
 
 FAST_VT = VT_ODB=$(2) VT_SPEF=$(FAST_FLOW)/5_3_eco.spef $(call FAST_STAGE,$(1),flow/compact/vt_repair.tcl)
-$(eval $(call fast_stamp,5_4_vt,$(FAST_FLOW)/5_3_eco.odb $(FAST_FLOW)/5_3_eco.spef flow/compact/vt_repair.tcl $(FAST_COMMON) $(FLOW_SDC) $(FAST_CLOSURE)))
+$(eval $(call fast_stamp,5_4_vt,$(FAST_FLOW)/5_3_eco.odb $(FAST_FLOW)/5_3_eco.spef flow/compact/vt_repair.tcl $(FAST_COMMON) $(REPAIR_SDC) $(FAST_CLOSURE)))
 $(FAST_FLOW)/5_4_eco_finish.odb: $(FAST_STAMPS)/5_4_vt.md5
 	rm -f $@.new
 	VT_OUT=$@.new VT_SWAPS=$(FAST_FLOW)/5_4_vt_swaps.txt $(call FAST_VT,5_4_vt,$(FAST_FLOW)/5_3_eco.odb)
@@ -201,11 +202,11 @@ fast-floorplan-check-cases: $(FAST_PLACED_ODB)
 	  fi; \
 	done
 
-fast-early: $(FAST_PLACED_ODB) eco-src
+fast-early: $(FAST_PLACED_ODB) repair-src
 	signoff run $(FAST_CONFIG) -j $(SIGNOFF_CORES) --early $(FAST_PLACED_ODB) --out build/signoff/fast_early
 
 # The bench on the patched RTL with the grade's design description, which starts it at 0.833 ns
-fast-bench: eco-src
+fast-bench: repair-src
 	signoff run $(FAST_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/fast_bench
 
 # CI: the grade's flow through global placement and scan stitching, then its checks
@@ -221,7 +222,7 @@ fast-ci: $(FAST_GLOBAL_PLACED_ODB)
 signoff-fast: fast
 	$(MAKE) -f flow/fast.mk -k -j 6 fast-signoff-run fast-final-check fast-scan-flush fast-four-state fast-clock-check
 
-fast-signoff-run: eco-src
+fast-signoff-run: repair-src
 	signoff run $(FAST_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 fast-final-check:
@@ -243,10 +244,10 @@ fast-clock-check:
 FAST_VIEWS := $(FAST_BUILD)/views
 .PHONY: fast-pin-order-check
 
-views-fast:
+views-fast: repair-src
 	@test -f $(FAST_ODB) || { echo "no file $(FAST_ODB)"; exit 1; }
 	$(FAST_ENV) $(MAKE) --no-print-directory -f flow/fast.mk -j$(VIEWS_JOBS) views-files \
-	  VIEWS_ODB=$(FAST_ODB) VIEWS_GDS=$(FAST_FLOW)/6_final.gds VIEWS_BUILD=$(FAST_VIEWS)
+	  VIEWS_ODB=$(FAST_ODB) VIEWS_GDS=$(FAST_FLOW)/6_final.gds VIEWS_BUILD=$(FAST_VIEWS) VIEWS_CONSTRAINTS=$(REPAIR_CONSTRAINTS)
 	$(FAST_ENV) VIEWS_LIBERTY=$(FAST_VIEWS)/liberty flow/views/check.sh $(FAST_VIEWS)
 	$(MAKE) --no-print-directory -f flow/fast.mk fast-pin-order-check
 

@@ -3,8 +3,9 @@ set design skiver_dcu
 set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
 set platform_dir $flow_home/platforms/asap7
 set build_dir build/flow
-set func_sdc constraints/skiver_dcu_func.sdc
-set shift_sdc constraints/skiver_dcu_shift.sdc
+set constraints_dir constraints
+set func_sdc $constraints_dir/skiver_dcu_func.sdc
+set shift_sdc $constraints_dir/skiver_dcu_shift.sdc
 
 set macro_masters {fakeram7_2048x39 fakeram_256x64 fakeram7_128x64 fakeram7_256x32 fakeram_256x128}
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef

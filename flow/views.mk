@@ -9,6 +9,7 @@ VIEWS_JOBS ?= 3
 VIEWS_DESIGN := skiver_dcu
 VIEWS_CORNERS := SS TT FF
 VIEWS_MODES := func shift mbist
+VIEWS_CONSTRAINTS ?= constraints
 VIEWS_CASES := $(basename $(notdir $(wildcard tests/cases/views/*.tcl)))
 VIEWS_LIBERTY := $(VIEWS_BUILD)/liberty
 VIEWS_SEQ_LIBS := $(addprefix $(VIEWS_LIBERTY)/,$(notdir $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_*LVT_*_nldm_*.lib)))
@@ -60,10 +61,10 @@ $(VIEWS_BUILD)/$(VIEWS_DESIGN).v $(VIEWS_BUILD)/$(VIEWS_DESIGN)_pg.v: $(VIEWS_BU
 
 # PARASITICS AND TIMING MODELS
 # One session per corner. The TT parasitics serve only their model, and are not kept.
-$(VIEWS_BUILD)/$(VIEWS_DESIGN)_func_model.sdc: constraints/skiver_dcu_common.sdc constraints/skiver_dcu_func.sdc
+$(VIEWS_BUILD)/$(VIEWS_DESIGN)_func_model.sdc: constraints/skiver_dcu_common.sdc $(VIEWS_CONSTRAINTS)/skiver_dcu_func.sdc
 	@mkdir -p $(@D)
 	{ grep -v '^set_driving_cell' constraints/skiver_dcu_common.sdc; \
-	  grep -v '^source constraints/skiver_dcu_common.sdc' constraints/skiver_dcu_func.sdc; } > $@
+	  grep -v '^source constraints/skiver_dcu_common.sdc' $(VIEWS_CONSTRAINTS)/skiver_dcu_func.sdc; } > $@
 	@test -z "$$(grep -E '^\s*(source|read_sdc)' $@ | grep -v '/opt/signoff/sdc.tcl')" || \
 	  { echo "$@ reads another file, which may set a driving cell"; exit 1; }
 	@! grep -q set_driving_cell $@ || { echo "$@ still sets a driving cell"; exit 1; }
@@ -79,7 +80,7 @@ $(VIEWS_BUILD)/$(VIEWS_DESIGN)_SS.spef $(VIEWS_BUILD)/$(VIEWS_DESIGN)_FF.spef: $
 
 # CONSTRAINTS
 $(foreach mode,$(VIEWS_MODES),$(VIEWS_BUILD)/$(VIEWS_DESIGN)_$(mode).sdc): $(VIEWS_BUILD)/$(VIEWS_DESIGN)_%.sdc: \
-  constraints/skiver_dcu_%.sdc constraints/skiver_dcu_common.sdc flow/views/constraints.tcl $(VIEWS_COMMON) \
+  $(VIEWS_CONSTRAINTS)/skiver_dcu_%.sdc constraints/skiver_dcu_common.sdc flow/views/constraints.tcl $(VIEWS_COMMON) \
   $(VIEWS_BUILD)/$(VIEWS_DESIGN)_SS.spef $(VIEWS_BUILD)/$(VIEWS_DESIGN)_FF.spef
 	VIEWS_MODE=$* $(call VIEWS_SESSION,constraints_$*,constraints)
 

@@ -1,7 +1,8 @@
 include = "signoff/skiver_dcu_fast.limits.toml"
 design = "fast/design.json"
 
-# The speed grade: the design of release 1.2 (the ECO's patched RTL) synthesized again with clk at
+# The speed grade: the design of release 1.2 (the ECO's patched RTL) with the repair of the BIST
+# entry and its constraints (eco/repair/, copied by make repair-src), synthesized again with clk at
 # 833 ps and laid out in the outline and floorplan of the compact derivative. Its design
 # description names clk at 0.833 ns, so that the bench runs the workload at the constraints' period,
 # and each mode passes that period to the constraints in DCU_CLK_PERIOD_PS. A stage can stand in for
@@ -17,17 +18,17 @@ gds = "build/fast/flow/6_final.gds"
 # MODES
 [[mode]]
 name = "func"
-sdc = ["constraints/skiver_dcu_func.sdc"]
+sdc = ["build/repair/src/constraints/skiver_dcu_func.sdc"]
 vars = { DCU_CLK_PERIOD_PS = "833" }
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/skiver_dcu_shift.sdc"]
+sdc = ["build/repair/src/constraints/skiver_dcu_shift.sdc"]
 vars = { DCU_CLK_PERIOD_PS = "833" }
 
 [[mode]]
 name = "mbist"
-sdc = ["constraints/skiver_dcu_mbist.sdc"]
+sdc = ["build/repair/src/constraints/skiver_dcu_mbist.sdc"]
 vars = { DCU_CLK_PERIOD_PS = "833" }
 
 # MACROS

@@ -13,3 +13,10 @@ if {[info exists ::env(DCU_CLK_PERIOD_PS)] && $::env(DCU_CLK_PERIOD_PS) != $fast
   error "DCU_CLK_PERIOD_PS is $::env(DCU_CLK_PERIOD_PS), and the speed grade runs clk at $fast_period ps"
 }
 set ::env(DCU_CLK_PERIOD_PS) $fast_period
+
+# CONSTRAINTS
+# The grade carries the repair of the BIST entry, whose constraints are a patched copy
+# (flow/repair.mk).
+set constraints_dir build/repair/src/constraints
+set func_sdc $constraints_dir/skiver_dcu_func.sdc
+set shift_sdc $constraints_dir/skiver_dcu_shift.sdc

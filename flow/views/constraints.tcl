@@ -19,5 +19,5 @@ read_spef -corner fast $views_dir/${design}_FF.spef
 # CONSTRAINTS
 # The port budgets take their reference register from the built tree, at both corners.
 set ::clock_tree_built 1
-read_sdc constraints/${design}_$mode.sdc
+read_sdc $constraints_dir/${design}_$mode.sdc
 write_sdc -no_timestamp $views_dir/${design}_$mode.sdc
