@@ -46,6 +46,9 @@ fast signoff-fast views-fast:
 fast-%:
 	$(FAST_MAKE) $@
 
+repair-%:
+	$(FAST_MAKE) $@
+
 # The layout picture of runs/ from a placed database
 picture: $(PLACED_ODB)
 	PICTURE_ODB=$(PLACED_ODB) PICTURE_BOXES=build/flow/picture_boxes.txt openroad -exit -no_init flow/picture_boxes.tcl
@@ -115,7 +118,8 @@ four-state-case-%:
 # counters test on the frozen RTL, where it must fail. The checks of the placed databases then run
 # beside each other. Thread counts add up to the 12 to 15 cores of the runner in each step.
 # The patched sources come first, because the grade's targets run in a make of their own, which
-# would otherwise copy them while the other make reads them.
+# would otherwise copy them while the other make reads them. The grade's bench runs on the
+# repaired sources, and the repair's tests on release 1.2's RTL, where they must fail.
 ci: CI_FLOW_CORES := 6
 ci: CI_COMPACT_CORES := 5
 ci: CI_SIGNOFF_CORES := 4
@@ -123,7 +127,9 @@ ci: CI_FAST_CORES := 4
 ci: CI_EARLY_CORES := 4
 ci:
 	$(MAKE) eco-src
-	$(MAKE) -j 8 --output-sync=target model-test cases-check function eco-bench eco-counters-frozen-rtl $(GLOBAL_PLACED_ODB) \
+	$(FAST_MAKE) repair-src
+	$(MAKE) -j 8 --output-sync=target model-test cases-check function eco-bench eco-counters-frozen-rtl fast-bench \
+	  repair-tests-eco-rtl $(GLOBAL_PLACED_ODB) \
 	  $(COMPACT_GLOBAL_PLACED_ODB) fast-global-place NUM_CORES=$(CI_FLOW_CORES) COMPACT_CORES=$(CI_COMPACT_CORES) \
 	  FAST_CORES=$(CI_FAST_CORES) SIGNOFF_CORES=$(CI_SIGNOFF_CORES)
 	$(MAKE) -j 8 --output-sync=target floorplan-check floorplan-check-cases early four-state four-state-cases \

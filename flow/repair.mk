@@ -35,3 +35,30 @@ $(REPAIR_SRC)/patched: $(REPAIR_STAMPS)/src.md5
 $(REPAIR_RTL) $(REPAIR_TB) $(REPAIR_CONSTRAINTS)/skiver_dcu_func.sdc $(REPAIR_SHIFT_SDC): $(REPAIR_SRC)/patched
 
 repair-src: $(REPAIR_SRC)/patched
+
+# The repair's tests on release 1.2's RTL (ECO 1's copy), with the repaired testbench. Each must
+# fail there by its own verdict, and the target fails if one passes or stops before its verdict.
+REPAIR_TESTS := bist_flush bist_pulse
+REPAIR_ECO_RTL := $(REPAIR_BUILD)/eco_rtl
+.PHONY: repair-tests-eco-rtl
+
+repair-tests-eco-rtl: repair-src eco-src
+	@mkdir -p $(REPAIR_ECO_RTL)
+	$(PYTHON) -c "import json; d = json.load(open('fast/design.json')); \
+	  d['files'] = [f.replace('$(REPAIR_SRC)/', '$(ECO_SRC)/') for f in d['files']]; \
+	  d['bench']['plusargs'] = ['+test=' + name for name in '$(REPAIR_TESTS)'.split()]; \
+	  json.dump(d, open('$(REPAIR_ECO_RTL)/design.json', 'w'), indent=2)"
+	sed -e 's|^design = .*|name = "skiver_dcu_fast_eco_rtl"\ndesign = "$(REPAIR_ECO_RTL)/design.json"|' signoff/skiver_dcu_fast.toml > $(REPAIR_ECO_RTL)/config.toml
+	@signoff run $(REPAIR_ECO_RTL)/config.toml --only design,bench --out build/signoff/repair_eco_rtl > $(REPAIR_ECO_RTL)/signoff.log 2>&1; \
+	status=0; \
+	for name in $(REPAIR_TESTS); do \
+	  log=build/signoff/repair_eco_rtl/bench/run.test=$$name.log; \
+	  if grep -q "BENCH FAIL $$name" $$log 2>/dev/null; then \
+	    echo "the $$name test fails on release 1.2's RTL as it must:"; grep -E '^(ERROR|BENCH)' $$log | head -n 5 | sed 's/^/  /'; \
+	  elif grep -q "^BENCH PASS" $$log 2>/dev/null; then \
+	    echo "the $$name test passed on release 1.2's RTL, see $$log"; status=1; \
+	  else \
+	    echo "the $$name test stopped before its verdict, see $(REPAIR_ECO_RTL)/signoff.log"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
