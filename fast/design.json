@@ -72,7 +72,8 @@
       "+test=registers",
       "+test=core_reset",
       "+test=ctl_reset",
-      "+test=counters"
+      "+test=counters",
+      "+test=bist_abandon"
     ]
   },
   "spec": "doc/spec.rst",

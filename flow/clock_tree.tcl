@@ -466,6 +466,48 @@ for {set pass 0} {$pass < $port_delay_buffers} {incr pass} {
   puts "port delay pass $pass: $added buffers added"
   if {!$added} break
 }
+
+# Taps that move load the nets above them, so a port branch can end after its target on a level
+# that the passes above had left for its floor. Such a branch moves one level up once more and
+# takes delay buffers until its earliest register is no longer ahead of its floor.
+for {set pass 0} {$pass < $port_lift_passes} {incr pass} {
+  estimate_parasitics -placement
+  set lifted {}
+  set updated {}
+  foreach branch $branches {
+    set level [dict get $branch level]
+    if {[dict exists $branch floor] && [branch_arrival $branch] > [dict get $branch target]} {
+      if {$level < [llength [dict get $branch path]] - 1 && ![dict exists $branch lifted $level]} {
+        dict set branch lifted $level 1
+        dict set branch level [expr {$level + 1}]
+        dict set branch repeaters [place_tap $branch]
+        lappend lifted [dict get $branch name]
+      } else {
+        puts [format "%s: %.1f ps after its target on level %d of %d, not lifted" [dict get $branch name] \
+          [expr {[branch_arrival $branch] - [dict get $branch target]}] $level [expr {[llength [dict get $branch path]] - 1}]]
+      }
+    }
+    lappend updated $branch
+  }
+  set branches $updated
+  puts "port lift pass $pass: [llength $lifted] branches lifted [join $lifted {, }]"
+  if {![llength $lifted]} break
+  for {set delay_pass 0} {$delay_pass < $port_delay_buffers} {incr delay_pass} {
+    estimate_parasitics -placement
+    set added 0
+    set updated {}
+    foreach branch $branches {
+      if {[dict get $branch name] in $lifted && [branch_earliest $branch] < [dict get $branch floor]} {
+        set branch [add_branch_delay $branch]
+        incr added
+      }
+      lappend updated $branch
+    }
+    set branches $updated
+    puts "port lift pass $pass, delay pass $delay_pass: $added buffers added"
+    if {!$added} break
+  }
+}
 detailed_placement
 global_connect
 

@@ -10,6 +10,7 @@ set early_port_levels 4            ;# input buffer, enable mux and the register
 set port_clock_lead 15             ;# ps at the slow corner, latest port register ahead of the mean
 set port_skew_floor 35             ;# ps at the slow corner, earliest port register ahead of the mean at most
 set port_delay_buffers 4           ;# clock buffers at most in front of a port branch's end buffer
+set port_lift_passes 0             ;# rounds that lift a port branch still after its target
 set sram_clock_lead 90             ;# ps at the slow corner, macro clock ahead of its collar
 set early_window 40                ;# ps, a branch may arrive this much earlier than its target
 set early_repeater_distance 50     ;# um between a branch's buffers
