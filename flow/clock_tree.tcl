@@ -348,7 +348,7 @@ set index 0
 dict for {leaf registers} $port_groups {
   set sinks [lmap inst [dict keys $registers] { $inst findITerm CLK }]
   set root [clock_root [lindex $sinks 0]]
-  set branch [new_branch port_$index $leaf $sinks $port_target($root) $early_window]
+  set branch [new_branch port_$index $leaf $sinks $port_target($root) $early_window $port_top_levels]
   dict set branch floor [expr {$mean_arrival($root) - $port_skew_floor}]
   dict set branch repeaters [place_tap $branch]
   lappend branches $branch

@@ -18,6 +18,7 @@ set early_buffer_delay 25          ;# ps, a branch buffer and its wire, for the 
 set early_passes 6
 set early_top_levels 3             ;# port net, input buffer and root buffer carry no tap
 set sram_top_levels 2              ;# an SRAM branch may tap the root buffer's output
+set port_top_levels 3              ;# a port branch taps no higher than the trunk
 set sram_repeater_buffer BUFx24_ASAP7_75t_L
 set sram_repeater_distance 80      ;# um between an SRAM branch's repeaters
 set sram_tap_offset 0              ;# um from the anchor toward the end buffer

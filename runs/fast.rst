@@ -177,3 +177,29 @@ CI
    make[1]: *** [flow/eco.mk:47: build/eco/flow/stamps/synth.md5] Error 1
 
 The grade's targets run in a make of their own, and both makes copied the ECO's patched sources at once. The CI target now copies them before its parallel step, and the ECO's stamps are written through a file of each make's own. The trial of 19b41d7 then passed in 10.9 minutes.
+
+Repair of the BIST entry
+------------------------
+
+Four faults were found in the design of releases 1.1 to 1.3, which the speed grade now repairs. The RTL and the constraints of those releases stay as they are, so that they still build. The grade's sources are a copy with ECO 1's patches and then the repair's (``eco/repair/``), made by ``make repair-src`` in ``build/repair/src``.
+
+- ``bist_en`` first sampled high within about one row width after a frame's last pixel, in its row flush, corrupted every word of the next frame. ``dcu_pixel_in`` loaded ``px_valid`` from ``flushing`` at the edge that raised ``frame_abort``, so one flush position passed the filter's clear and advanced its level-0 word slot after ``frame_abort`` had fallen. ``px_valid`` now leaves out the flush at the abandoning edge.
+- A ``bist_en`` pulse of one cycle in an output pass let one word of the abandoned frame out. The pull's output register stops on ``frame_abort``, one edge after ``bist_mode`` stops the back-projection and the normal unit, so the word that it loaded at the edge that raised ``frame_abort`` was taken once ``bist_mode`` had fallen. The back-projection now drops a word that arrives with ``frame_abort`` too. The same stray read met a held ray-table access released at that edge and fired the register unit's assertion against a shared table cycle.
+- The shift constraints held ``scan_en`` at 1 on the port, which also drives the test enable of both clock gates. OpenSTA passes no rising edge through a kit clock gate whose SE is held at 1, so every register behind a gate was untimed in shift. The repaired constraints hold the SE pins of the scan flops instead.
+- Every mode held ``bist_en`` by case analysis, so its 425 ps budget was timed nowhere. The repaired functional constraints leave it free, and it reaches only its port register ``u_mbist.bist_mode``.
+
+The other units were read for the same pattern, a stage that is loaded at the edge that raises ``frame_abort`` and outlives it. The filter, push, pull and sequencer clear their stages, slots, packing registers, queues and pointers on ``frame_abort`` or restart them on the next frame's first pixel, and the normal unit and map output stop on ``bist_mode`` at the same edge as the back-projection. One write of the abandoned frame can still reach its macro in the cycle of ``frame_abort`` after a pulse of one cycle (``l0_write``, ``push_write`` or the head of the write-back queue), with the frame's own data at its own address. Every frame writes a word before it reads it, so this is not seen at the ports, and it was left as it is.
+
+The repair's test patch adds two tests to the testbench, run together as ``+test=bist_abandon`` in the grade's bench, since the command allows 12 runs:
+
+- ``bist_flush`` raises ``bist_en`` at every edge from a frame's last pixel to four edges past its row flush, on ``small13x9`` and ``small8``, held for 2 to 4 edges with the next frame at once and for 50 edges with the next frame 150 edges later (62 abandons). It checks that no word of the abandoned frame leaves, the truncation count, and every word of the next frame.
+- ``bist_pulse`` sends one-cycle pulses at every edge from the second after the last pixel to the edge before the last word of ``small13x9``, through the flush, the push passes and every output pass. It checks the words up to the pulse, silence from the next cycle to 20 cycles past the frame's schedule, the counters and status, and a complete frame after each pulse.
+
+``make repair-tests-eco-rtl`` runs both on release 1.2's RTL, where each fails by its own verdict (commit 8b44a1b)::
+
+   the bist_flush test fails on release 1.2's RTL as it must:
+     ERROR bist_flush cycle 2943: small13x9/2 after bist_en from c0+1 for 4 edges word 3 (level 3 x 0 y 1) at c0+193: vx -61047 exp -57482 ...
+   the bist_pulse test fails on release 1.2's RTL as it must:
+     ERROR bist_pulse cycle 3520: small13x9/0 after the bist_en pulse at c0+2 in the flush and push passes word 0 (level 4 x 0 y 0) at c0+174: vx 4196 exp 4206 ...
+
+On the repaired RTL ``signoff run signoff/skiver_dcu_fast.toml --only lock,design,bench,coverage,mutants`` (commit 8b44a1b) passed every item, bench 16 of 16, coverage 3 of 3 and mutants 2 of 2, with the cycle counts unchanged (93,578, 3,803, 55,051 and 20,485). The tests do not cover frame widths other than 13 and 8, a March C- pass between the two frames, or frames with gaps in the pixel stream.
