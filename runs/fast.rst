@@ -203,3 +203,21 @@ The repair's test patch adds two tests to the testbench, run together as ``+test
      ERROR bist_pulse cycle 3520: small13x9/0 after the bist_en pulse at c0+2 in the flush and push passes word 0 (level 4 x 0 y 0) at c0+174: vx 4196 exp 4206 ...
 
 On the repaired RTL ``signoff run signoff/skiver_dcu_fast.toml --only lock,design,bench,coverage,mutants`` (commit 8b44a1b) passed every item, bench 16 of 16, coverage 3 of 3 and mutants 2 of 2, with the cycle counts unchanged (93,578, 3,803, 55,051 and 20,485). The tests do not cover frame widths other than 13 and 8, a March C- pass between the two frames, or frames with gaps in the pixel stream.
+
+Third tree, port branches and margins
+-------------------------------------
+
+The repaired RTL and constraints (commit 8b44a1b) were synthesized and placed again. Synthesis gave 48,761.5 um^2, and placement ended at +1.36 ps with 136 SLVT cells (0.2%). In the functional constraints ``bist_en`` now reaches ``u_mbist.bist_mode``, so the tree stage gives that register a port branch of its own (9 groups of 31 port registers).
+
+The clock check of the second route missed the register spread and the port lead. The spread leaves the port branches aside, so it runs from the earliest gated register of the normal unit to the latest collar register that the collar stage holds back. The collar margin therefore goes from 16 to 14 ps, about 2 ps above the loss of 11.6 ps measured for ``l1_bank[2]``. The port lead was lost on the tree stage itself, where moving taps load the nets above them. A branch that the floor had sent down ended on a level where it arrived after its target (``port_3``, 15.7 ps after it, on the highest level that a port branch may tap). The tree stage now lifts such a branch once more and gives it delay buffers while its earliest register is ahead of the floor (``port_lift_passes``), and in the grade a port branch may tap the root buffer's output as an SRAM branch may (``port_top_levels``). Its floor is 30 ps ahead of the mean (35 ps before).
+
+=====================  ====================================  ====================================
+Tree stage, SS         settings of the second route          commit a0f6314
+=====================  ====================================  ====================================
+port branches late     five, 5.6 to 17.7 ps                  port_5 and port_6, 7.5 and 7.7 ps
+latest port register   2.7 ps after the mean                 17.2 ps ahead (12.6 ps at FF)
+=====================  ====================================  ====================================
+
+The project's clock check on ``4_4_shift_hold.odb`` of commit a0f6314 passed 153 of 159 verdicts, and the six misses are the parasitics verdicts of an unrouted database. The register spread was 99.7 ps at SS (354.5 to 454.2 ps), the port lead 17.2 ps at SS and 12.6 ps at FF, and the lead of ``l1_bank[2]`` 72.6 ps at SS and 39.8 ps at FF. The spread is at its limit before routing. In the first route it fell by 8.5 ps from the tree stage to the routed database.
+
+The column of the second route's settings is a tree of release 1.2's RTL under those settings (commit c2b27f3), which was stopped after the collar stage.

@@ -445,3 +445,14 @@ CI trials
 ---------
 
 The CI trial of commit f667a55 on a clean clone with an empty HOME passed in 29.1 minutes on 15 cores, beside the derivative's second repair route at 10 threads. It ran the derivative's flow through global placement, its floorplan check with its failing cases and ``signoff run --early`` beside those of the frozen design. Earlier trials of commits 5fbf897, e0cb3b5, 0d525b1 and d688189 took 14.0, 10.5, 10.3 and 16.9 minutes.
+
+Known weaknesses
+----------------
+
+None of these fails a check.
+
+- The ECO's cone stage lists the changed registers in database order, which differs from run to run. The same cells are added and removed, but the new nets are numbered differently, so the routes differ slightly (435, 442 and 439 nets rerouted). Sorting the registers by name would make the stage repeatable. The released scripts keep it as it is.
+- The frozen flow's own ECO route stops on a pin without access point in every run, and its finish stage routes the ECO's nets again (``route.rst``). The cause is a wire that runs along its pin across a gcell line, away from the access point (``eco.rst``, Route and DRT-1231). The route of ECO 1 drops such wires and did not stop. The frozen flow keeps its stage.
+- The detailed router's first two passes visit the whole die, so the ECO's route takes about 30 minutes however few nets it routes.
+- The threshold repair of release 1.3 mends setup only on paths that still have LVT cells. The speed grade reused it, since with 1.1% SLVT no path of SLVT cells alone missed (``fast.rst``).
+- In release 1.3 and in the speed grade the sequencer sits in a channel, not at the channel mouths of its row budget, and its paths meet timing (``compact.rst``, ``fast.rst``).

@@ -12,6 +12,8 @@ The design is given in the [specification](doc/spec.rst) and the [interface spec
 
 Releases 1.2 and 1.3 are signed off, and releases 1.0 and 1.1 are not. We count a release as signed off when the sign-off command gives SIGNOFF PASS and the project's own scripts pass in the same run. Builds and release runs are recorded in [runs/releases.rst](runs/releases.rst).
 
+Releases 1.1 to 1.3 carry four faults, which the speed grade (1.4) repairs ([runs/fast.rst](runs/fast.rst), Repair of the BIST entry). `bist_en` raised in a frame's row flush corrupts every word of the next frame, and a `bist_en` pulse of one cycle in an output pass lets one word of the abandoned frame out. Their shift constraints leave the registers behind the two clock gates untimed, and no mode times the budget of `bist_en`, so for 1.1 to 1.3 the rows of shift timing and BIST control below leave these out.
+
 | Release | Level | Commit | Run | Verdict |
 |---|---|---|---|---|
 | 1.0 | `skiver_dcu` | 266d36b, layout of 63a15be | `make signoff`, release run | not signed off, `SIGNOFF FAIL` on `rtl` and `slack` |
@@ -22,7 +24,7 @@ Releases 1.2 and 1.3 are signed off, and releases 1.0 and 1.1 are not. We count 
 
 ## Targets
 
-Slack is in ps at SS / TT / FF unless a corner is named, and a port row gives the worst port of its group. Power rests on the specification's macro estimates. Frame and MBIST counts come from the testbench on RTL, and the 1.4 frame times are derived in the specification (section Speed grade), not measured. The full table, with the report that each figure was read from, is in [runs/releases.rst](runs/releases.rst).
+Slack is in ps at SS / TT / FF unless a corner is named, and a port row gives the worst port of its group. Power rests on the specification's macro estimates, and figures marked (est.) on the typical-only timing view of the SRAM macros. Frame and MBIST counts come from the testbench on RTL, and the 1.4 frame times are derived in the specification (section Speed grade), not measured. The full table, with the report that each figure was read from, is in [runs/releases.rst](runs/releases.rst).
 
 | Target | Limit | 1.1 | 1.2 | 1.3 | 1.4 |
 |---|---|---|---|---|---|
@@ -41,7 +43,7 @@ Slack is in ps at SS / TT / FF unless a corner is named, and a port row gives th
 | Worst slew, SS | 320 ps | 286.7 ps | 286.7 ps | 285.8 ps | 290.1 ps |
 | Clock slew at clock pins, TT | 60 ps | 24.5 ps | 24.5 ps | 28.7 ps | 34.1 ps |
 | `clk` register spread, SS / FF | 100 ps | 58.2 / 51.0 | 58.4 / 51.0 | 61.7 / 40.4 | 103.7 (miss) / met |
-| SRAM clock lead, macros met at SS / FF | 40 ps SS, 25 ps FF | 19 / 17 | 19 / 19 | 19 / 19 | 19 / 19 |
+| SRAM clock lead (est.), macros met at SS / FF | 40 ps SS, 25 ps FF | 19 / 17 | 19 / 19 | 19 / 19 | 19 / 19 |
 | Hold buffers | < 3,000 | 1,962 | 1,995 | 1,841 | 2,325 |
 | DRC violations, LVS | stock classes, clean | 0, passed | 0, passed | 0, passed | 0, passed |
 | Static IR drop, VDD / VSS | 2% | 1.61% / 1.66% | 1.62% / 1.63% | 1.18% / 1.61% | 1.34% / 1.53% |
@@ -93,13 +95,9 @@ The repository holds `rtl/`, `tb/`, `models/`, `model/`, `tests/`, `constraints/
 
 ## Open items
 
+- Known weaknesses of the flows, none of which fails a check, are listed in [runs/releases.rst](runs/releases.rst) (Known weaknesses).
 - The speed grade (release 1.4) is not signed off. On its development build the project's clock check misses the `clk` register spread at SS (103.7 ps against 100 ps) and the port lead (the latest port register 2.6 ps after the mean). With the collar margin of release 1.3 the spread and lead passed and the SRAM lead of `l1_bank[2]` missed at FF (22.5 ps against 25 ps). Both rows stand in `signoff/pending`, and the next tree attempt is planned in [runs/fast.rst](runs/fast.rst).
 - The two builds that prove the flow files shared with releases 1.1 to 1.3 (constraints, `flow/config.mk`, `flow/clock_check.tcl`, `flow/eco.mk`, `Makefile`) have not run to the end, nor has the rebuild of release 1.2 that gives the reference list of the ECO's cell changes (`make eco-cell-changes`). Nor has the release build of 1.4.
 - Release 1.1 misses the SRAM clock lead of `l0_bank_0` and `l0_bank_1` at FF, 21.0 and 18.9 ps against 25 ps, after five tree attempts ([runs/clock_tree.rst](runs/clock_tree.rst)). Release 1.2 meets it with at least 26.6 ps ([runs/eco.rst](runs/eco.rst)).
 - The removal of `rst_n` in shift at FF passes by 3.5 ps in release 1.1 and 4.3 ps in release 1.2.
-- The ECO's cone stage lists the changed registers in database order, which differs from run to run. The same cells are added and removed, but the new nets are numbered differently, so the routes differ slightly (435, 442 and 439 nets rerouted). Sorting the registers by name would make the stage repeatable. The released scripts keep it as it is.
-- The frozen flow's own ECO route stops on a pin without access point in every run, and its finish stage routes the ECO's nets again ([runs/route.rst](runs/route.rst)). The cause is a wire that runs along its pin across a gcell line, away from the access point ([runs/eco.rst](runs/eco.rst), Route and DRT-1231). The route of ECO 1 drops such wires and did not stop. The frozen flow keeps its stage.
-- The detailed router's first two passes visit the whole die, so the ECO's route takes about 30 minutes however few nets it routes.
-- The threshold repair of release 1.3 mends setup only on paths that still have LVT cells. The speed grade reused it, since with 1.1% SLVT no path of SLVT cells alone missed ([runs/fast.rst](runs/fast.rst)).
-- In release 1.3 and in the speed grade the sequencer sits in a channel, not at the channel mouths of its row budget, and its paths meet timing ([runs/compact.rst](runs/compact.rst), [runs/fast.rst](runs/fast.rst)).
 - The record run's change list of ECO 1 is not kept, so the proof for release 1.3 compared its added lines by count only. `make eco-cell-changes-check` now compares the sorted cell changes with a list from a build of release 1.2, which is still to be written.
