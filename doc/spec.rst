@@ -180,37 +180,37 @@ Memories and banking
 
 Every macro is single-port and sits behind a ``dcu_sram_*`` wrapper and a ``dcu_bist_collar``. A request presented to a collar in cycle t is registered at the channel mouth, reaches the macro at the next edge, and its read data is registered in the collar in the cycle it returns, so read data is available to the requester in cycle t+3. Every bank serves at most one request per cycle. The banking below keeps every pass free of conflicts by construction, and every requester mux asserts that no two requesters select one bank in one cycle.
 
-=================  =====  ===================  ==========================================================
-Group              Count  Master               Layout
-=================  =====  ===================  ==========================================================
-``l0_bank[0..6]``  7      fakeram7_2048x39     level 0, 3 pixels a word, bank = y mod 7, address = (y div 7) * 75 + x div 3
-``l1_bank[0..2]``  3      fakeram7_2048x39     level 1, 2 pixels a word, bank = y mod 3, address = (y div 3) * 56 + x div 2
-``lc_bank[0..3]``  4      fakeram_256x64       levels 2 to 4, 4 pixels a word (below)
-``line_buf[0..1]`` 2      fakeram7_128x64      raw rows, 25 bits a pixel (amplitude over depth), 2 pixels a word, address = x div 2
-``ray_col``        1      fakeram7_256x32      434 column factors, 2 a word
-``ray_row``        1      fakeram7_256x32      334 row factors, 2 a word
-``prev_row``       1      fakeram_256x128      vertices of the previous row of the level being sent, 2 a word, address = x div 2
-=================  =====  ===================  ==========================================================
+==================  =====  ===================  ==========================================================
+Group               Count  Master               Layout
+==================  =====  ===================  ==========================================================
+``l0_bank[0..6]``   7      fakeram7_2048x39     level 0, 3 pixels a word, bank = y mod 7, address = (y div 7) * 75 + x div 3
+``l1_bank[0..2]``   3      fakeram7_2048x39     level 1, 2 pixels a word, bank = y mod 3, address = (y div 3) * 56 + x div 2
+``lc_bank[0..3]``   4      fakeram_256x64       levels 2 to 4, 4 pixels a word (below)
+``line_buf[0..1]``  2      fakeram7_128x64      raw rows, 25 bits a pixel (amplitude over depth), 2 pixels a word, address = x div 2
+``ray_col``         1      fakeram7_256x32      434 column factors, 2 a word
+``ray_row``         1      fakeram7_256x32      334 row factors, 2 a word
+``prev_row``        1      fakeram_256x128      vertices of the previous row of the level being sent, 2 a word, address = x div 2
+==================  =====  ===================  ==========================================================
 
 Pixel k of a word occupies bits (k+1)B-1 to kB for a field of B bits, so the leftmost pixel is in the low bits. Level 2 row y is in ``lc_bank[y mod 3]`` at address (y div 3) * 14 + x div 4. Level 3 is in ``lc_bank[3]`` at y * 7 + x div 4. Level 4 is in ``lc_bank[2]`` at 208 + y * 4 + x div 4, above the level-2 rows of that bank, which end at address 195. A ``prev_row`` entry is the vertex (vx, vy, vz) in bits 59:0 of its 64-bit half.
 
 Worst bank load per pass at full size, in accesses per cycle:
 
-===========================  ==========================================  ===============================================
-Pass                         Accesses                                    Worst bank
-===========================  ==========================================  ===============================================
-capture                      filter reads both line buffers and          the rewritten line buffer 1.0,
-                             rewrites the oldest row, writes level 0     level-0 banks 0.67
+===========================  ===========================================  ===============================================
+Pass                         Accesses                                     Worst bank
+===========================  ===========================================  ===============================================
+capture                      filter reads both line buffers and           the rewritten line buffer 1.0,
+                             rewrites the oldest row, writes level 0      level-0 banks 0.67
                              row y-1, push reads level-0 rows 2j and
                              2j+1 and writes level-1 row j
-push 1 to 2                  level-1 rows 2k and 2k+1, level-2 row k     ``l1_bank`` 1.0
-push 2 to 3                  level-2 rows 2k and 2k+1, level-3 row k     ``lc_bank[0..2]`` 0.5
-push 3 to 4                  both level-3 rows from ``lc_bank[3]``       ``lc_bank[3]`` 1.0 (idle cycle at some widths)
-pull of level L              level-L row, two rows of level L+1,         ``l1_bank`` 1.0 during the pull of level 1
+push 1 to 2                  level-1 rows 2k and 2k+1, level-2 row k      ``l1_bank`` 1.0
+push 2 to 3                  level-2 rows 2k and 2k+1, level-3 row k      ``lc_bank[0..2]`` 0.5
+push 3 to 4                  both level-3 rows from ``lc_bank[3]``        ``lc_bank[3]`` 1.0 (idle cycle at some widths)
+pull of level L              level-L row, two rows of level L+1,          ``l1_bank`` 1.0 during the pull of level 1
                              write-back of level L (L = 1 to 3)
 every output pass            ``ray_col`` once per 2 pixels, ``prev_row``  ``prev_row`` 1.0
                              read and rewritten once per 2 pixels
-===========================  ==========================================  ===============================================
+===========================  ===========================================  ===============================================
 
 Three cases need care:
 
@@ -256,14 +256,14 @@ Bounds
 
 At 224x172 with one Newton step (L_OUT = 40), the value chosen after the first synthesis:
 
-===================================  ===========  ==========
-Interval                             cycles       bound
-===================================  ===========  ==========
-last pixel to last level-4 word      3,803        14,000
-last pixel to last word              55,051       66,000
-first pixel to last word             93,578       105,000
-MBIST, ``bist_start`` to done        about 20,500 25,000
-===================================  ===========  ==========
+===================================  ============  ==========
+Interval                             cycles        bound
+===================================  ============  ==========
+last pixel to last level-4 word      3,803         14,000
+last pixel to last word              55,051        66,000
+first pixel to last word             93,578        105,000
+MBIST, ``bist_start`` to done        about 20,500  25,000
+===================================  ============  ==========
 
 The first row is T_O4 - c0 + 153 + L_OUT, the second T_U0 - c0 + 38,527 + L_OUT, and the third adds the 38,527 cycles from the first pixel to the last at one pixel per cycle. Each further Newton step adds 7 cycles to each figure.
 
@@ -281,13 +281,13 @@ The table-update bit, ray-table access and BIST entry add to these rules. The in
 Clocks, resets and modes
 ------------------------
 
-==========  ========  ==========  ======================================
-Clock       Port      Period      Modes
-==========  ========  ==========  ======================================
-core        ``clk``   943 ps      func, mbist
-control     ``ctl_clk`` 5.0 ns    func, mbist, asynchronous to ``clk``
-shift       both      10 ns       shift, one tester source for both ports
-==========  ========  ==========  ======================================
+==========  ===========  ==========  ======================================
+Clock       Port         Period      Modes
+==========  ===========  ==========  ======================================
+core        ``clk``      943 ps      func, mbist
+control     ``ctl_clk``  5.0 ns      func, mbist, asynchronous to ``clk``
+shift       both         10 ns       shift, one tester source for both ports
+==========  ===========  ==========  ======================================
 
 Uncertainty is 30 ps for setup and 10 ps for hold. Setup is signed off at SS (0.63 V, 100 C), hold at SS and FF, with 5% OCV on cells and nets and 10% on the SRAM macros, whose views are typical only.
 
@@ -437,7 +437,7 @@ The grid keeps the structure and layers of release 1.2. With the same power in 8
 Speed grade
 -----------
 
-The speed grade, ``skiver_dcu_fast``, is the design of release 1.2 at 1.2 GHz: ``clk`` at 833 ps in func and mbist, in the outline and floorplan of the compact derivative. Its netlist is the ECO's patched RTL synthesized again for 833 ps, and it is laid out afresh from the floorplan. Top level, ports, pins and pin order, modes, macros and every other limit are those of the compact derivative. ``ctl_clk`` stays at 5 ns and the shift clock at 10 ns. The compact derivative and releases 1.1 and 1.2 keep their period.
+The speed grade, ``skiver_dcu_fast``, is the design of release 1.2 at 1.2 GHz: ``clk`` at 833 ps in func and mbist, in the outline and floorplan of the compact derivative. Its netlist is the ECO's patched RTL with the repair of the BIST entry, synthesized again for 833 ps, and it is laid out afresh from the floorplan. The repair stops the back-projection on ``frame_abort`` as well as on ``bist_en``, and keeps the row flush from sending a position at the edge that abandons a frame, so that a frame abandoned on ``bist_en`` lets no word out and leaves nothing behind for the next one (interface specification, Memory BIST). Its constraints time ``bist_en`` in func and the registers behind the clock gates in shift (integration notes, Ports). Top level, ports, pins and pin order, modes, macros and every other limit are those of the compact derivative. ``ctl_clk`` stays at 5 ns and the shift clock at 10 ns. The compact derivative and releases 1.1 and 1.2 keep their period.
 
 Period and budgets
 ~~~~~~~~~~~~~~~~~~

@@ -11,12 +11,12 @@ The level-4 depth of the very first word was already wrong, so the fault lay in 
 
 The writes now select one of the fixed slices with a ``case`` on the slot, with a short comment that keeps the part-select out. Since then every bench run passes on the RTL, on the Yosys-written RTL with and without hierarchy, and the mutation run completes.
 
-=====================================  ==============  =============
+=====================================  ================  =================
 Bench, run test=workload               before (7828ef1)  after (08cdb77)
-=====================================  ==============  =============
-RTL in Verilator                       pass            pass
-RTL as Yosys reads it                  49,355 errors   pass
-mutants                                not run         pass, 4 survivors
-=====================================  ==============  =============
+=====================================  ================  =================
+RTL in Verilator                       pass              pass
+RTL as Yosys reads it                  49,355 errors     pass
+mutants                                not run           pass, 4 survivors
+=====================================  ================  =================
 
 Not checked: whether the synthesized gate netlist itself was affected. Gate-level simulation runs with the full sign-off, which needs a final netlist.
