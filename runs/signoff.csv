@@ -50,3 +50,20 @@ skiver_dcu_eco,setup_slack_ns,0.012384
 skiver_dcu_eco,synth_cells,74211
 skiver_dcu_eco,timed_endpoints,76200
 skiver_dcu_eco,wire_length_um,508527
+skiver_dcu_fast,bench_coarse_cycles,3803
+skiver_dcu_fast,bench_drain_cycles,55051
+skiver_dcu_fast,bench_frame_cycles,93578
+skiver_dcu_fast,bench_mbist_cycles,20485
+skiver_dcu_fast,cell_area_um2,11471.8
+skiver_dcu_fast,core_area_um2,74122.5
+skiver_dcu_fast,die_area_um2,76514.6
+skiver_dcu_fast,excepted_endpoints,400
+skiver_dcu_fast,exceptions,23
+skiver_dcu_fast,hold_slack_ns,0.005379
+skiver_dcu_fast,max_delays_ns,5.833
+skiver_dcu_fast,period_ns,0.833
+skiver_dcu_fast,power_mw,149.077
+skiver_dcu_fast,setup_slack_ns,0.009549
+skiver_dcu_fast,synth_cells,76669
+skiver_dcu_fast,timed_endpoints,76150
+skiver_dcu_fast,wire_length_um,514928

@@ -73,7 +73,7 @@ The speed grade, `skiver_dcu_fast`, is the design of release 1.2 with `clk` at 8
 
 ## Build and sign-off
 
-Every level builds from a clean checkout. `make ci` is the test command that CI runs. It runs the model tests, the vector check and `signoff run --only lock,design,bench,coverage,mutants`, and beside them the flow through global placement and scan stitching of the frozen design, the compact derivative and the speed grade. On each placed database it then runs the floorplan and scan check with its failing cases and `signoff run --early`, and the four-state run with its failing case.
+Every level builds from a clean checkout. `make ci` is the test command that CI runs. It runs the model tests, the vector check, `signoff run --only lock,design,bench,coverage,mutants`, the bench of ECO 1 and of the speed grade, and the repair's tests on release 1.2's RTL, where they must fail, and beside them the flow through global placement and scan stitching of the frozen design, the compact derivative and the speed grade. On each placed database it then runs the floorplan and scan check with its failing cases and `signoff run --early`, and the four-state run with its failing case.
 
 | Release | Build and sign-off | Views | Release run |
 |---|---|---|---|
@@ -81,7 +81,7 @@ Every level builds from a clean checkout. `make ci` is the test command that CI 
 | 1.3 | `make signoff-compact` | `make views-compact` | `signoff run signoff/skiver_dcu_compact.toml --release` |
 | 1.4 | `make signoff-fast` | `make views-fast` | `signoff run signoff/skiver_dcu_fast.toml --release` |
 
-Each sign-off target builds its levels from the sources to GDS (into `build/flow` and `build/eco`, `build/compact` or `build/fast`), runs the sign-off command beside the project's floorplan and scan check, scan flush, four-state run and clock check on each final database, and fails if any of them fails. `NUM_CORES` and `SIGNOFF_CORES` set the threads, and `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`. The views targets write GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF at SS and FF and the SDC of each mode, read each back and check the pin order against `doc/pin_order.csv` (and `doc/pin_order_compact.csv` for 1.3). Single stages, the project's checks with their failing cases, the testbench and the pictures have targets of their own in the `Makefile` and `flow/*.mk`.
+Each sign-off target builds its levels from the sources to GDS (into `build/flow` and `build/eco`, `build/compact` or `build/fast`, the grade from the repaired copy of `make repair-src`), runs the sign-off command beside the project's floorplan and scan check, scan flush, four-state run and clock check on each final database, and fails if any of them fails. `NUM_CORES` and `SIGNOFF_CORES` set the threads, and `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`. The views targets write GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF at SS and FF and the SDC of each mode, read each back and check the pin order against `doc/pin_order.csv` (and `doc/pin_order_compact.csv` for 1.3). Single stages, the project's checks with their failing cases, the testbench and the pictures have targets of their own in the `Makefile` and `flow/*.mk`.
 
 ## Tools
 
