@@ -584,6 +584,18 @@ The releases, their builds and release runs, and the figures of each release are
      - 1,811 (2,325 with the later stages)
      - 103.7
      - fast.rst
+   * - speed grade at 833 ps with the repair of the BIST entry, third tree, release build from a clean checkout, ``make signoff-fast --record``, release run and ``make views-fast``
+     - a0f6314 (record a7d7447)
+     - sign-off, PASS (29 passed in the release run, record 19 of 19); clock check 159 of 159; views 48 of 48
+     - +9.5
+     - 0
+     - +5.4 (hold, FF); removal in shift +31.9 (FF)
+     - 0
+     - 0
+     - 
+     - 1,875 (2,478 with the later stages)
+     - 93.8
+     - fast.rst
 
 Area is the design area with macros as the flow reports it. Hold buffers are those that the clock repair stage inserted, and the clock spread is that of the ``clk`` registers with placement parasitics (the latest arrival of each register in the first run, the midpoint of early and late arrival from ``make clock-check`` on the final database in the rows of 63a15be and 2863bdf). The CI run of 9701f1a took 28 minutes on 12 cores: 5 for the function checks, 6 for synthesis, 8 for global placement, 4 for scan stitching and 3 for the early sign-off.
 

@@ -221,3 +221,37 @@ latest port register   2.7 ps after the mean                 17.2 ps ahead (12.6
 The project's clock check on ``4_4_shift_hold.odb`` of commit a0f6314 passed 153 of 159 verdicts, and the six misses are the parasitics verdicts of an unrouted database. The register spread was 99.7 ps at SS (354.5 to 454.2 ps), the port lead 17.2 ps at SS and 12.6 ps at FF, and the lead of ``l1_bank[2]`` 72.6 ps at SS and 39.8 ps at FF. The spread is at its limit before routing. In the first route it fell by 8.5 ps from the tree stage to the routed database.
 
 The column of the second route's settings is a tree of release 1.2's RTL under those settings (commit c2b27f3), which was stopped after the collar stage.
+
+Release build
+-------------
+
+``make signoff-fast NUM_CORES=12 SIGNOFF_CORES=12 FAST_CORES=12 SIGNOFF_FLAGS=--record`` ran on a clean checkout of commit a0f6314 with an empty build folder, beside a rebuild of release 1.2, in about two and a half hours. Its tree stage is equal byte for byte to that of the development build of the same commit. Global routing had no overflow and ended at -1.32 ps, the detailed route took 36 minutes, the repair on the routed database added 474 hold buffers and its route took 30 minutes, and the threshold repair swapped 9 cells (setup +1.8 to +9.5 ps, hold +5.4 ps). The hold buffers of the flow add up to 2,478 (1,875, 16, 113 and 474).
+
+The sign-off run wrote 17 figures to ``runs/signoff.csv`` and failed only ``record``, on its own pending row, which was then removed with the row of the clock check (commit a7d7447). The project's scripts all passed on the final database: the clock check 159 of 159, the floorplan and scan check 15 of 15, the scan flush 19 of 19 and the four-state run 9 of 9::
+
+   PASS register_spread func SS: 93.8 ps (303.5 to 397.3 ps), at most 100.0 ps
+   PASS port_lead func SS: latest port register 13.4 ps ahead of the mean 337.8 ps, at least 0.0 ps
+   PASS port_lead func FF: latest port register 11.0 ps ahead of the mean 216.7 ps, at least 0.0 ps
+
+The closest SRAM leads were ``l0_bank_6`` at FF (26.6 ps) and ``prev_row`` at SS (43.9 ps). The register spread fell by 5.9 ps from the tree stage to the routed database, and the port lead by 3.8 ps at SS.
+
+The release run ``signoff run signoff/skiver_dcu_fast.toml --release`` at commit a7d7447, on the same build, gave ``SIGNOFF PASS skiver_dcu_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``, with ``record`` 19 of 19. ``make views-fast`` read back 48 of 48 views, with the pin order equal to ``doc/pin_order_compact.csv``.
+
+The repaired constraints time what they were meant to. The worst setup at FF is now ``bist_en`` to ``u_mbist.bist_mode``, whose budget gives +185.8 ps at SS and +24.2 ps of hold at FF. In shift the worst hold at TT and FF ends at the scan input of ``u_normal.early_x[1][0]``, behind the normal unit's clock gate. With ``scan_en`` free of case analysis its own paths are timed in shift, so the worst shift setup is now ``scan_en`` to ``u_l0_bank_1.u_macro/ce_in`` (+3,725.6 ps at SS, an estimate on the macro's typical view) and the worst scan pin path ``scan_en`` to ``scan_out[2]`` (+1,864.2 ps).
+
+=============================  ======================  ======================
+Sign-off, SS / TT / FF (ps)    second route (9984d42)  release build (a0f6314)
+=============================  ======================  ======================
+setup, func and mbist          +8.1 / +203.4 / +234.6  +9.5 / +213.8 / +245.7
+hold, every mode               +22.6 / +14.5 / +3.5    +16.2 / +9.4 / +5.4
+port skew, ``clk``             31.8 / 26.3 / 23.4      26.7 / 23.2 / 21.1
+register spread, SS            103.7                   93.8
+port lead, SS                  -2.6                    +13.4
+power at TT                    148.9 mW                149.1 mW
+static drop, VDD / VSS         1.34% / 1.53%           1.70% / 1.27%
+cells, SLVT                    82,277, 1.1%            82,490, 1.3%
+=============================  ======================  ======================
+
+The README's 1.4 column comes from this build's sign-off run with ``--record`` (``build/signoff/skiver_dcu_fast``): slack, slew, port skew, drop, power and cell counts from its report, the port rows as the worst slack from or to each group of ports in the timing tables (``sta.tsv`` of each mode and corner), the clock rows from the clock check, and the hold buffers from the stage logs. The release run read the same figures.
+
+The routed pictures ``runs/fast_routed.png`` and ``fast_routed_small.png`` are drawn from this build's GDS (``make fast-routed-picture``).

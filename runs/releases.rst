@@ -1,7 +1,7 @@
 Releases
 ========
 
-Skiver-DCU has been released from three layouts. Releases 1.0 and 1.1 are the frozen design (``skiver_dcu``), release 1.2 is ECO 1 on the database of release 1.1 (``skiver_dcu_eco``), and release 1.3 is the compact derivative (``skiver_dcu_compact``). Releases 1.2 and 1.3 are signed off, while releases 1.0 and 1.1 are not. A release is signed off when the sign-off command passes and the project's own scripts pass in the same run.
+Skiver-DCU has been released from four layouts. Releases 1.0 and 1.1 are the frozen design (``skiver_dcu``), release 1.2 is ECO 1 on the database of release 1.1 (``skiver_dcu_eco``), release 1.3 is the compact derivative (``skiver_dcu_compact``), and release 1.4 is the speed grade (``skiver_dcu_fast``). Releases 1.2, 1.3 and 1.4 are signed off, while releases 1.0 and 1.1 are not. A release is signed off when the sign-off command passes and the project's own scripts pass in the same run.
 
 RTL freeze
 ----------
@@ -29,6 +29,15 @@ The RTL is frozen at commit 307e6cd. Later RTL changes cite a report, a review f
 The outline is derived in the specification (section Floorplan, Size) and frozen. The floorplan stage takes it as given, and the floorplan check fails if the outline differs.
 
 Since commit 26da1c4 synthesis keeps every register of the RTL, which the RTL check needs. Since commit 2863bdf it also keeps the six registers behind bit 14 of the Newton estimate pipeline, which the fine step of synthesis tied to a constant before. That synthesis gives 74,686 cells and 48,831.7 um^2 (``rtl.rst``), a count from the synthesis statistics of Yosys with the 19 SRAM macros counted as cells. The sign-off command counts the standard cells of the same ``1_synth.v`` only, 74,667 as ``synth_cells``, and 69,886 as ``logic_cells`` once the 4,779 buffers and 2 tie cells are left out as well.
+
+Release 1.4
+-----------
+
+Release 1.4 is the speed grade, ``skiver_dcu_fast``: the design of release 1.2 with the repair of the BIST entry and its constraints (``eco/repair/``), with ``clk`` at 833 ps, laid out afresh in the outline, floorplan, pins and grid of release 1.3 (specification, section Speed grade). Its layout is commit a0f6314 (``a0f6314ac76d52cd113570be73b141935f9233db``), and its record and release run are those of commit a7d7447 (``a7d74478b1f3824ea6b8c91371679ac1a8fb8620``), which adds only the record's figures and removes two pending rows.
+
+``make signoff-fast NUM_CORES=12 SIGNOFF_CORES=12 FAST_CORES=12 SIGNOFF_FLAGS=--record`` from a clean checkout of a0f6314 with an empty build folder built the grade to GDS and passed the project's scripts, and its sign-off run failed only ``record`` on its own pending row. The release run ``signoff run signoff/skiver_dcu_fast.toml --release`` at a7d7447 on that build gave ``SIGNOFF PASS skiver_dcu_fast: 29 passed``, with ``lock`` 3 of 3 and ``record`` 19 of 19. Release 1.4 is therefore signed off from a clean checkout. Its figures and the run are in ``fast.rst`` (Release build).
+
+Releases 1.1 to 1.3 keep the RTL and constraints that they were built with. They carry the faults that release 1.4 repairs, which ``signoff/pending`` lists: ``bist_en`` raised in a frame's row flush corrupts the next frame, a one-cycle ``bist_en`` pulse in an output pass lets one word out, the registers behind the two clock gates are untimed in shift, and the budget of ``bist_en`` is timed in no mode.
 
 Release 1.3
 -----------
@@ -445,6 +454,11 @@ CI trials
 ---------
 
 The CI trial of commit f667a55 on a clean clone with an empty HOME passed in 29.1 minutes on 15 cores, beside the derivative's second repair route at 10 threads. It ran the derivative's flow through global placement, its floorplan check with its failing cases and ``signoff run --early`` beside those of the frozen design. Earlier trials of commits 5fbf897, e0cb3b5, 0d525b1 and d688189 took 14.0, 10.5, 10.3 and 16.9 minutes.
+
+Cell changes of ECO 1
+---------------------
+
+A clean checkout of commit 1ffbeca (release 1.2) was rebuilt with ``make build/eco/flow/7_final.odb NUM_CORES=12``, niced beside the release build of 1.4. Its release 1.1 database (``build/flow/6_final.odb``) has the MD5 sum 9bb936ac6336645e2a51df59c0292a3a, equal to that of the released build. ``make eco-cell-changes`` on its two databases listed 150 added and 92 removed cells and none resized, and ``make eco-cell-changes-expected`` wrote them to ``eco/cell_changes_release_1_2.txt``. ``make eco-cell-changes-check`` on the same build passed 242 lines, and ``make eco-cell-changes-cases`` failed as it must on each of its three spoiled copies in ``tests/cases/eco_cell_changes`` (a missing cell, a cell of another size and an extra removed cell).
 
 Known weaknesses
 ----------------

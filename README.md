@@ -10,7 +10,7 @@ The design is given in the [specification](doc/spec.rst) and the [interface spec
 
 ## Status
 
-Releases 1.2 and 1.3 are signed off, and releases 1.0 and 1.1 are not. We count a release as signed off when the sign-off command gives SIGNOFF PASS and the project's own scripts pass in the same run. Builds and release runs are recorded in [runs/releases.rst](runs/releases.rst).
+Releases 1.2, 1.3 and 1.4 are signed off, and releases 1.0 and 1.1 are not. We count a release as signed off when the sign-off command gives SIGNOFF PASS and the project's own scripts pass in the same run. Builds and release runs are recorded in [runs/releases.rst](runs/releases.rst).
 
 Releases 1.1 to 1.3 carry four faults, which the speed grade (1.4) repairs ([runs/fast.rst](runs/fast.rst), Repair of the BIST entry). `bist_en` raised in a frame's row flush corrupts every word of the next frame, and a `bist_en` pulse of one cycle in an output pass lets one word of the abandoned frame out. Their shift constraints leave the registers behind the two clock gates untimed, and no mode times the budget of `bist_en`, so for 1.1 to 1.3 the rows of shift timing and BIST control below leave these out.
 
@@ -20,36 +20,36 @@ Releases 1.1 to 1.3 carry four faults, which the speed grade (1.4) repairs ([run
 | 1.1 | `skiver_dcu` | da1ba66, layout of 2863bdf | `make signoff`, release run | not signed off, `SIGNOFF PASS skiver_dcu: 29 passed`, but the clock check fails six SRAM lead verdicts at FF |
 | 1.2 | `skiver_dcu_eco` | 1ffbeca | `make signoff` from a clean checkout, release run | signed off, `SIGNOFF PASS skiver_dcu_eco: 30 passed` |
 | 1.3 | `skiver_dcu_compact` | ea4708a | `make signoff-compact` from a clean checkout, release run | signed off, `SIGNOFF PASS skiver_dcu_compact: 29 passed` |
-| 1.4 | `skiver_dcu_fast` | not released | `make signoff-fast`, development build of 9984d42 | not signed off, 28 of 29 checks pass (`record` has no row), clock check misses the register spread and the port lead |
+| 1.4 | `skiver_dcu_fast` | a0f6314, record a7d7447 | `make signoff-fast` from a clean checkout, release run | signed off, `SIGNOFF PASS skiver_dcu_fast: 29 passed` |
 
 ## Targets
 
-Slack is in ps at SS / TT / FF unless a corner is named, and a port row gives the worst port of its group. Power rests on the specification's macro estimates, and figures marked (est.) on the typical-only timing view of the SRAM macros. Frame and MBIST counts come from the testbench on RTL, and the 1.4 frame times are derived in the specification (section Speed grade), not measured. The full table, with the report that each figure was read from, is in [runs/releases.rst](runs/releases.rst).
+Slack is in ps at SS / TT / FF unless a corner is named, and a port row gives the worst port of its group. Power rests on the specification's macro estimates, and figures marked (est.) on the typical-only timing view of the SRAM macros. Which worst paths of 1.1 to 1.3 touch a macro pin was not recorded, so their slack rows carry no mark. Frame and MBIST counts come from the testbench on RTL, and the 1.4 frame times are derived in the specification (section Speed grade), not measured. The full table, with the report that each figure was read from, is in [runs/releases.rst](runs/releases.rst), and the sources of the 1.4 column in [runs/fast.rst](runs/fast.rst) (Release build).
 
 | Target | Limit | 1.1 | 1.2 | 1.3 | 1.4 |
 |---|---|---|---|---|---|
-| Run | | `make signoff`, 2863bdf | `make signoff`, 1ffbeca | `make signoff-compact`, ea4708a | development build of 9984d42, `make signoff-fast` |
+| Run | | `make signoff`, 2863bdf | `make signoff`, 1ffbeca | `make signoff-compact`, ea4708a | `make signoff-fast`, a0f6314 |
 | `clk` period | | 943 ps | 943 ps | 943 ps | 833 ps, 1.2 GHz |
-| Setup, func and mbist (TNS 0) | 0 | +12.4 / +257.8 / +331.4 | +12.4 / +257.8 / +330.6 | +8.8 / +239.4 / +340.5 | +8.1 / +203.4 / +234.6 |
-| Setup, shift, SS | 0 at 10 ns | +4,802.1 | +4,802.2 | +4,811.2 | +4,806.2 |
-| Hold, every mode | 0 | +10.0 / +9.8 / +6.3 | +10.2 / +11.3 / +4.8 | +17.1 / +13.0 / +6.65 | +22.6 / +14.5 / +3.5 |
-| Removal of `rst_n`, shift | 0 | +23.8 / +8.1 / +3.5 | +24.1 / +9.5 / +4.3 | +50.5 / +34.3 / +27.2 | +69.0 / +45.2 / +32.1 (worst, `ctl_rst_n`) |
-| `pix_` inputs, setup SS / hold FF | 380 ps delay | +265.0 / +9.3 | +265.6 / +10.5 | +332.6 / +10.6 | met |
-| `map_` outputs, setup SS / hold FF | 470 ps delay | +238.1 / +65.3 | +237.7 / +64.7 | +247.3 / +54.9 | met |
-| BIST control, setup SS / hold FF | 425 ps delay | +303.9 / +15.0 | +304.2 / +15.8 | +278.3 / +38.7 | +128.0 (setup SS) / met |
-| Register port, setup SS / hold FF | 2.25 ns delay | +2,589.0 / +8.0 | +2,589.0 / +8.1 | +2,551.9 / +8.1 | met / +42.5 |
-| Scan pins, shift, setup SS / hold | 4 ns delay | +5,586.4 / +9.8 (TT) | +5,586.4 / +10.2 (SS) | +5,572.3 / +13.0 (FF) | +5,618.4 / met |
-| Port skew, `clk` | 47.2 ps | 36.3 / 31.8 / 29.2 | 36.4 / 31.9 / 29.3 | 39.7 / 30.9 / 26.5 | 31.8 / 26.3 / 23.4 (bar 41.7) |
-| Worst slew, SS | 320 ps | 286.7 ps | 286.7 ps | 285.8 ps | 290.1 ps |
-| Clock slew at clock pins, TT | 60 ps | 24.5 ps | 24.5 ps | 28.7 ps | 34.1 ps |
-| `clk` register spread, SS / FF | 100 ps | 58.2 / 51.0 | 58.4 / 51.0 | 61.7 / 40.4 | 103.7 (miss) / met |
+| Setup, func and mbist (TNS 0) | 0 | +12.4 / +257.8 / +331.4 | +12.4 / +257.8 / +330.6 | +8.8 / +239.4 / +340.5 | +9.5 / +213.8 / +245.7 |
+| Setup, shift, SS | 0 at 10 ns | +4,802.1 | +4,802.2 | +4,811.2 | +3,725.6 (est., `scan_en` to a macro's `ce_in`) |
+| Hold, every mode | 0 | +10.0 / +9.8 / +6.3 | +10.2 / +11.3 / +4.8 | +17.1 / +13.0 / +6.65 | +16.2 / +9.4 / +5.4 |
+| Removal of `rst_n`, shift | 0 | +23.8 / +8.1 / +3.5 | +24.1 / +9.5 / +4.3 | +50.5 / +34.3 / +27.2 | +62.4 / +42.3 / +31.9 (worst, `ctl_rst_n`) |
+| `pix_` inputs, setup SS / hold FF | 380 ps delay | +265.0 / +9.3 | +265.6 / +10.5 | +332.6 / +10.6 | +231.6 / +8.5 |
+| `map_` outputs, setup SS / hold FF | 470 ps delay | +238.1 / +65.3 | +237.7 / +64.7 | +247.3 / +54.9 | +164.4 / +45.2 |
+| BIST control, setup SS / hold FF | 425 ps delay | +303.9 / +15.0 | +304.2 / +15.8 | +278.3 / +38.7 | +159.3 / +13.1, `bist_en` +185.8 / +24.2 |
+| Register port, setup SS / hold FF | 2.25 ns delay | +2,589.0 / +8.0 | +2,589.0 / +8.1 | +2,551.9 / +8.1 | +2,554.3 / +8.2 |
+| Scan pins, shift, setup SS / hold | 4 ns delay | +5,586.4 / +9.8 (TT) | +5,586.4 / +10.2 (SS) | +5,572.3 / +13.0 (FF) | +1,864.2 / +15.1 (FF) |
+| Port skew, `clk` | 47.2 ps | 36.3 / 31.8 / 29.2 | 36.4 / 31.9 / 29.3 | 39.7 / 30.9 / 26.5 | 26.7 / 23.2 / 21.1 (bar 41.7) |
+| Worst slew, SS | 320 ps | 286.7 ps | 286.7 ps | 285.8 ps | 303.8 ps |
+| Clock slew at clock pins, TT | 60 ps | 24.5 ps | 24.5 ps | 28.7 ps | 32.1 ps |
+| `clk` register spread, SS / FF | 100 ps | 58.2 / 51.0 | 58.4 / 51.0 | 61.7 / 40.4 | 93.8 / 63.6 |
 | SRAM clock lead (est.), macros met at SS / FF | 40 ps SS, 25 ps FF | 19 / 17 | 19 / 19 | 19 / 19 | 19 / 19 |
-| Hold buffers | < 3,000 | 1,962 | 1,995 | 1,841 | 2,325 |
+| Hold buffers | < 3,000 | 1,962 | 1,995 | 1,841 | 2,478 |
 | DRC violations, LVS | stock classes, clean | 0, passed | 0, passed | 0, passed | 0, passed |
-| Static IR drop, VDD / VSS | 2% | 1.61% / 1.66% | 1.62% / 1.63% | 1.18% / 1.61% | 1.34% / 1.53% |
-| Power at TT, workload | | 132.4 mW | 132.5 mW | 132.7 mW | 148.9 mW |
+| Static IR drop, VDD / VSS | 2% | 1.61% / 1.66% | 1.62% / 1.63% | 1.18% / 1.61% | 1.70% / 1.27% |
+| Power at TT, workload | | 132.4 mW | 132.5 mW | 132.7 mW | 149.1 mW |
 | Equivalence, RTL check on final netlist | equal | passed | passed | passed | passed |
-| Gate-level bench | every run | 20 of 20 | 22 of 22 | 22 of 22 | 22 of 22 |
+| Gate-level bench | every run | 20 of 20 | 22 of 22 | 22 of 22 | 24 of 24 |
 | Frame, first pixel to last word | 105,000 cycles | 93,578 | 93,578 | 93,578 | 78.0 us |
 | Last pixel to last level-4 word | 14,000 cycles | 3,803 | 3,803 | 3,803 | 3,803 (3.2 us) |
 | Last pixel to last word | 66,000 cycles | 55,051 | 55,051 | 55,051 | 45.9 us |
@@ -59,9 +59,9 @@ Slack is in ps at SS / TT / FF unless a corner is named, and a port row gives th
 | Floorplan and scan check | | 13 of 13 | 13 of 13 | 15 of 15 | 15 of 15 |
 | Utilization | 54% at freeze | 55.5% | 55.5% | 69.6% | 69.2% |
 | Die area (um^2) | 76,600 for 1.3 | 95,756 | 95,756 | 76,515 | 76,515 |
-| Cells, SLVT | SLVT at most 25% | 82,712, 3.8% | 82,770, 3.8% | 83,235, 4.6% | 82,277, 1.1% |
-| Routing, wire length (um) | no marker | 0, 508,232 | 0, 508,531 | 0, 527,576 | 0, 508,986 |
-| Record, `runs/signoff.csv` | | 19 of 19 | 19 of 19 | 19 of 19 | no row yet |
+| Cells, SLVT | SLVT at most 25% | 82,712, 3.8% | 82,770, 3.8% | 83,235, 4.6% | 82,490, 1.3% |
+| Routing, wire length (um) | no marker | 0, 508,232 | 0, 508,531 | 0, 527,576 | 0, 514,928 |
+| Record, `runs/signoff.csv` | | 19 of 19 | 19 of 19 | 19 of 19 | 19 of 19 |
 
 The remaining checks of the sign-off command that applied passed in each run.
 
@@ -69,7 +69,7 @@ The remaining checks of the sign-off command that applied passed in each run.
 
 ![routed layout of the speed grade](runs/fast_routed_small.png)
 
-The speed grade, `skiver_dcu_fast`, is the design of release 1.2 with `clk` at 833 ps (1.2 GHz) in the outline, floorplan, pins and grid of release 1.3 (specification, section Speed grade). It is synthesized with ABC's delay script, which met the period at placement with 0.2% SLVT where the frozen script missed it by 107.5 ps. A frame takes 78.0 us from first pixel to last word (88.2 us at 943 ps), and March C- 17.1 us. The development build of commit 9984d42 passes every check of the sign-off command except `record`, which its release build writes, and every project script except two items of the clock check ([runs/fast.rst](runs/fast.rst)).
+The speed grade, `skiver_dcu_fast`, is the design of release 1.2 with the repair of the BIST entry and its constraints, with `clk` at 833 ps (1.2 GHz) in the outline, floorplan, pins and grid of release 1.3 (specification, section Speed grade). It is synthesized with ABC's delay script, which met the period at placement with 0.2% SLVT where the frozen script missed it by 107.5 ps. A frame takes 78.0 us from first pixel to last word (88.2 us at 943 ps), and March C- 17.1 us. The release build of commit a0f6314 passed every check of the sign-off command and every project script, the clock check with 159 of 159 verdicts, and `make views-fast` read back 48 of 48 views ([runs/fast.rst](runs/fast.rst)).
 
 ## Build and sign-off
 
@@ -96,8 +96,8 @@ The repository holds `rtl/`, `tb/`, `models/`, `model/`, `tests/`, `constraints/
 ## Open items
 
 - Known weaknesses of the flows, none of which fails a check, are listed in [runs/releases.rst](runs/releases.rst) (Known weaknesses).
-- The speed grade (release 1.4) is not signed off. On its development build the project's clock check misses the `clk` register spread at SS (103.7 ps against 100 ps) and the port lead (the latest port register 2.6 ps after the mean). With the collar margin of release 1.3 the spread and lead passed and the SRAM lead of `l1_bank[2]` missed at FF (22.5 ps against 25 ps). Both rows stand in `signoff/pending`, and the next tree attempt is planned in [runs/fast.rst](runs/fast.rst).
-- The two builds that prove the flow files shared with releases 1.1 to 1.3 (constraints, `flow/config.mk`, `flow/clock_check.tcl`, `flow/eco.mk`, `Makefile`) have not run to the end, nor has the rebuild of release 1.2 that gives the reference list of the ECO's cell changes (`make eco-cell-changes`). Nor has the release build of 1.4.
+- Releases 1.1 to 1.3 carry the faults of the BIST entry and of their constraints (rows `bist_entry_rtl`, `shift_gated_registers` and `bist_en_budget` in `signoff/pending`).
+- The two builds that prove the flow files shared with releases 1.1 to 1.3 (constraints, `flow/config.mk`, `flow/settings.tcl`, `flow/closure.tcl`, `flow/clock_tree.tcl`, `flow/clock_check.tcl`, `flow/eco.mk`, the views' files and the `Makefile`) have not run to the end.
 - Release 1.1 misses the SRAM clock lead of `l0_bank_0` and `l0_bank_1` at FF, 21.0 and 18.9 ps against 25 ps, after five tree attempts ([runs/clock_tree.rst](runs/clock_tree.rst)). Release 1.2 meets it with at least 26.6 ps ([runs/eco.rst](runs/eco.rst)).
 - The removal of `rst_n` in shift at FF passes by 3.5 ps in release 1.1 and 4.3 ps in release 1.2.
-- The record run's change list of ECO 1 is not kept, so the proof for release 1.3 compared its added lines by count only. `make eco-cell-changes-check` now compares the sorted cell changes with a list from a build of release 1.2, which is still to be written.
+- The record run's change list of ECO 1 is not kept. `make eco-cell-changes-check` compares the ECO's sorted cell changes with those of a clean rebuild of release 1.2 (`eco/cell_changes_release_1_2.txt`, 150 added, 92 removed), whose release 1.1 database equals the released one byte for byte.
