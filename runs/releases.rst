@@ -39,6 +39,10 @@ Release 1.4 is the speed grade, ``skiver_dcu_fast``: the design of release 1.2 w
 
 Releases 1.1 to 1.3 keep the RTL and constraints that they were built with. They carry the faults that release 1.4 repairs, which ``signoff/pending`` lists: ``bist_en`` raised in a frame's row flush corrupts the next frame, a one-cycle ``bist_en`` pulse in an output pass lets one word out, the registers behind the two clock gates are untimed in shift, and the budget of ``bist_en`` is timed in no mode.
 
+The rebuilt release 1.2 database (below, Cell changes of ECO 1) was timed once with the repaired constraints, by ``signoff run --only slack,clocks`` with a copy of ``signoff/skiver_dcu_eco.toml`` whose modes read ``build/repair/src/constraints`` (the ``clocks`` check was stopped before its verdict). ``slack`` passed 63 of 66 items. Shift hold is met with the gated registers timed, worst +10.3, +10.9 and +4.8 ps at SS, TT and FF, and +20.8, +14.4 and +8.1 ps at the registers of the normal unit. The three misses are the hold of ``bist_en`` at ``u_mbist.bist_mode``, its only endpoint, by 4.7, 8.4 and 12.1 ps, since no repair of releases 1.1 to 1.3 ever saw that path::
+
+   fail hold/func/FF: -0.012063 ns (at least 0), bist_en to u_mbist.bist_mode$_SDFF_PP0_/D; 1 of 25230 endpoints miss, by 0.01206 ns in all
+
 Release 1.3
 -----------
 

@@ -12,7 +12,7 @@ The design is given in the [specification](doc/spec.rst) and the [interface spec
 
 Releases 1.2, 1.3 and 1.4 are signed off, and releases 1.0 and 1.1 are not. We count a release as signed off when the sign-off command gives SIGNOFF PASS and the project's own scripts pass in the same run. Builds and release runs are recorded in [runs/releases.rst](runs/releases.rst).
 
-Releases 1.1 to 1.3 carry four faults, which the speed grade (1.4) repairs ([runs/fast.rst](runs/fast.rst), Repair of the BIST entry). `bist_en` raised in a frame's row flush corrupts every word of the next frame, and a `bist_en` pulse of one cycle in an output pass lets one word of the abandoned frame out. Their shift constraints leave the registers behind the two clock gates untimed, and no mode times the budget of `bist_en`, so for 1.1 to 1.3 the rows of shift timing and BIST control below leave these out.
+Releases 1.1 to 1.3 carry four faults, which the speed grade (1.4) repairs ([runs/fast.rst](runs/fast.rst), Repair of the BIST entry). `bist_en` raised in a frame's row flush corrupts every word of the next frame, and a `bist_en` pulse of one cycle in an output pass lets one word of the abandoned frame out. Their shift constraints leave the registers behind the two clock gates untimed, and no mode times the budget of `bist_en`, so for 1.1 to 1.3 the rows of shift timing and BIST control below leave these out. Timed with the repaired constraints, the rebuilt 1.2 database meets shift hold and misses the hold of `bist_en` by up to 12.1 ps at FF.
 
 | Release | Level | Commit | Run | Verdict |
 |---|---|---|---|---|
