@@ -131,7 +131,8 @@ Condition at the edge                             Outcome
                                                   next edge.
 ``bist_start`` during a pass                      ignored
 ``bist_start`` without ``bist_en``                ignored
-end of the pass                                   ``bist_done`` rises and stays high. ``bist_fail[i]`` is high
+end of the pass                                   ``bist_done`` rises and stays high. A ``bist_start`` sampled
+                                                  at that edge starts the next pass. ``bist_fail[i]`` is high
                                                   if any read of macro i returned a wrong value.
 ``bist_en`` falls during a pass                   the pass is aborted. ``bist_done`` stays low.
 ================================================  ============================================================
