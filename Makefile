@@ -33,6 +33,8 @@ include flow/flow.mk
 include flow/clock.mk
 include flow/views.mk
 include flow/eco.mk
+include flow/repair.mk
+include flow/eco2.mk
 include flow/compact.mk
 include flow/compact_views.mk
 
@@ -118,8 +120,9 @@ four-state-case-%:
 # counters test on the frozen RTL, where it must fail. The checks of the placed databases then run
 # beside each other. Thread counts add up to the 12 to 15 cores of the runner in each step.
 # The patched sources come first, because the grade's targets run in a make of their own, which
-# would otherwise copy them while the other make reads them. The grade's bench runs on the
-# repaired sources, and the repair's tests on release 1.2's RTL, where they must fail.
+# would otherwise copy them while the other make reads them. The bench of release 1.2 (ECO 2) and
+# the grade's bench run on the repaired sources, and the repair's tests on ECO 1's RTL, where they
+# must fail.
 ci: CI_FLOW_CORES := 6
 ci: CI_COMPACT_CORES := 5
 ci: CI_SIGNOFF_CORES := 4
@@ -127,8 +130,8 @@ ci: CI_FAST_CORES := 4
 ci: CI_EARLY_CORES := 4
 ci:
 	$(MAKE) eco-src
-	$(FAST_MAKE) repair-src
-	$(MAKE) -j 8 --output-sync=target model-test cases-check function eco-bench eco-counters-frozen-rtl fast-bench \
+	$(MAKE) repair-src
+	$(MAKE) -j 8 --output-sync=target model-test cases-check function eco-bench eco2-bench eco-counters-frozen-rtl fast-bench \
 	  repair-tests-eco-rtl $(GLOBAL_PLACED_ODB) \
 	  $(COMPACT_GLOBAL_PLACED_ODB) fast-global-place NUM_CORES=$(CI_FLOW_CORES) COMPACT_CORES=$(CI_COMPACT_CORES) \
 	  FAST_CORES=$(CI_FAST_CORES) SIGNOFF_CORES=$(CI_SIGNOFF_CORES)
@@ -146,11 +149,12 @@ final-check: $(FLOW_BUILD)/6_final.odb
 
 # Every check runs, the project's own beside the sign-off command, and the target fails at the end
 # if any of them failed. SIGNOFF_FLAGS passes --record or --release. The frozen design's checks
-# run beside the ECO's layout stages, and the ECO's checks follow on its final database.
+# run beside the layout stages of ECO 1 and ECO 2, and release 1.2's checks follow on ECO 2's final
+# database.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff-run signoff-frozen
 signoff: final
-	$(MAKE) -k -j 2 signoff-frozen eco-signoff
+	$(MAKE) -k -j 2 signoff-frozen eco2-signoff
 
 signoff-frozen: final
 	$(MAKE) -k -j 6 signoff-run final-check scan-flush four-state clock-check NETLIST_ODB=$(FLOW_BUILD)/6_final.odb

@@ -3,6 +3,11 @@ source flow/procs.tcl
 source flow/closure.tcl
 source flow/eco_settings.tcl
 source flow/eco1_settings.tcl
+# The ports that the functional constraints hold by case analysis, released while slew is judged
+# and held again for the timing repair. A variant whose constraints leave one free names fewer.
+if {![info exists eco_case_ports]} {
+  set eco_case_ports {test_mode bist_en}
+}
 set ::clock_tree_built 1
 read_libraries
 set stage $::env(REPAIR_STAGE)
@@ -27,7 +32,7 @@ set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 unset_case_analysis [get_ports {test_mode bist_en}]
 set slew_misses [sta::max_slew_violation_count]
-set_case_analysis 0 [get_ports {test_mode bist_en}]
+set_case_analysis 0 [get_ports $eco_case_ports]
 puts [format "routed: setup %.1f ps, hold %.1f ps, %d slew misses" $setup_slack $hold_slack $slew_misses]
 if {$setup_slack >= $eco_setup_margin && $hold_slack >= $eco_hold_margin && $slew_misses == 0} {
   puts "no ECO needed"
@@ -67,7 +72,7 @@ unset_case_analysis [get_ports {test_mode bist_en}]
 sta::redirect_file_begin $slew_report
 report_check_types -max_slew -violators
 sta::redirect_file_end
-set_case_analysis 0 [get_ports {test_mode bist_en}]
+set_case_analysis 0 [get_ports $eco_case_ports]
 set slew_nets {}
 set file [open $slew_report]
 foreach line [split [read $file] \n] {
@@ -129,7 +134,7 @@ set_dont_touch [get_cells *]
 unset_dont_touch [get_cells ${eco_prefix}*]
 unset_case_analysis [get_ports {test_mode bist_en}]
 repair_design -slew_margin $eco_slew_margin
-set_case_analysis 0 [get_ports {test_mode bist_en}]
+set_case_analysis 0 [get_ports $eco_case_ports]
 repair_timing -setup -setup_margin $eco_setup_margin
 unset_dont_touch [get_cells *]
 # The repair's estimates of its own new wires were up to 7 ps kind to hold against the routed
