@@ -9,7 +9,6 @@ ECO2_BUILD := build/eco2
 ECO2_FLOW := $(ECO2_BUILD)/flow
 ECO2_STAMPS := $(ECO2_FLOW)/stamps
 ECO2_CONFIG := signoff/skiver_dcu_eco2.toml
-ECO2_PREFIX := eco2_
 ECO2_BASE := $(ECO_FLOW)/7_final.odb
 ECO2_ENV := LAYOUT_VARIANT=eco2
 ECO2_RTL := $(addprefix $(REPAIR_SRC)/,$(sort $(wildcard rtl/*.sv)))
@@ -130,7 +129,8 @@ eco2-bench: repair-src
 
 # FROZEN COMPARISON
 # The changes that ECO 2's configuration allows against ECO 1's database, written from the netlist
-# stage's record: its own cells and the removed gates of the old logic, sorted.
+# stage's record: the removed gates of the old logic, sorted. ECO 2 adds no clock cell, and an added
+# cell changes nothing that the comparison keeps, so its own cells need no entry.
 ECO2_EXCEPT := signoff/skiver_dcu_eco2_except.toml
 .PHONY: eco2-except
 
@@ -139,7 +139,6 @@ eco2-except:
 	@{ echo "# Written by make eco2-except from $(ECO2_FLOW)/7_1_changes.txt"; \
 	  echo "[frozen]"; \
 	  echo "except = ["; \
-	  echo '  "$(ECO2_PREFIX)*",'; \
 	  awk '$$1 == "removed" { printf "  \x27%s\x27,\n", $$2 }' $(ECO2_FLOW)/7_1_changes.txt | LC_ALL=C sort; \
 	  echo "]"; } > $(ECO2_EXCEPT)
 	@echo "$(ECO2_EXCEPT): $$(grep -c "^  [\"']" $(ECO2_EXCEPT)) names"

@@ -1,7 +1,6 @@
 # Written by make eco2-except from build/eco2/flow/7_1_changes.txt
 [frozen]
 except = [
-  "eco2_*",
   '_120236_',
   '_129163_',
   '_129165_',
