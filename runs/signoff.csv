@@ -50,6 +50,23 @@ skiver_dcu_eco,setup_slack_ns,0.012384
 skiver_dcu_eco,synth_cells,74211
 skiver_dcu_eco,timed_endpoints,76200
 skiver_dcu_eco,wire_length_um,508527
+skiver_dcu_eco2,bench_coarse_cycles,3803
+skiver_dcu_eco2,bench_drain_cycles,55051
+skiver_dcu_eco2,bench_frame_cycles,93578
+skiver_dcu_eco2,bench_mbist_cycles,20485
+skiver_dcu_eco2,cell_area_um2,11738.4
+skiver_dcu_eco2,core_area_um2,93079
+skiver_dcu_eco2,die_area_um2,95756.4
+skiver_dcu_eco2,excepted_endpoints,400
+skiver_dcu_eco2,exceptions,23
+skiver_dcu_eco2,hold_slack_ns,0.003391
+skiver_dcu_eco2,max_delays_ns,5.943
+skiver_dcu_eco2,period_ns,0.943
+skiver_dcu_eco2,power_mw,132.513
+skiver_dcu_eco2,setup_slack_ns,0.012431
+skiver_dcu_eco2,synth_cells,74655
+skiver_dcu_eco2,timed_endpoints,76222
+skiver_dcu_eco2,wire_length_um,509523
 skiver_dcu_fast,bench_coarse_cycles,3803
 skiver_dcu_fast,bench_drain_cycles,55051
 skiver_dcu_fast,bench_frame_cycles,93578
