@@ -375,19 +375,21 @@ Placement
 Release 1.2
 -----------
 
-Release 1.2 is an ECO on the routed database of release 1.1. Its RTL is the frozen RTL with one patch, and its layout is the final database of release 1.1 with the changed logic and one clock change worked in. Nothing else of the design moves.
+Release 1.2 is two ECOs on the routed database of release 1.1. Its RTL is the frozen RTL with the patches of both, and its layout is the final database of release 1.1 with the changed logic and one clock change worked in. Nothing else of the design moves.
 
-What changes:
+What the first ECO changes:
 
 - FRAMES_DROPPED and FRAMES_TRUNCATED hold at 0xFFFF once they reach it, so a long burst of lost frames can no longer wrap to a small count. A write of any value still clears them, the clear still wins over an event that reaches the counter at the same edge, and ``rst_n`` still clears them. The read path is unchanged. FRAMES_DONE still wraps, since the host takes it as a frame sequence number.
 - The collar registers of ``u_l0_bank_0`` and ``u_l0_bank_1`` that led their macro's clock by less than 25 ps at FF take their clock from a buffer of their own behind their leaf. Each macro's clock pin then leads all of its collar registers by at least 25 ps at FF, as the clock tree section requires.
 
-What stays as it is: every other register and its logic, the ports, pins and pin order, the outline, the placement of every cell of release 1.1, the clock tree apart from the new buffers, the scan chains and their order, the power grid, the macros and the timing constraints. The gates that computed the old counters' next state are removed where nothing else reads them, and the ECO's new cells are placed beside the registers that they feed.
+What the first ECO keeps as it is: every other register and its logic, the ports, pins and pin order, the outline, the placement of every cell of release 1.1, the clock tree apart from the new buffers, the scan chains and their order, the power grid, the macros and the timing constraints. The gates that computed the old counters' next state are removed where nothing else reads them, and the ECO's new cells are placed beside the registers that they feed.
+
+A second ECO on the database of the first carries the repair of the BIST entry that the speed grade has. ``dcu_pixel_in`` sends no flush position at the edge that abandons a frame, and ``dcu_backproj`` drops a word that arrives with ``frame_abort``, so ``bist_en`` raised at any edge of a frame lets no word of it out and leaves the next frame as computed. The constraints are those of the speed grade at 943 ps. Their functional mode times ``bist_en`` against its 425 ps budget, and their shift mode holds the scan flops' SE pins at 1, so the registers behind the two clock gates are timed in shift. The second ECO changes the next state of four registers (``px_valid``, the first valid stage of the back-projection and the read enables of both ray tables) and adds hold buffers, and moves nothing else.
 
 Compact derivative
 ------------------
 
-The compact derivative, ``skiver_dcu_compact``, is the design of release 1.2 in a die of at most 76,600 um^2, 80% of the 95,756 um^2 of releases 1.1 and 1.2. Its netlist is the ECO's patched RTL synthesized with the frozen settings, and it is laid out afresh from the floorplan. Top level, ports, clocks, modes, constraints and every other limit are those of release 1.2. Release 1.2 keeps its outline.
+The compact derivative, ``skiver_dcu_compact``, is the design of release 1.2 after its first ECO in a die of at most 76,600 um^2, 80% of the 95,756 um^2 of releases 1.1 and 1.2. Its netlist is the first ECO's patched RTL synthesized with the frozen settings, and it is laid out afresh from the floorplan. Top level, ports, clocks, modes, constraints and every other limit are those of release 1.1. Release 1.2 keeps its outline. The speed grade replaces the derivative, since it carries the repair of the BIST entry in the same outline.
 
 Outline
 ~~~~~~~
@@ -437,7 +439,7 @@ The grid keeps the structure and layers of release 1.2. With the same power in 8
 Speed grade
 -----------
 
-The speed grade, ``skiver_dcu_fast``, is the design of release 1.2 at 1.2 GHz: ``clk`` at 833 ps in func and mbist, in the outline and floorplan of the compact derivative. Its netlist is the ECO's patched RTL with the repair of the BIST entry, synthesized again for 833 ps, and it is laid out afresh from the floorplan. The repair stops the back-projection on ``frame_abort`` as well as on ``bist_en``, and keeps the row flush from sending a position at the edge that abandons a frame, so that a frame abandoned on ``bist_en`` lets no word out and leaves nothing behind for the next one (interface specification, Memory BIST). Its constraints time ``bist_en`` in func and the registers behind the clock gates in shift (integration notes, Ports). Top level, ports, pins and pin order, modes, macros and every other limit are those of the compact derivative. ``ctl_clk`` stays at 5 ns and the shift clock at 10 ns. The compact derivative and releases 1.1 and 1.2 keep their period.
+The speed grade, ``skiver_dcu_fast``, is the design of release 1.2 at 1.2 GHz: ``clk`` at 833 ps in func and mbist, in the outline and floorplan of the compact derivative. Its netlist is the RTL of release 1.2, with both ECOs, synthesized again for 833 ps, and it is laid out afresh from the floorplan. Its constraints are those of release 1.2 at 833 ps. Top level, ports, pins and pin order, modes, macros and every other limit are those of the compact derivative. ``ctl_clk`` stays at 5 ns and the shift clock at 10 ns. The compact derivative and releases 1.1 and 1.2 keep their period.
 
 Period and budgets
 ~~~~~~~~~~~~~~~~~~

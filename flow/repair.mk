@@ -1,8 +1,8 @@
 # REPAIR OF THE BIST ENTRY
-# The speed grade carries a repair of the abandon on BIST entry and of two constraints, which
-# releases 1.1 to 1.3 do not. Its RTL, testbench and constraints are a copy of the frozen ones
-# with ECO 1's patches and then those of eco/repair/ applied. The frozen sources stay as they
-# are, so that the other releases still build from them.
+# Release 1.2 (ECO 2) and the speed grade carry a repair of the abandon on BIST entry and of two
+# constraints. Their RTL, testbench and constraints are a copy of the frozen ones with ECO 1's
+# patches and then those of eco/repair/ applied. The frozen sources stay as they are, so that
+# release 1.1, ECO 1 and the compact derivative still build from them.
 REPAIR_BUILD := build/repair
 REPAIR_SRC := $(REPAIR_BUILD)/src
 REPAIR_STAMPS := $(REPAIR_BUILD)/stamps
@@ -36,7 +36,7 @@ $(REPAIR_RTL) $(REPAIR_TB) $(REPAIR_CONSTRAINTS)/skiver_dcu_func.sdc $(REPAIR_SH
 
 repair-src: $(REPAIR_SRC)/patched
 
-# The repair's tests on release 1.2's RTL (ECO 1's copy), with the repaired testbench. Each must
+# The repair's tests on ECO 1's RTL, with the repaired testbench. Each must
 # fail there by its own verdict, and the target fails if one passes or stops before its verdict.
 REPAIR_TESTS := bist_flush bist_pulse
 REPAIR_ECO_RTL := $(REPAIR_BUILD)/eco_rtl
@@ -54,9 +54,9 @@ repair-tests-eco-rtl: repair-src eco-src
 	for name in $(REPAIR_TESTS); do \
 	  log=build/signoff/repair_eco_rtl/bench/run.test=$$name.log; \
 	  if grep -q "BENCH FAIL $$name" $$log 2>/dev/null; then \
-	    echo "the $$name test fails on release 1.2's RTL as it must:"; grep -E '^(ERROR|BENCH)' $$log | head -n 5 | sed 's/^/  /'; \
+	    echo "the $$name test fails on ECO 1's RTL as it must:"; grep -E '^(ERROR|BENCH)' $$log | head -n 5 | sed 's/^/  /'; \
 	  elif grep -q "^BENCH PASS" $$log 2>/dev/null; then \
-	    echo "the $$name test passed on release 1.2's RTL, see $$log"; status=1; \
+	    echo "the $$name test passed on ECO 1's RTL, see $$log"; status=1; \
 	  else \
 	    echo "the $$name test stopped before its verdict, see $(REPAIR_ECO_RTL)/signoff.log"; status=1; \
 	  fi; \

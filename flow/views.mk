@@ -29,7 +29,7 @@ FORCE_VIEWS_STAMP:
 views:
 	$(MAKE) --no-print-directory -j$(VIEWS_JOBS) views-files
 	VIEWS_LIBERTY=$(VIEWS_LIBERTY) flow/views/check.sh $(VIEWS_BUILD)
-	$(MAKE) --no-print-directory eco-views
+	$(MAKE) --no-print-directory eco2-views
 
 views-files: $(VIEWS_FILES) $(VIEWS_BUILD)/README
 
