@@ -428,6 +428,18 @@ The releases, their builds and release runs, and the figures of each release are
      - 33 in the ECO
      - 58.4
      - eco.rst
+   * - ECO 2 of release 1.2 (repair of the BIST entry) on ECO 1's rebuilt database, release build from a clean checkout, ``make eco2-signoff --record``, release run
+     - fac20ae (record 65bea57)
+     - sign-off, FAIL on ``frozen`` alone (an allowed-change pattern); release run PASS (30 checks, record 19 of 19); clock check 159 of 159; views 48 of 48
+     - +12.4
+     - 0
+     - +7.9 (hold, FF); removal in shift +3.4 (FF)
+     - 0
+     - 0
+     - 51,672
+     - 15 in the ECO
+     - 58.4
+     - eco2.rst
    * - compact derivative, first placement and tree
      - a7c5016
      - clock tree; ``prev_row`` lead 14.5 ps at FF

@@ -1,7 +1,7 @@
 Releases
 ========
 
-Skiver-DCU has been released from four layouts. Releases 1.0 and 1.1 are the frozen design (``skiver_dcu``), release 1.2 is ECO 1 on the database of release 1.1 (``skiver_dcu_eco``), release 1.3 is the compact derivative (``skiver_dcu_compact``), and release 1.4 is the speed grade (``skiver_dcu_fast``). Releases 1.2, 1.3 and 1.4 are signed off, while releases 1.0 and 1.1 are not. A release is signed off when the sign-off command passes and the project's own scripts pass in the same run.
+Skiver-DCU has been released from four layouts. Releases 1.0 and 1.1 are the frozen design (``skiver_dcu``), release 1.2 is ECO 1 and ECO 2 on the database of release 1.1 (``skiver_dcu_eco`` and ``skiver_dcu_eco2``), release 1.3 is the compact derivative (``skiver_dcu_compact``), and release 1.4 is the speed grade (``skiver_dcu_fast``). Releases 1.2 and 1.4 are signed off, while releases 1.0, 1.1 and 1.3 are not. A release is signed off when the sign-off command passes and the project's own scripts pass in the same run. Release 1.3 passed both, but carries the faults of the BIST entry that ECO 2 and release 1.4 repair, and is withdrawn. Release 1.4 is the same design in the same outline with the repair and replaces it.
 
 RTL freeze
 ----------
@@ -30,6 +30,17 @@ The outline is derived in the specification (section Floorplan, Size) and frozen
 
 Since commit 26da1c4 synthesis keeps every register of the RTL, which the RTL check needs. Since commit 2863bdf it also keeps the six registers behind bit 14 of the Newton estimate pipeline, which the fine step of synthesis tied to a constant before. That synthesis gives 74,686 cells and 48,831.7 um^2 (``rtl.rst``), a count from the synthesis statistics of Yosys with the 19 SRAM macros counted as cells. The sign-off command counts the standard cells of the same ``1_synth.v`` only, 74,667 as ``synth_cells``, and 69,886 as ``logic_cells`` once the 4,779 buffers and 2 tie cells are left out as well.
 
+Release 1.2 with ECO 2
+----------------------
+
+Release 1.2 is ECO 1 and ECO 2 on the database of release 1.1. ECO 2 carries the repair of the BIST entry and the constraints of release 1.4 at 943 ps (``eco2.rst``, and the specification, section Release 1.2). Its layout is that of commit fac20ae, and commit 76405be changes only the allowed-change list of its frozen comparison. Its record is that of commit 65bea57, at which its release run ran.
+
+``make -o build/eco/flow/7_final.odb eco2-signoff NUM_CORES=12 SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record`` ran on a clean checkout of fac20ae with an empty build folder, into which ECO 1's final database of the rebuild of commit 1ffbeca (below, Cell changes of ECO 1) had been copied (MD5 46c76bd4768751ec44af2d986b52351e). The project's scripts all passed, and the sign-off run failed only ``frozen``, on an allowed-change pattern that matched no change (``eco2.rst``, Sign-off).
+
+The release run ``signoff run signoff/skiver_dcu_eco2.toml -j 12 --release`` at commit 65bea57 on that build, with the locked limits beside the clone, gave ``SIGNOFF PASS skiver_dcu_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults``, with ``frozen`` 7 of 7, ``gatesim`` 24 of 24 and ``record`` 19 of 19. ``make eco2-views`` read back 48 of 48 views, with the pin order equal to ``doc/pin_order.csv``. Release 1.2 is therefore signed off from a clean checkout. Its figures are in ``eco2.rst`` (Sign-off).
+
+ECO 1's database of that rebuild is the base of this release, and ECO 1's route is not repeatable exactly, so a ``make signoff`` from the sources can give an ECO 1 database with other routed wires, on which ECO 2 then runs. A ``make signoff`` from the sources at this commit has not run to the end.
+
 Release 1.4
 -----------
 
@@ -37,11 +48,7 @@ Release 1.4 is the speed grade, ``skiver_dcu_fast``: the design of release 1.2 w
 
 ``make signoff-fast NUM_CORES=12 SIGNOFF_CORES=12 FAST_CORES=12 SIGNOFF_FLAGS=--record`` from a clean checkout of a0f6314 with an empty build folder built the grade to GDS and passed the project's scripts, and its sign-off run failed only ``record`` on its own pending row. The release run ``signoff run signoff/skiver_dcu_fast.toml --release`` at a7d7447 on that build gave ``SIGNOFF PASS skiver_dcu_fast: 29 passed``, with ``lock`` 3 of 3 and ``record`` 19 of 19. Release 1.4 is therefore signed off from a clean checkout. Its figures and the run are in ``fast.rst`` (Release build).
 
-Releases 1.1 to 1.3 keep the RTL and constraints that they were built with. They carry the faults that release 1.4 repairs, which ``signoff/pending`` lists: ``bist_en`` raised in a frame's row flush corrupts the next frame, a one-cycle ``bist_en`` pulse in an output pass lets one word out, the registers behind the two clock gates are untimed in shift, and the budget of ``bist_en`` is timed in no mode.
-
-The rebuilt release 1.2 database (below, Cell changes of ECO 1) was timed once with the repaired constraints, by ``signoff run --only slack,clocks`` with a copy of ``signoff/skiver_dcu_eco.toml`` whose modes read ``build/repair/src/constraints`` (the ``clocks`` check was stopped before its verdict). ``slack`` passed 63 of 66 items. Shift hold is met with the gated registers timed, worst +10.3, +10.9 and +4.8 ps at SS, TT and FF, and +20.8, +14.4 and +8.1 ps at the registers of the normal unit. The three misses are the hold of ``bist_en`` at ``u_mbist.bist_mode``, its only endpoint, by 4.7, 8.4 and 12.1 ps, since no repair of releases 1.1 to 1.3 ever saw that path::
-
-   fail hold/func/FF: -0.012063 ns (at least 0), bist_en to u_mbist.bist_mode$_SDFF_PP0_/D; 1 of 25230 endpoints miss, by 0.01206 ns in all
+Releases 1.1 and 1.3, and release 1.2 before ECO 2, keep the RTL and constraints that they were built with. They carry the faults that release 1.4 and ECO 2 repair, which ``signoff/pending`` lists for releases 1.1 and 1.3: ``bist_en`` raised in a frame's row flush corrupts the next frame, a one-cycle ``bist_en`` pulse in an output pass lets one word out, the registers behind the two clock gates are untimed in shift, and the budget of ``bist_en`` is timed in no mode.
 
 Release 1.3
 -----------
@@ -81,23 +88,23 @@ The end of that session stopped the command 13 minutes into its sign-off run. In
 
     SIGNOFF PASS skiver_dcu_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-``lock`` compared the locked limits (3 of 3), and ``record`` passed 19 of 19 figures against ``signoff.csv``, among them setup +8.8 ps at SS, hold +6.65 ps at FF, a die of 76,515 um^2 against the goal of 76,600 um^2, and 132.66 mW. Release 1.3 is therefore signed off from a clean checkout.
+``lock`` compared the locked limits (3 of 3), and ``record`` passed 19 of 19 figures against ``signoff.csv``, among them setup +8.8 ps at SS, hold +6.65 ps at FF, a die of 76,515 um^2 against the goal of 76,600 um^2, and 132.66 mW. Release 1.3 was therefore signed off from a clean checkout, and is now withdrawn for the faults of the BIST entry.
 
 Uninterrupted build
 ~~~~~~~~~~~~~~~~~~~
 
 Because the release build was resumed once, ``make signoff-compact NUM_CORES=12 SIGNOFF_CORES=12`` ran once more, uninterrupted and alone on the same machine, on a clean checkout of commit f1e0320 (the flow of ea4708a with the records of the release) with an empty build folder. It took 2 hours 30 minutes of wall time (``/usr/bin/time``, peak 26.5 GB in the detailed router) and exited with status 0 with the same verdicts: ``SIGNOFF PASS skiver_dcu_compact: 29 passed``, floorplan and scan check 15 of 15, scan flush 19 of 19, four-state 9 of 9 and clock check 159 of 159. Its ``1_synth.v``, ``5_2_route.odb`` and ``6_final.odb`` are equal byte for byte to those of the release build (MD5 of ``6_final.odb`` 339d608f596e67b2467f4adb305eaca1). The build therefore fits one session, but this run was not the release build.
 
-Release 1.2
------------
+Release 1.2, ECO 1
+------------------
 
-Release 1.2 is ECO 1 on the database of release 1.1. It makes the drop and truncation counters saturate and gives the first two level-0 banks their SRAM clock lead (``eco.rst``, and the specification, section Release 1.2). It is commit 1ffbeca (``1ffbecae2bbdee64297bd55b73d9f9f9a3baa327``). Its flow, constraints and sign-off configurations are those of commit e718b94 with the ECO's stages held at 10 threads, and its record is that of commit 935af8a.
+Release 1.2 was first signed off as ECO 1 on the database of release 1.1, which ECO 2 now follows. It makes the drop and truncation counters saturate and gives the first two level-0 banks their SRAM clock lead (``eco.rst``, and the specification, section Release 1.2). It is commit 1ffbeca (``1ffbecae2bbdee64297bd55b73d9f9f9a3baa327``). Its flow, constraints and sign-off configurations are those of commit e718b94 with the ECO's stages held at 10 threads, and its record is that of commit 935af8a.
 
 The build ran from a clean checkout of commit 1ffbeca with an empty build folder. ``make signoff NUM_CORES=12 SIGNOFF_CORES=12`` built both databases from the sources and ran both configurations and the project's own scripts on them (218 minutes, exit status 2 from the clock check of release 1.1, see Builds of releases 1.1 and 1.2). ``make views`` then wrote and read back the views of both databases (48 of 48 read-backs on each, 10 minutes) and found the ECO's pin order equal to ``doc/pin_order.csv``. The release run on the ECO's final database was ``signoff run signoff/skiver_dcu_eco.toml -j 14 --release --out build/signoff/release_1_2`` (51 minutes). It ended::
 
     SIGNOFF PASS skiver_dcu_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-``lock`` compared the locked limits and passed, and ``record`` passed 19 of 19 figures against ``signoff.csv``. Release 1.2 is therefore signed off from a clean checkout. Nothing was resumed, and each of the three commands ran once, in that order.
+``lock`` compared the locked limits and passed, and ``record`` passed 19 of 19 figures against ``signoff.csv``. Release 1.2 with ECO 1 was therefore signed off from a clean checkout. Nothing was resumed, and each of the three commands ran once, in that order.
 
 The commits after 1ffbeca extend the ECO's ``counters`` test with ``rst_n`` and ``ctl_rst_n`` on saturated counters and with a clear of each counter below 0xFFFF at the edge of an event. That test passed on the patched RTL and on both netlists of the ECO (``bench``, ``gatesim``, ``coverage`` and ``mutants``, see ``eco.rst``, Tests). The release run above ran the test as it stood in commit 1ffbeca.
 
@@ -156,6 +163,11 @@ Verdicts of the final databases:
      - floorplan and scan check 15 of 15, scan flush 19 of 19, four-state 9 of 9, clock check 159 passed and 0 failed
      - ``make signoff-compact``: every step passed
    * - 1.2
+     - ``build/eco2/flow/7_final.odb``, ECO 2 on ECO 1's database of the rebuild of 1ffbeca
+     - ``SIGNOFF FAIL skiver_dcu_eco2`` on ``frozen`` alone in ``make eco2-signoff``, 17 figures recorded; release run at 65bea57 ``SIGNOFF PASS skiver_dcu_eco2: 30 passed``, ``lock`` 2 of 2, record 19 of 19
+     - floorplan and scan check 13 of 13, scan flush 19 of 19, four-state 9 of 9, clock check 159 passed and 0 failed
+     - every step but ``frozen`` passed (see ``eco2.rst``)
+   * - 1.2, ECO 1
      - ``build/eco/flow/7_final.odb``, ECO 1 on the database of release 1.1
      - ``SIGNOFF PASS skiver_dcu_eco: 29 passed`` in ``make signoff``, record 19 of 19; release run 30 passed, ``lock`` compared
      - floorplan and scan check 13 of 13, scan flush 19 of 19, four-state 9 of 9, clock check 159 passed and 0 failed
@@ -166,7 +178,7 @@ Verdicts of the final databases:
      - floorplan and scan check 13 of 13, scan flush 19 of 19, four-state 9 of 9, clock check 153 passed and 6 failed
      - the clock check failed
 
-Targets against the figures of each release. The Status column holds for all three releases, except the die area row, which only the derivative must meet.
+Targets against the figures of each release. The Status column holds for all three releases, except the die area row, which only the derivative must meet. The column of release 1.2 is that of ECO 1 alone. The figures of ECO 2 are in the README and in ``eco2.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -174,7 +186,7 @@ Targets against the figures of each release. The Status column holds for all thr
    * - Target
      - Limit
      - Release 1.1
-     - Release 1.2
+     - Release 1.2, ECO 1
      - Release 1.3, compact
      - Status
    * - Setup, func and mbist
@@ -450,7 +462,7 @@ The frame and MBIST rows are the bench's ``FIGURE`` lines in each of these runs,
 Pictures
 --------
 
-``routed_eco_small.png`` is the routed layout of release 1.2, ECO 1 on the layout of commit 2863bdf, drawn from its final GDS by ``flow/layout_picture.py``. The full size is ``routed_eco.png``, and release 1.1 is drawn in ``routed.png`` and ``routed_small.png``. The 19 macros are grey, the standard cells tan (fill and tap cells left out), and the signal wires of M3 to M7 green, orange, purple, red and blue. The supply straps are left out of the small pictures and drawn faintly in the full ones. The macros are empty in the GDS, since the kit has no layout for them, so their outlines come from their LEF files. The placed picture is ``placed.png``.
+``routed_eco2_small.png`` is the routed layout of release 1.2 with ECO 2, drawn by ``make routed-picture`` from the final GDS of its release build (full size in ``routed_eco2.png``). ``routed_eco_small.png`` is the routed layout of release 1.2 with ECO 1 alone, on the layout of commit 2863bdf, drawn from its final GDS by ``flow/layout_picture.py``. The full size is ``routed_eco.png``, and release 1.1 is drawn in ``routed.png`` and ``routed_small.png``. The 19 macros are grey, the standard cells tan (fill and tap cells left out), and the signal wires of M3 to M7 green, orange, purple, red and blue. The supply straps are left out of the small pictures and drawn faintly in the full ones. The macros are empty in the GDS, since the kit has no layout for them, so their outlines come from their LEF files. The placed picture is ``placed.png``.
 
 ``compact_routed_small.png`` is the routed layout of the compact derivative, drawn by ``make compact-routed-picture`` with the same colors (full size in ``compact_routed.png``). It was first drawn from the final GDS of the development run of commit 1ce7946. Drawn again from the final GDS of the release 1.3 build, it came out equal byte for byte. The threshold flavor of cells, which differs between those two databases in 10 cells, does not show in it.
 
@@ -471,6 +483,8 @@ None of these fails a check.
 
 - The ECO's cone stage lists the changed registers in database order, which differs from run to run. The same cells are added and removed, but the new nets are numbered differently, so the routes differ slightly (435, 442 and 439 nets rerouted). Sorting the registers by name would make the stage repeatable. The released scripts keep it as it is.
 - The frozen flow's own ECO route stops on a pin without access point in every run, and its finish stage routes the ECO's nets again (``route.rst``). The cause is a wire that runs along its pin across a gcell line, away from the access point (``eco.rst``, Route and DRT-1231). The route of ECO 1 drops such wires and did not stop. The frozen flow keeps its stage.
+- ECO 2 runs ECO 1's scripts, so its cone stage lists the registers in database order too. Its release build and its development run added and removed the same cells in the same order, but the order is not guaranteed.
+- ECO 2's tests ``bist_flush`` and ``bist_pulse`` run as one bench run (``+test=bist_abandon``), since the sign-off command allows 12 runs, so a failure is named by the combined run and its message.
 - The detailed router's first two passes visit the whole die, so the ECO's route takes about 30 minutes however few nets it routes.
 - The threshold repair of release 1.3 mends setup only on paths that still have LVT cells. The speed grade reused it, since with 1.1% SLVT no path of SLVT cells alone missed (``fast.rst``).
 - In release 1.3 and in the speed grade the sequencer sits in a channel, not at the channel mouths of its row budget, and its paths meet timing (``compact.rst``, ``fast.rst``).
