@@ -440,6 +440,18 @@ The releases, their builds and release runs, and the figures of each release are
      - 15 in the ECO
      - 58.4
      - eco2.rst
+   * - proof of releases 1.1 and 1.2 from the sources, clean checkout, ``make signoff`` (release 1.1 equal byte for byte, ECO 1 with other wires)
+     - 76405be, finished at eb58e84
+     - sign-off of both releases, PASS (29 and 30 checks, ``lock`` compared, ``record`` 19 of 19 in both); ECO 2 clock check 159 of 159; release 1.1 clock check fails its six listed SRAM leads
+     - +12.5
+     - 0
+     - +7.8 (hold, FF); removal in shift +3.1 (FF)
+     - 0
+     - 0
+     - 51,672
+     - 14 in the ECO
+     - 58.7
+     - releases.rst
    * - compact derivative, first placement and tree
      - a7c5016
      - clock tree; ``prev_row`` lead 14.5 ps at FF

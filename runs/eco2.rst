@@ -127,5 +127,5 @@ The final stage put back the fillers of ECO 1's database except the 92 that the 
 Open and unchecked
 ------------------
 
-- ECO 2 started from ECO 1's database of the rebuild of commit 1ffbeca (MD5 46c76bd4768751ec44af2d986b52351e), whose release 1.1 database equals the released one byte for byte. ECO 1's route is not repeatable exactly (``eco.rst``, Open and unchecked), so a rebuild of ECO 1 can differ from it in its routed wires. The rebuild of commit 76405be did (MD5 9f3dcdd7a3c62b19eab173e904c1a030), with the same cell changes, and ECO 2's stages on it had not ended when this record was written (``releases.rst``, Release 1.2 with ECO 2).
+- ECO 2 started from ECO 1's database of the rebuild of commit 1ffbeca (MD5 46c76bd4768751ec44af2d986b52351e), whose release 1.1 database equals the released one byte for byte. ECO 1's route is not repeatable exactly (``eco.rst``, Open and unchecked), so a rebuild of ECO 1 can differ from it in its routed wires. The rebuild of commit 76405be did (MD5 9f3dcdd7a3c62b19eab173e904c1a030), with the same cell changes. ECO 2 on it added 28 cells (14 hold buffers), passed the sign-off run with 30 checks and every script, and gave a final database other than the released one (``releases.rst``, Release 1.2 with ECO 2). The released layout is rebuilt only from ECO 1's database of commit 1ffbeca's rebuild.
 - ``bist_flush`` and ``bist_pulse`` run together in one bench run, so a failure names the combined run and the failing step, not the test.

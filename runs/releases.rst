@@ -39,7 +39,7 @@ Release 1.2 is ECO 1 and ECO 2 on the database of release 1.1. ECO 2 carries the
 
 The release run ``signoff run signoff/skiver_dcu_eco2.toml -j 12 --release`` at commit 65bea57 on that build, with the locked limits beside the clone, gave ``SIGNOFF PASS skiver_dcu_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults``, with ``frozen`` 7 of 7, ``gatesim`` 24 of 24 and ``record`` 19 of 19. ``make eco2-views`` read back 48 of 48 views, with the pin order equal to ``doc/pin_order.csv``. Release 1.2 is therefore signed off from a clean checkout. Its figures are in ``eco2.rst`` (Sign-off).
 
-ECO 1's database of that rebuild is the base of this release, and ECO 1's route is not repeatable exactly, so a ``make signoff`` from the sources can give an ECO 1 database with other routed wires, on which ECO 2 then runs. ``make signoff NUM_CORES=12 SIGNOFF_CORES=12`` from a clean checkout of commit fac20ae, brought to commit 76405be during its release 1.1 stages, whose inputs that commit does not change, ran beside the release build at a lower priority. It rebuilt the release 1.1 database equal byte for byte to the released one (MD5 9bb936ac6336645e2a51df59c0292a3a). Its ECO 1 database has other routed wires (MD5 9f3dcdd7a3c62b19eab173e904c1a030) and the same cell changes as ``eco/cell_changes_release_1_2.txt`` (``make eco-cell-changes-check`` passed), and its ECO 2 netlist stage added and removed the same cells as the release build. Its sign-off run of release 1.1 gave ``SIGNOFF PASS skiver_dcu: 29 passed``, with ``lock`` compared and ``record`` 19 of 19, beside clock check 153 of 159 (the six SRAM leads that ``signoff/pending`` lists), floorplan and scan check 13 of 13, scan flush 19 of 19 and four-state 9 of 9. It had reached ECO 2's route when this record was written, so it does not prove ECO 2's stages.
+ECO 1's database of that rebuild is the base of this release, and ECO 1's route is not repeatable exactly, so a ``make signoff`` from the sources can give an ECO 1 database with other routed wires, on which ECO 2 then runs. ``make signoff NUM_CORES=12 SIGNOFF_CORES=12`` from a clean checkout of commit fac20ae, brought to commit 76405be during its release 1.1 stages, whose inputs that commit does not change, ran beside the release build at a lower priority. It rebuilt the release 1.1 database equal byte for byte to the released one (MD5 9bb936ac6336645e2a51df59c0292a3a). Its ECO 1 database has other routed wires (MD5 9f3dcdd7a3c62b19eab173e904c1a030) and the same cell changes as ``eco/cell_changes_release_1_2.txt`` (``make eco-cell-changes-check`` passed), and its ECO 2 netlist stage added and removed the same cells as the release build. Its sign-off run of release 1.1 gave ``SIGNOFF PASS skiver_dcu: 29 passed``, with ``lock`` compared and ``record`` 19 of 19, beside clock check 153 of 159 (the six SRAM leads that ``signoff/pending`` lists), floorplan and scan check 13 of 13, scan flush 19 of 19 and four-state 9 of 9. It had reached ECO 2's route when the session that ran it ended. The same command, run again with that build folder in a clean checkout of commit eb58e84 (which changes no input of the flow's stages; for the sign-off runs it adds the record of commit 65bea57, against which ECO 2's run compared its figures, and changes pending rows that name no check of theirs), kept every finished stage and ran ECO 2's route (2,143 s, no stop), its repair after the route (nothing to do: setup +12.5 ps, hold +7.8 ps) and its final stage, and then both sign-off runs with the locked limits beside the clone. Release 1.1 gave ``SIGNOFF PASS skiver_dcu: 29 passed`` again, with clock check 153 of 159 (the six listed SRAM leads). ECO 2 gave ``SIGNOFF PASS skiver_dcu_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults`` (``lock`` 2 of 2, ``frozen`` 7 of 7, ``gatesim`` 24 of 24, ``record`` 19 of 19, ``goals`` 10 of 10 with 28 cells added, 10 removed and 176 nets rerouted), and its scripts passed: clock check 159 of 159 (``l0_bank_0`` 26.5 ps at FF and 49.1 ps at SS, spread 58.7 / 51.1 ps), floorplan and scan check 13 of 13, scan flush 19 of 19 and four-state 9 of 9. Its figures are within a few tenths of a picosecond of the release build's: setup +12.5 / +257.8 / +331.4 ps, hold +9.7 / +9.4 / +7.8 ps, removal of ``rst_n`` in shift +23.7 / +7.8 / +3.1 ps, ``bist_en`` hold +67.9 / +39.8 / +23.7 ps, port skew 36.4 ps at SS, drop 1.63% / 1.63%, 132.5 mW and 82,788 cells. Its first repair inserted 14 hold buffers where the release build's inserted 15, since the netlist stage's register order differs, and its final database (MD5 abeb20153667d3dcf79395a15834c2c5) is not the released one (MD5 cea590cd26fa094c564491308363218a). The sources therefore rebuild a release 1.2 that passes the sign-off, but not the released layout; that comes from ECO 1's database of the rebuild of commit 1ffbeca.
 
 Release 1.4
 -----------
@@ -483,7 +483,7 @@ None of these fails a check.
 
 - The ECO's cone stage lists the changed registers in database order, which differs from run to run. The same cells are added and removed, but the new nets are numbered differently, so the routes differ slightly (435, 442 and 439 nets rerouted). Sorting the registers by name would make the stage repeatable. The released scripts keep it as it is.
 - The frozen flow's own ECO route stops on a pin without access point in every run, and its finish stage routes the ECO's nets again (``route.rst``). The cause is a wire that runs along its pin across a gcell line, away from the access point (``eco.rst``, Route and DRT-1231). The route of ECO 1 drops such wires and did not stop. The frozen flow keeps its stage.
-- ECO 2 runs ECO 1's scripts, so its cone stage lists the registers in database order too. Its release build and its development run wrote the same change list line for line. The rebuild from the sources at commit 76405be (Release 1.2 with ECO 2) listed the registers in another order, added and removed the same cells, and numbered the new nets differently.
+- ECO 2 runs ECO 1's scripts, so its cone stage lists the registers in database order too. Its release build and its development run wrote the same change list line for line. The rebuild from the sources at commit 76405be (Release 1.2 with ECO 2) listed the registers in another order and numbered the new nets differently, and on ECO 1's other wires its first repair inserted 14 hold buffers rather than 15.
 - ECO 2's tests ``bist_flush`` and ``bist_pulse`` run as one bench run (``+test=bist_abandon``), since the sign-off command allows 12 runs, so a failure is named by the combined run and its message.
 - The detailed router's first two passes visit the whole die, so the ECO's route takes about 30 minutes however few nets it routes.
 - The threshold repair of release 1.3 mends setup only on paths that still have LVT cells. The speed grade reused it, since with 1.1% SLVT no path of SLVT cells alone missed (``fast.rst``).

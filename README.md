@@ -98,7 +98,7 @@ The repository holds `rtl/`, `tb/`, `models/`, `model/`, `tests/`, `constraints/
 
 - Known weaknesses of the flows, none of which fails a check, are listed in [runs/releases.rst](runs/releases.rst) (Known weaknesses).
 - Release 1.1 and the withdrawn release 1.3 carry the faults of the BIST entry and of their constraints (rows `bist_entry_rtl`, `shift_gated_registers` and `bist_en_budget` in `signoff/pending`).
-- The `make signoff` of commit 76405be has not run to the end. It rebuilt release 1.1 byte for byte (`SIGNOFF PASS skiver_dcu: 29 passed`) and ECO 1 with the reference cell changes, and had reached ECO 2's route. ECO 2 was signed off from a clean checkout on ECO 1's database of a clean rebuild of commit 1ffbeca ([runs/releases.rst](runs/releases.rst), Release 1.2 with ECO 2).
+- Release 1.2 is signed off on ECO 1's database of a clean rebuild of commit 1ffbeca. A `make signoff` from the sources rebuilds ECO 1 with other routed wires, and ECO 2 then adds 28 rather than 29 cells. That rebuild (commits 76405be and eb58e84) passed both sign-off runs and every script of ECO 2, but its ECO 2 database is not the released one ([runs/releases.rst](runs/releases.rst), Release 1.2 with ECO 2).
 - Release 1.1 misses the SRAM clock lead of `l0_bank_0` and `l0_bank_1` at FF, 21.0 and 18.9 ps against 25 ps, after five tree attempts ([runs/clock_tree.rst](runs/clock_tree.rst)). Release 1.2 meets it with at least 26.4 ps ([runs/eco2.rst](runs/eco2.rst)).
 - The removal of `rst_n` in shift at FF passes by 3.5 ps in release 1.1 and 3.4 ps in release 1.2.
 - The record run's change list of ECO 1 is not kept. `make eco-cell-changes-check` compares the ECO's sorted cell changes with those of a clean rebuild of release 1.2 (`eco/cell_changes_release_1_2.txt`, 150 added, 92 removed), whose release 1.1 database equals the released one byte for byte.
